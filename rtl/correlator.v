@@ -1,0 +1,323 @@
+// Correlator partition: LANES lanes of 16 cells each correlate the two local
+// beams against the code window, one cell per lane and cycle in the 16 cycles
+// after a sample. Finished dwells leave through one dump path per beam, which
+// adds their energy into the profile words of the job's bank, while the peak
+// picker reads the other bank through the profile read port.
+module correlator (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire        test_mode,
+    input  wire [4:0]  scan_in,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output wire [4:0]  scan_out,
+    input  wire [23:0] beam_sample,
+    input  wire        beam_valid,
+    input  wire [1:0]  code_chip,
+    input  wire        code_shift,
+    input  wire        job_start,
+    input  wire        job_bank,
+    input  wire [7:0]  job_dwells,
+    input  wire        profile_read,
+    input  wire        profile_bank,
+    input  wire [8:0]  profile_addr,
+    output reg  [23:0] profile_data
+);
+
+    `include "sawyer_params.vh"
+
+    localparam GROUP_LANES = 4;
+    localparam GROUPS = (LANES + GROUP_LANES - 1) / GROUP_LANES;
+    localparam CHIPS = 4 * LANES + 1;
+    localparam [15:0] UPPER_LANES = (1 << (LANES - 16)) - 1;
+
+    // Scan chains are stitched after placement
+    assign scan_out = 5'd0;
+
+    // Port registers
+    reg        reset_n_q;
+    reg        valid_q;
+    reg [23:0] sample_q;
+    reg [1:0]  chip_q;
+    reg        shift_q;
+    reg        start_q;
+    reg        bank_q;
+    reg [7:0]  dwells_q;
+    reg        read_q;
+    reg        read_bank_q;
+    reg [8:0]  read_addr_q;
+
+    always @(posedge clk) begin
+        reset_n_q <= rst_n;
+        valid_q <= beam_valid;
+        chip_q <= code_chip;
+        shift_q <= code_shift;
+        start_q <= job_start;
+        bank_q <= job_bank;
+        dwells_q <= job_dwells;
+        read_q <= profile_read;
+        read_bank_q <= profile_bank;
+        read_addr_q <= profile_addr;
+        if (beam_valid) begin
+            sample_q <= beam_sample;
+        end
+    end
+
+    // Sequencer
+    wire [3:0]  next_cycle;
+    wire [3:0]  next_phase;
+    wire [2:0]  next_chip_select;
+    wire [15:0] cell_enable;
+    wire        dump_active;
+    wire        dump_first;
+    wire [3:0]  dump_phase;
+    wire [3:0]  dump_cycle;
+    wire        active_bank;
+
+    lane_sequencer u_sequencer (
+        .clk(clk),
+        .rst_n(reset_n_q),
+        .sample_valid(valid_q),
+        .job_start(start_q),
+        .code_shift(shift_q),
+        .job_bank(bank_q),
+        .job_dwells(dwells_q),
+        .next_cycle(next_cycle),
+        .next_phase(next_phase),
+        .next_chip_select(next_chip_select),
+        .cell_enable(cell_enable),
+        .dump_active(dump_active),
+        .dump_first(dump_first),
+        .dump_phase(dump_phase),
+        .dump_cycle(dump_cycle),
+        .active_bank(active_bank)
+    );
+
+    // Code window
+    wire [2*CHIPS-1:0] window;
+
+    code_window #(
+        .CHIPS(CHIPS)
+    ) u_window (
+        .clk(clk),
+        .scan_en(scan_en),
+        .shift(shift_q),
+        .chip(chip_q),
+        .window(window)
+    );
+
+    // Beam terms, A = I + Q and B = I - Q
+    wire [6:0]  beam0_a = {sample_q[5], sample_q[5:0]} + {sample_q[11], sample_q[11:6]};
+    wire [6:0]  beam0_b = {sample_q[5], sample_q[5:0]} - {sample_q[11], sample_q[11:6]};
+    wire [6:0]  beam1_a = {sample_q[17], sample_q[17:12]} + {sample_q[23], sample_q[23:18]};
+    wire [6:0]  beam1_b = {sample_q[17], sample_q[17:12]} - {sample_q[23], sample_q[23:18]};
+
+    // Lane groups and lanes
+    wire [4*GROUPS-1:0] group_cell_select;
+    wire [4*GROUPS-1:0] group_dwell_phase;
+    wire [3*GROUPS-1:0] group_chip_select;
+    wire [7*GROUPS-1:0] group_sum_a;
+    wire [7*GROUPS-1:0] group_sum_b;
+    wire [22*LANES-1:0] lane_sum;
+
+    genvar g;
+    genvar lane;
+    generate
+        for (g = 0; g < GROUPS; g = g + 1) begin : group
+            lane_broadcast #(
+                .UPPER(g * GROUP_LANES >= 16)
+            ) u_broadcast (
+                .clk(clk),
+                .next_cycle(next_cycle),
+                .next_phase(next_phase),
+                .next_chip_select(next_chip_select),
+                .beam0_terms({beam0_b, beam0_a}),
+                .beam1_terms({beam1_b, beam1_a}),
+                .cell_select(group_cell_select[4*g +: 4]),
+                .dwell_phase(group_dwell_phase[4*g +: 4]),
+                .chip_select(group_chip_select[3*g +: 3]),
+                .sum_a(group_sum_a[7*g +: 7]),
+                .sum_b(group_sum_b[7*g +: 7])
+            );
+        end
+
+        for (lane = 0; lane < LANES; lane = lane + 1) begin : lanes
+            correlator_lane #(
+                .PHASE(lane % 16)
+            ) u_lane (
+                .clk(clk),
+                .scan_en(scan_en),
+                .cell_enable(cell_enable),
+                .cell_select(group_cell_select[4*(lane/GROUP_LANES) +: 4]),
+                .dwell_phase(group_dwell_phase[4*(lane/GROUP_LANES) +: 4]),
+                .chip_select(group_chip_select[3*(lane/GROUP_LANES) +: 3]),
+                .chips(window[8*lane +: 10]),
+                .sum_a(group_sum_a[7*(lane/GROUP_LANES) +: 7]),
+                .sum_b(group_sum_b[7*(lane/GROUP_LANES) +: 7]),
+                .cell_sum(lane_sum[22*lane +: 22])
+            );
+        end
+    endgenerate
+
+    // Dump bus
+    // Lanes L and L + 16 end their dwells in the same sample. Lane L dumps beam 0
+    // in the first eight cycles and beam 1 in the last eight, lane L + 16 the other way.
+    wire [21:0] lower_sum [0:15];
+    wire [21:0] upper_sum [0:15];
+
+    genvar pair;
+    generate
+        for (pair = 0; pair < 16; pair = pair + 1) begin : pairs
+            assign lower_sum[pair] = lane_sum[22*pair +: 22];
+            if (pair + 16 < LANES) begin : upper
+                assign upper_sum[pair] = lane_sum[22*(pair+16) +: 22];
+            end else begin : missing
+                assign upper_sum[pair] = 22'd0;
+            end
+        end
+    endgenerate
+
+    wire        late_half = dump_cycle[3];
+    wire [21:0] lower_dump = lower_sum[dump_phase];
+    wire [21:0] upper_dump = upper_sum[dump_phase];
+    wire        upper_exists = UPPER_LANES[dump_phase];
+
+    wire        dump0_valid = dump_active & (~late_half | upper_exists);
+    wire        dump1_valid = dump_active & (late_half | upper_exists);
+    wire [7:0]  dump0_addr = {late_half, dump_phase, dump_cycle[2:0]};
+    wire [7:0]  dump1_addr = {~late_half, dump_phase, dump_cycle[2:0]};
+    wire [21:0] dump0_sum = late_half ? upper_dump : lower_dump;
+    wire [21:0] dump1_sum = late_half ? lower_dump : upper_dump;
+
+    // Read-modify-write of each beam
+    reg  [23:0] captured_b0_k0;
+    reg  [23:0] captured_b0_k1;
+    reg  [23:0] captured_b1_k0;
+    reg  [23:0] captured_b1_k1;
+
+    wire        rmw0_read;
+    wire [7:0]  rmw0_read_addr;
+    wire        rmw0_write;
+    wire [7:0]  rmw0_write_addr;
+    wire [23:0] rmw0_write_data;
+    wire        rmw1_read;
+    wire [7:0]  rmw1_read_addr;
+    wire        rmw1_write;
+    wire [7:0]  rmw1_write_addr;
+    wire [23:0] rmw1_write_data;
+
+    profile_rmw u_rmw0 (
+        .clk(clk),
+        .rst_n(reset_n_q),
+        .dump_valid(dump0_valid),
+        .dump_first(dump_first),
+        .dump_addr(dump0_addr),
+        .dump_sum(dump0_sum),
+        .read_word(active_bank ? captured_b0_k1 : captured_b0_k0),
+        .read_enable(rmw0_read),
+        .read_addr(rmw0_read_addr),
+        .write_enable(rmw0_write),
+        .write_addr(rmw0_write_addr),
+        .write_data(rmw0_write_data)
+    );
+
+    profile_rmw u_rmw1 (
+        .clk(clk),
+        .rst_n(reset_n_q),
+        .dump_valid(dump1_valid),
+        .dump_first(dump_first),
+        .dump_addr(dump1_addr),
+        .dump_sum(dump1_sum),
+        .read_word(active_bank ? captured_b1_k1 : captured_b1_k0),
+        .read_enable(rmw1_read),
+        .read_addr(rmw1_read_addr),
+        .write_enable(rmw1_write),
+        .write_addr(rmw1_write_addr),
+        .write_data(rmw1_write_data)
+    );
+
+    // Profile read port
+    wire [3:0]  reader_enable;
+    wire [7:0]  reader_addr;
+    wire [23:0] reader_word;
+
+    profile_reader u_reader (
+        .clk(clk),
+        .read(read_q),
+        .bank(read_bank_q),
+        .addr(read_addr_q),
+        .word_b0_k0(captured_b0_k0),
+        .word_b0_k1(captured_b0_k1),
+        .word_b1_k0(captured_b1_k0),
+        .word_b1_k1(captured_b1_k1),
+        .read_enable(reader_enable),
+        .read_addr(reader_addr),
+        .profile_word(reader_word)
+    );
+
+    always @(posedge clk) begin
+        profile_data <= reader_word;
+    end
+
+    // Profile banks
+    // Port B serves the read-modify-write of the active bank first and the
+    // profile read port otherwise. A read of the active bank is undefined.
+    wire        rmw_read_b0_k0 = rmw0_read & ~active_bank;
+    wire        rmw_read_b0_k1 = rmw0_read & active_bank;
+    wire        rmw_read_b1_k0 = rmw1_read & ~active_bank;
+    wire        rmw_read_b1_k1 = rmw1_read & active_bank;
+    wire [23:0] read_data_b0_k0;
+    wire [23:0] read_data_b0_k1;
+    wire [23:0] read_data_b1_k0;
+    wire [23:0] read_data_b1_k1;
+
+    profile_ram u_profile_b0_k0 (
+        .clk(clk),
+        .write_enable(rmw0_write & ~active_bank),
+        .write_addr(rmw0_write_addr),
+        .write_data(rmw0_write_data),
+        .read_enable(rmw_read_b0_k0 | reader_enable[0]),
+        .read_addr(rmw_read_b0_k0 ? rmw0_read_addr : reader_addr),
+        .read_data(read_data_b0_k0)
+    );
+
+    profile_ram u_profile_b0_k1 (
+        .clk(clk),
+        .write_enable(rmw0_write & active_bank),
+        .write_addr(rmw0_write_addr),
+        .write_data(rmw0_write_data),
+        .read_enable(rmw_read_b0_k1 | reader_enable[1]),
+        .read_addr(rmw_read_b0_k1 ? rmw0_read_addr : reader_addr),
+        .read_data(read_data_b0_k1)
+    );
+
+    profile_ram u_profile_b1_k0 (
+        .clk(clk),
+        .write_enable(rmw1_write & ~active_bank),
+        .write_addr(rmw1_write_addr),
+        .write_data(rmw1_write_data),
+        .read_enable(rmw_read_b1_k0 | reader_enable[2]),
+        .read_addr(rmw_read_b1_k0 ? rmw1_read_addr : reader_addr),
+        .read_data(read_data_b1_k0)
+    );
+
+    profile_ram u_profile_b1_k1 (
+        .clk(clk),
+        .write_enable(rmw1_write & active_bank),
+        .write_addr(rmw1_write_addr),
+        .write_data(rmw1_write_data),
+        .read_enable(rmw_read_b1_k1 | reader_enable[3]),
+        .read_addr(rmw_read_b1_k1 ? rmw1_read_addr : reader_addr),
+        .read_data(read_data_b1_k1)
+    );
+
+    // Capture registers at the DOUT pins, nothing else in this cycle
+    always @(posedge clk) begin
+        captured_b0_k0 <= read_data_b0_k0;
+        captured_b0_k1 <= read_data_b0_k1;
+        captured_b1_k0 <= read_data_b1_k0;
+        captured_b1_k1 <= read_data_b1_k1;
+    end
+
+endmodule

@@ -1,0 +1,97 @@
+// Dump path of one local beam: the energy of each finished dwell goes into
+// the cell's profile word in the active bank. While the sum is squared, the
+// old word is read on port B, and the saturated total is written on port A
+// three cycles after the read. The first dwell of a job writes without reading.
+module profile_rmw (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        dump_valid,
+    input  wire        dump_first,
+    input  wire [7:0]  dump_addr,
+    input  wire [21:0] dump_sum,
+    input  wire [23:0] read_word,
+    output wire        read_enable,
+    output wire [7:0]  read_addr,
+    output reg         write_enable,
+    output reg  [7:0]  write_addr,
+    output reg  [23:0] write_data
+);
+
+    // Dump bus register at the far end of the lane columns
+    reg        dump_valid_q;
+    reg        dump_first_q;
+    reg [7:0]  dump_addr_q;
+    reg [21:0] dump_sum_q;
+
+    // Channel register beside the SRAMs, launching the read
+    reg        cross_valid;
+    reg        cross_first;
+    reg [7:0]  cross_addr;
+    reg [9:0]  magnitude_i;
+    reg [9:0]  magnitude_q;
+
+    // Squares
+    reg        square_valid;
+    reg        square_first;
+    reg [7:0]  square_addr;
+    reg [19:0] square_i;
+    reg [19:0] square_q;
+
+    // Energy, aligned with the captured read word
+    reg        energy_valid;
+    reg        energy_first;
+    reg [7:0]  energy_addr;
+    reg [20:0] energy;
+
+    // Parts of a sum lie within -992 to 992, so the magnitudes fit 10 bits
+    wire [10:0] dump_i = dump_sum_q[10:0];
+    wire [10:0] dump_q = dump_sum_q[21:11];
+    wire [9:0]  absolute_i = dump_i[10] ? 10'd0 - dump_i[9:0] : dump_i[9:0];
+    wire [9:0]  absolute_q = dump_q[10] ? 10'd0 - dump_q[9:0] : dump_q[9:0];
+
+    wire [23:0] old_word = energy_first ? 24'd0 : read_word;
+    wire [24:0] total = {4'd0, energy} + {1'b0, old_word};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            dump_valid_q <= 1'b0;
+            cross_valid <= 1'b0;
+            square_valid <= 1'b0;
+            energy_valid <= 1'b0;
+            write_enable <= 1'b0;
+        end else begin
+            dump_valid_q <= dump_valid;
+            cross_valid <= dump_valid_q;
+            square_valid <= cross_valid;
+            energy_valid <= square_valid;
+            write_enable <= energy_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        dump_first_q <= dump_first;
+        dump_addr_q <= dump_addr;
+        dump_sum_q <= dump_sum;
+
+        cross_first <= dump_first_q;
+        cross_addr <= dump_addr_q;
+        magnitude_i <= absolute_i;
+        magnitude_q <= absolute_q;
+
+        square_first <= cross_first;
+        square_addr <= cross_addr;
+        square_i <= magnitude_i * magnitude_i;
+        square_q <= magnitude_q * magnitude_q;
+
+        energy_first <= square_first;
+        energy_addr <= square_addr;
+        energy <= {1'b0, square_i} + {1'b0, square_q};
+
+        write_addr <= energy_addr;
+        write_data <= total[24] ? 24'hffffff : total[23:0];
+    end
+
+    assign read_enable = cross_valid & ~cross_first;
+    assign read_addr = cross_addr;
+
+endmodule
