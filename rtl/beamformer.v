@@ -1,0 +1,196 @@
+// Eight fixed beams from the eight antennas, an exact radix-2 spatial FFT.
+// Stage 1 takes the 4-point transforms of the even and the odd antennas.
+// Stage 2 combines them for the even beams and scales the odd transforms by
+// 181, and stage 3 applies (1 - j) and its quarter turns for the odd beams,
+// then rounds and clamps every beam to plus or minus 31.
+module beamformer (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+    input  wire         sample_valid,
+    input  wire [127:0] sample,
+    output reg          beam_valid,
+    output wire [95:0]  beam
+);
+
+    // Antenna samples
+    wire signed [7:0] in_i [0:7];
+    wire signed [7:0] in_q [0:7];
+
+    genvar a;
+    generate
+        for (a = 0; a < 8; a = a + 1) begin : g_antenna
+            assign in_i[a] = sample[16 * a + 7 : 16 * a];
+            assign in_q[a] = sample[16 * a + 15 : 16 * a + 8];
+        end
+    endgenerate
+
+    // Valid pipeline
+    reg stage1_valid;
+    reg stage2_valid;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage1_valid <= 1'b0;
+            stage2_valid <= 1'b0;
+            beam_valid <= 1'b0;
+        end else begin
+            stage1_valid <= sample_valid;
+            stage2_valid <= stage1_valid;
+            beam_valid <= stage2_valid;
+        end
+    end
+
+    // Stage clocks
+    wire stage1_clk;
+    wire stage2_clk;
+    wire stage3_clk;
+
+    clock_gate u_stage1_gate (
+        .clk(clk),
+        .enable(sample_valid),
+        .scan_en(scan_en),
+        .gated_clk(stage1_clk)
+    );
+
+    clock_gate u_stage2_gate (
+        .clk(clk),
+        .enable(stage1_valid),
+        .scan_en(scan_en),
+        .gated_clk(stage2_clk)
+    );
+
+    clock_gate u_stage3_gate (
+        .clk(clk),
+        .enable(stage2_valid),
+        .scan_en(scan_en),
+        .gated_clk(stage3_clk)
+    );
+
+    // Stage 1: 4-point transforms
+    // Index 0 to 3 holds the transform of antennas 0, 2, 4, 6 at bins 0 to 3,
+    // index 4 to 7 the same for antennas 1, 3, 5, 7.
+    reg signed [9:0] bin_i [0:7];
+    reg signed [9:0] bin_q [0:7];
+
+    genvar h;
+    generate
+        for (h = 0; h < 2; h = h + 1) begin : g_half
+            wire signed [8:0] sum_near_i = in_i[h] + in_i[h + 4];
+            wire signed [8:0] sum_near_q = in_q[h] + in_q[h + 4];
+            wire signed [8:0] diff_near_i = in_i[h] - in_i[h + 4];
+            wire signed [8:0] diff_near_q = in_q[h] - in_q[h + 4];
+            wire signed [8:0] sum_far_i = in_i[h + 2] + in_i[h + 6];
+            wire signed [8:0] sum_far_q = in_q[h + 2] + in_q[h + 6];
+            wire signed [8:0] diff_far_i = in_i[h + 2] - in_i[h + 6];
+            wire signed [8:0] diff_far_q = in_q[h + 2] - in_q[h + 6];
+
+            always @(posedge stage1_clk) begin
+                bin_i[4 * h] <= sum_near_i + sum_far_i;
+                bin_q[4 * h] <= sum_near_q + sum_far_q;
+                bin_i[4 * h + 1] <= diff_near_i + diff_far_q;
+                bin_q[4 * h + 1] <= diff_near_q - diff_far_i;
+                bin_i[4 * h + 2] <= sum_near_i - sum_far_i;
+                bin_q[4 * h + 2] <= sum_near_q - sum_far_q;
+                bin_i[4 * h + 3] <= diff_near_i - diff_far_q;
+                bin_q[4 * h + 3] <= diff_near_q + diff_far_i;
+            end
+        end
+    endgenerate
+
+    // Stage 2: even beams whole, odd beams scaled
+    // An even beam is 256 times an exact sum, so only that sum is kept.
+    reg signed [10:0] even_i [0:3];
+    reg signed [10:0] even_q [0:3];
+    reg signed [9:0]  base_i [0:1];
+    reg signed [9:0]  base_q [0:1];
+    reg signed [17:0] scaled_i [0:1];
+    reg signed [17:0] scaled_q [0:1];
+
+    always @(posedge stage2_clk) begin
+        even_i[0] <= bin_i[0] + bin_i[4];
+        even_q[0] <= bin_q[0] + bin_q[4];
+        even_i[1] <= bin_i[2] + bin_q[6];
+        even_q[1] <= bin_q[2] - bin_i[6];
+        even_i[2] <= bin_i[0] - bin_i[4];
+        even_q[2] <= bin_q[0] - bin_q[4];
+        even_i[3] <= bin_i[2] - bin_q[6];
+        even_q[3] <= bin_q[2] + bin_i[6];
+        base_i[0] <= bin_i[1];
+        base_q[0] <= bin_q[1];
+        base_i[1] <= bin_i[3];
+        base_q[1] <= bin_q[3];
+        scaled_i[0] <= bin_i[5] * 18'sd181;
+        scaled_q[0] <= bin_q[5] * 18'sd181;
+        scaled_i[1] <= bin_i[7] * 18'sd181;
+        scaled_q[1] <= bin_q[7] * 18'sd181;
+    end
+
+    // Stage 3: odd beam twiddles, rounding and clamping
+    // Odd beam 2q+1 adds (1 - j)(-j)^q times the scaled bin to 256 times the
+    // even-antenna bin, at full precision, and only then rounds.
+    wire signed [19:0] base_wide_i [0:1];
+    wire signed [19:0] base_wide_q [0:1];
+    wire signed [19:0] scaled_wide_i [0:1];
+    wire signed [19:0] scaled_wide_q [0:1];
+    wire signed [19:0] odd_i [0:3];
+    wire signed [19:0] odd_q [0:3];
+
+    genvar m;
+    generate
+        for (m = 0; m < 2; m = m + 1) begin : g_odd_bin
+            assign base_wide_i[m] = {{2{base_i[m][9]}}, base_i[m], 8'd0};
+            assign base_wide_q[m] = {{2{base_q[m][9]}}, base_q[m], 8'd0};
+            assign scaled_wide_i[m] = {{2{scaled_i[m][17]}}, scaled_i[m]};
+            assign scaled_wide_q[m] = {{2{scaled_q[m][17]}}, scaled_q[m]};
+        end
+    endgenerate
+
+    assign odd_i[0] = base_wide_i[0] + scaled_wide_i[0] + scaled_wide_q[0];
+    assign odd_q[0] = base_wide_q[0] + scaled_wide_q[0] - scaled_wide_i[0];
+    assign odd_i[1] = base_wide_i[1] + scaled_wide_q[1] - scaled_wide_i[1];
+    assign odd_q[1] = base_wide_q[1] - scaled_wide_i[1] - scaled_wide_q[1];
+    assign odd_i[2] = base_wide_i[0] - scaled_wide_i[0] - scaled_wide_q[0];
+    assign odd_q[2] = base_wide_q[0] + scaled_wide_i[0] - scaled_wide_q[0];
+    assign odd_i[3] = base_wide_i[1] + scaled_wide_i[1] - scaled_wide_q[1];
+    assign odd_q[3] = base_wide_q[1] + scaled_wide_i[1] + scaled_wide_q[1];
+
+    reg [5:0] beam_i [0:7];
+    reg [5:0] beam_q [0:7];
+
+    genvar b;
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : g_beam_pair
+            // Only the bits above the rounding point are kept
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire signed [11:0] even_round_i = {even_i[b][10], even_i[b]} + 12'sd8;
+            wire signed [11:0] even_round_q = {even_q[b][10], even_q[b]} + 12'sd8;
+            wire signed [19:0] odd_round_i = odd_i[b] + 20'sd2048;
+            wire signed [19:0] odd_round_q = odd_q[b] + 20'sd2048;
+            /* verilator lint_on UNUSEDSIGNAL */
+
+            always @(posedge stage3_clk) begin
+                beam_i[2 * b] <= clamp_beam(even_round_i[11:4]);
+                beam_q[2 * b] <= clamp_beam(even_round_q[11:4]);
+                beam_i[2 * b + 1] <= clamp_beam(odd_round_i[19:12]);
+                beam_q[2 * b + 1] <= clamp_beam(odd_round_q[19:12]);
+            end
+
+            assign beam[24 * b + 11 : 24 * b] = {beam_q[2 * b], beam_i[2 * b]};
+            assign beam[24 * b + 23 : 24 * b + 12] = {beam_q[2 * b + 1], beam_i[2 * b + 1]};
+        end
+    endgenerate
+
+    function [5:0] clamp_beam;
+        input [7:0] value;
+        begin
+            if (!value[7] && (value[6:5] != 2'b00))
+                clamp_beam = 6'd31;
+            else if (value[7] && (value[6:5] != 2'b11 || value[5:0] == 6'b100000))
+                clamp_beam = 6'b100001;
+            else
+                clamp_beam = value[5:0];
+        end
+    endfunction
+
+endmodule
