@@ -336,10 +336,14 @@ after reset.
 
 A job's first sample is the first north sample to arrive once its code
 generator has been brought to the job's phase and the code windows have been
-refilled. ``JOB_START`` gives its frame sample index ``n0``. A job that follows
-another back to back starts between 8 and 12 samples after the previous job's
-last sample, with samples 16 to 18 cycles apart. A job that finds the searcher
-idle starts within 1,500 cycles of its push, or of ``RUN`` being set.
+refilled. ``JOB_START`` gives its frame sample index ``n0``. Bringing a
+generator to its phase takes at most 1,250 cycles from the moment the job is
+taken from the queue, which is when the job before it starts, or at once when
+the searcher is idle. A job whose generator is ready when the job before it
+ends starts 8 to 12 samples after that job's last sample (its first sample is
+the 8th to the 12th sample after it), with samples 16 to 18 cycles apart. A
+job that finds the searcher idle starts within 1,500 cycles of the latest of
+its push, ``RUN`` being set and the first slot load of the timebase.
 
 A job integrates ``16 * dwells + 15`` samples, job samples ``j = 0`` to
 ``16 * dwells + 14``, whose frame indices are ``n0 + j`` modulo 76,800 whatever

@@ -92,7 +92,8 @@ is ``L = floor(d / 8)`` and its dwell phase ``g = L mod 16``. Dwell ``w`` (0 to
    S[w] = sum of p over job samples j = g + 16 w to g + 16 w + 15
 
 whose parts lie within plus or minus 992, so 11 bits each. Its energy is
-``E[w] = Re(S[w])^2 + Im(S[w])^2``, at most 1,968,128 (21 bits). The profile
+``E[w] = Re(S[w])^2 + Im(S[w])^2``. Since no product is larger than 62 in
+magnitude, the energy is at most 984,064 (20 bits). The profile
 word of the cell is the 24-bit saturating sum
 
 .. code-block:: text
@@ -123,8 +124,9 @@ two beams. During the 16 cycles after a sample reaches the lanes, each lane
 updates one cell a cycle, so a partition makes ``LANES`` hypothesis updates a
 cycle and covers ``16 * LANES`` cells in 16 of the 17.9 cycles of a sample.
 Over a run of back-to-back jobs the rate is lower by the job overhead, which is
-the 15-sample stagger of the dwells and the gap of 8 to 12 samples between
-jobs. With ``D`` dwells a job takes ``16 D + 15`` samples plus the gap, so a
+the 15-sample stagger of the dwells and the gap between jobs (the next
+job's first sample is 8 to 12 samples after the previous job's last
+sample). With ``D`` dwells a job takes ``16 D + 15`` samples plus the gap, so a
 partition's rate over a run is about
 
 .. code-block:: text
