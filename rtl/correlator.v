@@ -113,32 +113,37 @@ module correlator (
     wire [6:0]  beam1_a = {sample_q[17], sample_q[17:12]} + {sample_q[23], sample_q[23:18]};
     wire [6:0]  beam1_b = {sample_q[17], sample_q[17:12]} - {sample_q[23], sample_q[23:18]};
 
+    // Lanes 16 and up take the beams in the opposite order
+    wire [13:0] lower_terms = next_cycle[3] ? {beam1_b, beam1_a} : {beam0_b, beam0_a};
+    wire [13:0] upper_terms = next_cycle[3] ? {beam0_b, beam0_a} : {beam1_b, beam1_a};
+
     // Lane groups and lanes
     wire [4*GROUPS-1:0] group_cell_select;
     wire [4*GROUPS-1:0] group_dwell_phase;
     wire [3*GROUPS-1:0] group_chip_select;
     wire [7*GROUPS-1:0] group_sum_a;
     wire [7*GROUPS-1:0] group_sum_b;
+    wire [7*GROUPS-1:0] group_inverted_a;
+    wire [7*GROUPS-1:0] group_inverted_b;
     wire [22*LANES-1:0] lane_sum;
 
     genvar g;
     genvar lane;
     generate
         for (g = 0; g < GROUPS; g = g + 1) begin : group
-            lane_broadcast #(
-                .UPPER(g * GROUP_LANES >= 16)
-            ) u_broadcast (
+            lane_broadcast u_broadcast (
                 .clk(clk),
                 .next_cycle(next_cycle),
                 .next_phase(next_phase),
                 .next_chip_select(next_chip_select),
-                .beam0_terms({beam0_b, beam0_a}),
-                .beam1_terms({beam1_b, beam1_a}),
+                .next_terms((g * GROUP_LANES >= 16) ? upper_terms : lower_terms),
                 .cell_select(group_cell_select[4*g +: 4]),
                 .dwell_phase(group_dwell_phase[4*g +: 4]),
                 .chip_select(group_chip_select[3*g +: 3]),
                 .sum_a(group_sum_a[7*g +: 7]),
-                .sum_b(group_sum_b[7*g +: 7])
+                .sum_b(group_sum_b[7*g +: 7]),
+                .inverted_a(group_inverted_a[7*g +: 7]),
+                .inverted_b(group_inverted_b[7*g +: 7])
             );
         end
 
@@ -155,6 +160,8 @@ module correlator (
                 .chips(window[8*lane +: 10]),
                 .sum_a(group_sum_a[7*(lane/GROUP_LANES) +: 7]),
                 .sum_b(group_sum_b[7*(lane/GROUP_LANES) +: 7]),
+                .inverted_a(group_inverted_a[7*(lane/GROUP_LANES) +: 7]),
+                .inverted_b(group_inverted_b[7*(lane/GROUP_LANES) +: 7]),
                 .cell_sum(lane_sum[22*lane +: 22])
             );
         end
@@ -163,24 +170,73 @@ module correlator (
     // Dump bus
     // Lanes L and L + 16 end their dwells in the same sample. Lane L dumps beam 0
     // in the first eight cycles and beam 1 in the last eight, lane L + 16 the other way.
-    wire [21:0] lower_sum [0:15];
-    wire [21:0] upper_sum [0:15];
+    // The dump select uses the kit's four-input mux like the lanes' read port.
+    wire [22*4*GROUPS-1:0] padded_sum;
+    wire [21:0]            lower_dump;
+    wire [21:0]            upper_dump;
 
-    genvar pair;
+    genvar b;
+    genvar q;
     generate
-        for (pair = 0; pair < 16; pair = pair + 1) begin : pairs
-            assign lower_sum[pair] = lane_sum[22*pair +: 22];
-            if (pair + 16 < LANES) begin : upper
-                assign upper_sum[pair] = lane_sum[22*(pair+16) +: 22];
-            end else begin : missing
-                assign upper_sum[pair] = 22'd0;
+        if (LANES % 4 != 0) begin : padding
+            assign padded_sum = {{22*(4*GROUPS-LANES){1'b0}}, lane_sum};
+        end else begin : full
+            assign padded_sum = lane_sum;
+        end
+
+        for (b = 0; b < 22; b = b + 1) begin : dump_bit
+            wire [3:0] lower_quarter;
+            wire [3:0] upper_quarter;
+
+            for (q = 0; q < 4; q = q + 1) begin : quarter
+                sg13g2_mux4_1 u_lower (
+                    .A0(padded_sum[22*(4*q)+b]),
+                    .A1(padded_sum[22*(4*q+1)+b]),
+                    .A2(padded_sum[22*(4*q+2)+b]),
+                    .A3(padded_sum[22*(4*q+3)+b]),
+                    .S0(dump_phase[0]),
+                    .S1(dump_phase[1]),
+                    .X(lower_quarter[q])
+                );
+
+                if (16 + 4*q < LANES) begin : upper
+                    sg13g2_mux4_1 u_upper (
+                        .A0(padded_sum[22*(16+4*q)+b]),
+                        .A1(padded_sum[22*(16+4*q+1)+b]),
+                        .A2(padded_sum[22*(16+4*q+2)+b]),
+                        .A3(padded_sum[22*(16+4*q+3)+b]),
+                        .S0(dump_phase[0]),
+                        .S1(dump_phase[1]),
+                        .X(upper_quarter[q])
+                    );
+                end else begin : missing
+                    assign upper_quarter[q] = 1'b0;
+                end
             end
+
+            sg13g2_mux4_1 u_lower (
+                .A0(lower_quarter[0]),
+                .A1(lower_quarter[1]),
+                .A2(lower_quarter[2]),
+                .A3(lower_quarter[3]),
+                .S0(dump_phase[2]),
+                .S1(dump_phase[3]),
+                .X(lower_dump[b])
+            );
+
+            sg13g2_mux4_1 u_upper (
+                .A0(upper_quarter[0]),
+                .A1(upper_quarter[1]),
+                .A2(upper_quarter[2]),
+                .A3(upper_quarter[3]),
+                .S0(dump_phase[2]),
+                .S1(dump_phase[3]),
+                .X(upper_dump[b])
+            );
         end
     endgenerate
 
     wire        late_half = dump_cycle[3];
-    wire [21:0] lower_dump = lower_sum[dump_phase];
-    wire [21:0] upper_dump = upper_sum[dump_phase];
     wire        upper_exists = UPPER_LANES[dump_phase];
 
     wire        dump0_valid = dump_active & (~late_half | upper_exists);

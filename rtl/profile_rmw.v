@@ -49,6 +49,25 @@ module profile_rmw (
     wire [9:0]  absolute_i = dump_i[10] ? 10'd0 - dump_i[9:0] : dump_i[9:0];
     wire [9:0]  absolute_q = dump_q[10] ? 10'd0 - dump_q[9:0] : dump_q[9:0];
 
+    // Square with each cross product x_i x_j (i < j) taken once at double weight
+    function [19:0] square;
+        input [9:0] x;
+        integer i;
+        integer j;
+        reg [19:0] row;
+        begin
+            square = 20'd0;
+            for (i = 0; i < 10; i = i + 1) begin
+                row = 20'd0;
+                row[2*i] = x[i];
+                for (j = i + 1; j < 10; j = j + 1) begin
+                    row[i+j+1] = x[i] & x[j];
+                end
+                square = square + row;
+            end
+        end
+    endfunction
+
     wire [23:0] old_word = energy_first ? 24'd0 : read_word;
     wire [24:0] total = {4'd0, energy} + {1'b0, old_word};
 
@@ -80,8 +99,8 @@ module profile_rmw (
 
         square_first <= cross_first;
         square_addr <= cross_addr;
-        square_i <= magnitude_i * magnitude_i;
-        square_q <= magnitude_q * magnitude_q;
+        square_i <= square(magnitude_i);
+        square_q <= square(magnitude_q);
 
         energy_first <= square_first;
         energy_addr <= square_addr;
