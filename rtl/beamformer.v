@@ -1,8 +1,9 @@
 // Eight fixed beams from the eight antennas, an exact radix-2 spatial FFT.
 // Stage 1 takes the 4-point transforms of the even and the odd antennas.
-// Stage 2 combines them for the even beams and scales the odd transforms by
-// 181, and stage 3 applies (1 - j) and its quarter turns for the odd beams,
-// then rounds and clamps every beam to plus or minus 31.
+// Stage 2 combines them for the even beams and multiplies the odd antennas'
+// bins 1 and 3 by 181 (1 - j). Stage 3 adds quarter turns of those products
+// to the even antennas' bins for the odd beams, then rounds and clamps every
+// beam to plus or minus 31.
 module beamformer (
     input  wire         clk,
     input  wire         rst_n,
@@ -99,13 +100,23 @@ module beamformer (
     endgenerate
 
     // Stage 2: even beams whole, odd beams scaled
-    // An even beam is 256 times an exact sum, so only that sum is kept.
+    // An even beam is 256 times an exact sum, so only that sum is kept. The
+    // even-antenna bins of the odd beams take the rounding offset (2048 / 256)
+    // here, so stage 3 needs one addition per part.
     reg signed [10:0] even_i [0:3];
     reg signed [10:0] even_q [0:3];
-    reg signed [9:0]  base_i [0:1];
-    reg signed [9:0]  base_q [0:1];
-    reg signed [17:0] scaled_i [0:1];
-    reg signed [17:0] scaled_q [0:1];
+    reg signed [10:0] base_i [0:1];
+    reg signed [10:0] base_q [0:1];
+    reg signed [18:0] scaled_sum [0:1];
+    reg signed [18:0] scaled_diff [0:1];
+
+    wire signed [10:0] odd_sum [0:1];
+    wire signed [10:0] odd_diff [0:1];
+
+    assign odd_sum[0] = bin_i[5] + bin_q[5];
+    assign odd_diff[0] = bin_q[5] - bin_i[5];
+    assign odd_sum[1] = bin_i[7] + bin_q[7];
+    assign odd_diff[1] = bin_q[7] - bin_i[7];
 
     always @(posedge stage2_clk) begin
         even_i[0] <= bin_i[0] + bin_i[4];
@@ -116,44 +127,47 @@ module beamformer (
         even_q[2] <= bin_q[0] - bin_q[4];
         even_i[3] <= bin_i[2] - bin_q[6];
         even_q[3] <= bin_q[2] + bin_i[6];
-        base_i[0] <= bin_i[1];
-        base_q[0] <= bin_q[1];
-        base_i[1] <= bin_i[3];
-        base_q[1] <= bin_q[3];
-        scaled_i[0] <= bin_i[5] * 18'sd181;
-        scaled_q[0] <= bin_q[5] * 18'sd181;
-        scaled_i[1] <= bin_i[7] * 18'sd181;
-        scaled_q[1] <= bin_q[7] * 18'sd181;
+        base_i[0] <= bin_i[1] + 11'sd8;
+        base_q[0] <= bin_q[1] + 11'sd8;
+        base_i[1] <= bin_i[3] + 11'sd8;
+        base_q[1] <= bin_q[3] + 11'sd8;
+        scaled_sum[0] <= odd_sum[0] * 19'sd181;
+        scaled_diff[0] <= odd_diff[0] * 19'sd181;
+        scaled_sum[1] <= odd_sum[1] * 19'sd181;
+        scaled_diff[1] <= odd_diff[1] * 19'sd181;
     end
 
     // Stage 3: odd beam twiddles, rounding and clamping
-    // Odd beam 2q+1 adds (1 - j)(-j)^q times the scaled bin to 256 times the
-    // even-antenna bin, at full precision, and only then rounds.
+    // Beam 2q+1 adds (-j)^q times the scaled product to 256 times the even
+    // bin at full precision.
     wire signed [19:0] base_wide_i [0:1];
     wire signed [19:0] base_wide_q [0:1];
-    wire signed [19:0] scaled_wide_i [0:1];
-    wire signed [19:0] scaled_wide_q [0:1];
+    wire signed [19:0] sum_wide [0:1];
+    wire signed [19:0] diff_wide [0:1];
+    // Only the bits above the rounding point are kept
+    /* verilator lint_off UNUSEDSIGNAL */
     wire signed [19:0] odd_i [0:3];
     wire signed [19:0] odd_q [0:3];
+    /* verilator lint_on UNUSEDSIGNAL */
 
     genvar m;
     generate
         for (m = 0; m < 2; m = m + 1) begin : g_odd_bin
-            assign base_wide_i[m] = {{2{base_i[m][9]}}, base_i[m], 8'd0};
-            assign base_wide_q[m] = {{2{base_q[m][9]}}, base_q[m], 8'd0};
-            assign scaled_wide_i[m] = {{2{scaled_i[m][17]}}, scaled_i[m]};
-            assign scaled_wide_q[m] = {{2{scaled_q[m][17]}}, scaled_q[m]};
+            assign base_wide_i[m] = {base_i[m][10], base_i[m], 8'd0};
+            assign base_wide_q[m] = {base_q[m][10], base_q[m], 8'd0};
+            assign sum_wide[m] = {scaled_sum[m][18], scaled_sum[m]};
+            assign diff_wide[m] = {scaled_diff[m][18], scaled_diff[m]};
         end
     endgenerate
 
-    assign odd_i[0] = base_wide_i[0] + scaled_wide_i[0] + scaled_wide_q[0];
-    assign odd_q[0] = base_wide_q[0] + scaled_wide_q[0] - scaled_wide_i[0];
-    assign odd_i[1] = base_wide_i[1] + scaled_wide_q[1] - scaled_wide_i[1];
-    assign odd_q[1] = base_wide_q[1] - scaled_wide_i[1] - scaled_wide_q[1];
-    assign odd_i[2] = base_wide_i[0] - scaled_wide_i[0] - scaled_wide_q[0];
-    assign odd_q[2] = base_wide_q[0] + scaled_wide_i[0] - scaled_wide_q[0];
-    assign odd_i[3] = base_wide_i[1] + scaled_wide_i[1] - scaled_wide_q[1];
-    assign odd_q[3] = base_wide_q[1] + scaled_wide_i[1] + scaled_wide_q[1];
+    assign odd_i[0] = base_wide_i[0] + sum_wide[0];
+    assign odd_q[0] = base_wide_q[0] + diff_wide[0];
+    assign odd_i[1] = base_wide_i[1] + diff_wide[1];
+    assign odd_q[1] = base_wide_q[1] - sum_wide[1];
+    assign odd_i[2] = base_wide_i[0] - sum_wide[0];
+    assign odd_q[2] = base_wide_q[0] - diff_wide[0];
+    assign odd_i[3] = base_wide_i[1] - diff_wide[1];
+    assign odd_q[3] = base_wide_q[1] + sum_wide[1];
 
     reg [5:0] beam_i [0:7];
     reg [5:0] beam_q [0:7];
@@ -161,19 +175,16 @@ module beamformer (
     genvar b;
     generate
         for (b = 0; b < 4; b = b + 1) begin : g_beam_pair
-            // Only the bits above the rounding point are kept
             /* verilator lint_off UNUSEDSIGNAL */
             wire signed [11:0] even_round_i = {even_i[b][10], even_i[b]} + 12'sd8;
             wire signed [11:0] even_round_q = {even_q[b][10], even_q[b]} + 12'sd8;
-            wire signed [19:0] odd_round_i = odd_i[b] + 20'sd2048;
-            wire signed [19:0] odd_round_q = odd_q[b] + 20'sd2048;
             /* verilator lint_on UNUSEDSIGNAL */
 
             always @(posedge stage3_clk) begin
                 beam_i[2 * b] <= clamp_beam(even_round_i[11:4]);
                 beam_q[2 * b] <= clamp_beam(even_round_q[11:4]);
-                beam_i[2 * b + 1] <= clamp_beam(odd_round_i[19:12]);
-                beam_q[2 * b + 1] <= clamp_beam(odd_round_q[19:12]);
+                beam_i[2 * b + 1] <= clamp_beam(odd_i[b][19:12]);
+                beam_q[2 * b + 1] <= clamp_beam(odd_q[b][19:12]);
             end
 
             assign beam[24 * b + 11 : 24 * b] = {beam_q[2 * b], beam_i[2 * b]};
