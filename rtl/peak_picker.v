@@ -1,8 +1,9 @@
 // Peak picker. After job_done it reads the job's bank in all four partitions,
 // one word a cycle each, local beam 0 then 1 and delays upwards, and keeps a
-// sorted list of the eight best cells per partition. The four lists are then
-// merged one cell a cycle, best first, and the cells that reach the job's
-// threshold leave as result words, the last one flagged.
+// sorted list of the eight best cells per partition. Lists 1 to 3 are then
+// inserted into list 0 one cell a cycle, which leaves the job's eight best
+// cells there, and those that reach the threshold leave as result words in
+// rank order, the last one flagged.
 module peak_picker #(
     parameter READ_LATENCY = 7
 ) (
@@ -94,11 +95,16 @@ module peak_picker #(
         in_energy <= {profile_data3, profile_data2, profile_data1, profile_data0};
     end
 
-    // Merge control
-    reg       merge_active;
-    reg [2:0] merge_step;
-    reg       cand_valid;
-    reg       cand_final;
+    // Merge control. Steps 0 to 23 drain lists 1 to 3 into list 0, worst
+    // cell first, and steps 24 to 31 read list 0 out, best cell first.
+    reg        merge_active;
+    reg  [4:0] merge_step;
+    reg        cand_valid;
+    reg        cand_final;
+
+    wire       readout = merge_active & merge_step[4] & merge_step[3];
+    wire       drain = merge_active & ~(merge_step[4] & merge_step[3]);
+    wire [1:0] drain_part = merge_step[4:3] + 2'd1;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -110,77 +116,124 @@ module peak_picker #(
         end else begin
             if (in_last)
                 merge_active <= 1'b1;
-            else if (merge_step == 3'd7)
+            else if (merge_step == 5'd31)
                 merge_active <= 1'b0;
 
-            cand_valid <= merge_active;
+            cand_valid <= readout;
         end
     end
 
     always @(posedge clk) begin
         if (in_last)
-            merge_step <= 3'd0;
+            merge_step <= 5'd0;
         else if (merge_active)
-            merge_step <= merge_step + 3'd1;
+            merge_step <= merge_step + 5'd1;
 
-        cand_final <= merge_step == 3'd7;
+        cand_final <= merge_step == 5'd31;
     end
 
     // Sorted lists, eight slots per partition with slot 0 the best. A slot
-    // holds {filled, energy} and the cell address {local beam, delay}. Within
-    // a partition the scan order is also the tie-break order, so a new word
-    // goes above a slot only when its energy is strictly greater.
+    // holds {filled, energy} and the cell address {local beam, delay}, and
+    // list 0 also the partition of its cell. Within a partition the scan
+    // order is also the tie-break order, so a scanned word goes above a slot
+    // only when its energy is strictly greater.
     reg  [32 * 25 - 1:0] list_value;
     reg  [32 * 9 - 1:0]  list_cell;
+    reg  [8 * 2 - 1:0]   list_part;
     wire [32 * 25 - 1:0] value_next;
     wire [32 * 9 - 1:0]  cell_next;
-    wire [3:0]           winner;
+    wire [8 * 2 - 1:0]   part_next;
+
+    // Bottom slot of the list being drained
+    reg  [23:0] drain_energy;
+    reg  [8:0]  drain_cell;
+    wire [1:0]  offer_part = drain ? drain_part : 2'd0;
+
+    always @(*) begin
+        case (drain_part)
+            2'd1: begin
+                drain_energy = list_value[25 * 15 +: 24];
+                drain_cell = list_cell[9 * 15 +: 9];
+            end
+            2'd2: begin
+                drain_energy = list_value[25 * 23 +: 24];
+                drain_cell = list_cell[9 * 23 +: 9];
+            end
+            default: begin
+                drain_energy = list_value[25 * 31 +: 24];
+                drain_cell = list_cell[9 * 31 +: 9];
+            end
+        endcase
+    end
 
     genvar p;
     genvar i;
     generate
         for (p = 0; p < 4; p = p + 1) begin : list
-            wire [24:0] arriving = {1'b1, in_energy[24 * p +: 24]};
+            wire        offer;
+            wire [23:0] offer_energy;
+            wire [8:0]  offer_cell;
             wire [7:0]  above;
-            wire        pop = merge_active & winner[p];
+            wire        shift_all = drain & (drain_part == p);
+
+            // List 0 takes the drained cells after its own scan
+            if (p == 0) begin : merged
+                assign offer = in_valid | drain;
+                assign offer_energy = drain ? drain_energy : in_energy[23:0];
+                assign offer_cell = drain ? drain_cell : in_cell;
+            end else begin : scanned
+                assign offer = in_valid;
+                assign offer_energy = in_energy[24 * p +: 24];
+                assign offer_cell = in_cell;
+            end
 
             for (i = 0; i < 8; i = i + 1) begin : slot
                 wire [24:0] value = list_value[25 * (8 * p + i) +: 25];
                 wire [8:0]  location = list_cell[9 * (8 * p + i) +: 9];
+                wire        take = (offer & above[i]) | shift_all;
                 wire [24:0] value_in;
                 wire [8:0]  cell_in;
-                wire [24:0] value_below;
-                wire [8:0]  cell_below;
 
-                assign above[i] = arriving > value;
+                // A drained cell ranks above an equal one of its own
+                // partition, which came out of the list before it and so
+                // has the higher delay or beam. That is the extra low bit.
+                if (p == 0) begin : ranked
+                    wire [1:0] part = list_part[2 * i +: 2];
+                    wire       tie_wins = drain & (part == drain_part);
 
-                // Slot i takes the new word, or the content of slot i - 1
-                // when the new word goes higher up
-                if (i == 0) begin : top
-                    assign value_in = arriving;
-                    assign cell_in = in_cell;
-                end else begin : shifted
-                    assign value_in = above[i - 1] ? list_value[25 * (8 * p + i - 1) +: 25] : arriving;
-                    assign cell_in = above[i - 1] ? list_cell[9 * (8 * p + i - 1) +: 9] : in_cell;
+                    assign above[i] = {1'b1, offer_energy, tie_wins} > {value, 1'b0};
+                end else begin : plain
+                    assign above[i] = {1'b1, offer_energy} > value;
                 end
 
-                if (i == 7) begin : bottom
-                    assign value_below = value;
-                    assign cell_below = location;
-                end else begin : inner
-                    assign value_below = list_value[25 * (8 * p + i + 1) +: 25];
-                    assign cell_below = list_cell[9 * (8 * p + i + 1) +: 9];
+                // Slot i takes the offered word, or the content of slot
+                // i - 1 when the offered word goes higher up
+                if (i == 0) begin : top
+                    assign value_in = {1'b1, offer_energy};
+                    assign cell_in = offer_cell;
+
+                    if (p == 0) begin : top_part
+                        assign part_next[1:0] = take ? offer_part : list_part[1:0];
+                    end
+                end else begin : shifted
+                    wire from_above = above[i - 1] | shift_all;
+
+                    assign value_in = from_above ? list_value[25 * (8 * p + i - 1) +: 25] : {1'b1, offer_energy};
+                    assign cell_in = from_above ? list_cell[9 * (8 * p + i - 1) +: 9] : offer_cell;
+
+                    if (p == 0) begin : shifted_part
+                        assign part_next[2 * i +: 2] =
+                            !take ? list_part[2 * i +: 2] :
+                            from_above ? list_part[2 * (i - 1) +: 2] :
+                            offer_part;
+                    end
                 end
 
                 assign value_next[25 * (8 * p + i) +: 25] =
                     job_done ? {1'b0, value[23:0]} :
-                    (in_valid & above[i]) ? value_in :
-                    pop ? value_below :
+                    take ? value_in :
                     value;
-                assign cell_next[9 * (8 * p + i) +: 9] =
-                    (in_valid & above[i]) ? cell_in :
-                    pop ? cell_below :
-                    location;
+                assign cell_next[9 * (8 * p + i) +: 9] = take ? cell_in : location;
             end
         end
     endgenerate
@@ -188,49 +241,37 @@ module peak_picker #(
     always @(posedge clk) begin
         list_value <= value_next;
         list_cell <= cell_next;
+        list_part <= part_next;
     end
 
-    // Merge of the list heads. Every list holds eight cells and only eight
-    // are taken, so no head is empty while the merge runs. On equal energy
-    // the lower partition wins, because its beams are the lower ones.
-    wire [23:0] head0 = list_value[25 * 0 +: 24];
-    wire [23:0] head1 = list_value[25 * 8 +: 24];
-    wire [23:0] head2 = list_value[25 * 16 +: 24];
-    wire [23:0] head3 = list_value[25 * 24 +: 24];
-    wire [8:0]  head_cell0 = list_cell[9 * 0 +: 9];
-    wire [8:0]  head_cell1 = list_cell[9 * 8 +: 9];
-    wire [8:0]  head_cell2 = list_cell[9 * 16 +: 9];
-    wire [8:0]  head_cell3 = list_cell[9 * 24 +: 9];
+    // Read-out of list 0, best first
+    reg [23:5] out_energy;
+    reg [8:0]  out_cell;
+    reg [1:0]  out_part;
+    integer    k;
 
-    wire wins01 = head0 >= head1;
-    wire wins02 = head0 >= head2;
-    wire wins03 = head0 >= head3;
-    wire wins12 = head1 >= head2;
-    wire wins13 = head1 >= head3;
-    wire wins23 = head2 >= head3;
-
-    assign winner[0] = wins01 & wins02 & wins03;
-    assign winner[1] = ~wins01 & wins12 & wins13;
-    assign winner[2] = ~wins02 & ~wins12 & wins23;
-    assign winner[3] = ~wins03 & ~wins13 & ~wins23;
+    always @(*) begin
+        out_energy = list_value[23:5];
+        out_cell = list_cell[8:0];
+        out_part = list_part[1:0];
+        for (k = 1; k < 8; k = k + 1) begin
+            if (merge_step[2:0] == k[2:0]) begin
+                out_energy = list_value[25 * k + 5 +: 19];
+                out_cell = list_cell[9 * k +: 9];
+                out_part = list_part[2 * k +: 2];
+            end
+        end
+    end
 
     reg [18:0] cand_energy;
     reg [2:0]  cand_beam;
     reg [7:0]  cand_delay;
 
-    wire [8:0] winner_cell = ({9{winner[0]}} & head_cell0)
-                           | ({9{winner[1]}} & head_cell1)
-                           | ({9{winner[2]}} & head_cell2)
-                           | ({9{winner[3]}} & head_cell3);
-
     always @(posedge clk) begin
-        if (merge_active) begin
-            cand_energy <= ({19{winner[0]}} & head0[23:5])
-                         | ({19{winner[1]}} & head1[23:5])
-                         | ({19{winner[2]}} & head2[23:5])
-                         | ({19{winner[3]}} & head3[23:5]);
-            cand_beam <= {winner[3] | winner[2], winner[3] | winner[1], winner_cell[8]};
-            cand_delay <= winner_cell[7:0];
+        if (readout) begin
+            cand_energy <= out_energy;
+            cand_beam <= {out_part, out_cell[8]};
+            cand_delay <= out_cell[7:0];
         end
     end
 
