@@ -69,35 +69,61 @@ module beamformer (
     );
 
     // Stage 1: 4-point transforms
-    // Index 0 to 3 holds the transform of antennas 0, 2, 4, 6 at bins 0 to 3,
-    // index 4 to 7 the same for antennas 1, 3, 5, 7.
-    reg signed [9:0] bin_i [0:7];
-    reg signed [9:0] bin_q [0:7];
+    // bin 0 to 3 hold the transform of antennas 0, 2, 4, 6 at bins 0 to 3,
+    // bin 4 and 5 that of antennas 1, 3, 5, 7 at bins 0 and 2. Of the odd
+    // antennas' bins 1 and 3 we keep re + im and im - re, the parts of (1 - j)
+    // times the bin, so stage 2 has only the scaling by 181 left.
+    reg signed [9:0]  bin_i [0:5];
+    reg signed [9:0]  bin_q [0:5];
+    reg signed [10:0] turned_sum [0:1];
+    reg signed [10:0] turned_diff [0:1];
+
+    wire signed [8:0] sum_near_i [0:1];
+    wire signed [8:0] sum_near_q [0:1];
+    wire signed [8:0] diff_near_i [0:1];
+    wire signed [8:0] diff_near_q [0:1];
+    wire signed [8:0] sum_far_i [0:1];
+    wire signed [8:0] sum_far_q [0:1];
+    wire signed [8:0] diff_far_i [0:1];
+    wire signed [8:0] diff_far_q [0:1];
 
     genvar h;
     generate
         for (h = 0; h < 2; h = h + 1) begin : g_half
-            wire signed [8:0] sum_near_i = in_i[h] + in_i[h + 4];
-            wire signed [8:0] sum_near_q = in_q[h] + in_q[h + 4];
-            wire signed [8:0] diff_near_i = in_i[h] - in_i[h + 4];
-            wire signed [8:0] diff_near_q = in_q[h] - in_q[h + 4];
-            wire signed [8:0] sum_far_i = in_i[h + 2] + in_i[h + 6];
-            wire signed [8:0] sum_far_q = in_q[h + 2] + in_q[h + 6];
-            wire signed [8:0] diff_far_i = in_i[h + 2] - in_i[h + 6];
-            wire signed [8:0] diff_far_q = in_q[h + 2] - in_q[h + 6];
-
-            always @(posedge stage1_clk) begin
-                bin_i[4 * h] <= sum_near_i + sum_far_i;
-                bin_q[4 * h] <= sum_near_q + sum_far_q;
-                bin_i[4 * h + 1] <= diff_near_i + diff_far_q;
-                bin_q[4 * h + 1] <= diff_near_q - diff_far_i;
-                bin_i[4 * h + 2] <= sum_near_i - sum_far_i;
-                bin_q[4 * h + 2] <= sum_near_q - sum_far_q;
-                bin_i[4 * h + 3] <= diff_near_i - diff_far_q;
-                bin_q[4 * h + 3] <= diff_near_q + diff_far_i;
-            end
+            assign sum_near_i[h] = in_i[h] + in_i[h + 4];
+            assign sum_near_q[h] = in_q[h] + in_q[h + 4];
+            assign diff_near_i[h] = in_i[h] - in_i[h + 4];
+            assign diff_near_q[h] = in_q[h] - in_q[h + 4];
+            assign sum_far_i[h] = in_i[h + 2] + in_i[h + 6];
+            assign sum_far_q[h] = in_q[h + 2] + in_q[h + 6];
+            assign diff_far_i[h] = in_i[h + 2] - in_i[h + 6];
+            assign diff_far_q[h] = in_q[h + 2] - in_q[h + 6];
         end
     endgenerate
+
+    wire signed [9:0] near_sum = diff_near_i[1] + diff_near_q[1];
+    wire signed [9:0] near_diff = diff_near_q[1] - diff_near_i[1];
+    wire signed [9:0] far_sum = diff_far_i[1] + diff_far_q[1];
+    wire signed [9:0] far_diff = diff_far_q[1] - diff_far_i[1];
+
+    always @(posedge stage1_clk) begin
+        bin_i[0] <= sum_near_i[0] + sum_far_i[0];
+        bin_q[0] <= sum_near_q[0] + sum_far_q[0];
+        bin_i[1] <= diff_near_i[0] + diff_far_q[0];
+        bin_q[1] <= diff_near_q[0] - diff_far_i[0];
+        bin_i[2] <= sum_near_i[0] - sum_far_i[0];
+        bin_q[2] <= sum_near_q[0] - sum_far_q[0];
+        bin_i[3] <= diff_near_i[0] - diff_far_q[0];
+        bin_q[3] <= diff_near_q[0] + diff_far_i[0];
+        bin_i[4] <= sum_near_i[1] + sum_far_i[1];
+        bin_q[4] <= sum_near_q[1] + sum_far_q[1];
+        bin_i[5] <= sum_near_i[1] - sum_far_i[1];
+        bin_q[5] <= sum_near_q[1] - sum_far_q[1];
+        turned_sum[0] <= near_sum + far_diff;
+        turned_diff[0] <= near_diff - far_sum;
+        turned_sum[1] <= near_sum - far_diff;
+        turned_diff[1] <= near_diff + far_sum;
+    end
 
     // Stage 2: even beams whole, odd beams scaled
     // An even beam is 256 times an exact sum, so only that sum is kept. The
@@ -110,31 +136,23 @@ module beamformer (
     reg signed [18:0] scaled_sum [0:1];
     reg signed [18:0] scaled_diff [0:1];
 
-    wire signed [10:0] odd_sum [0:1];
-    wire signed [10:0] odd_diff [0:1];
-
-    assign odd_sum[0] = bin_i[5] + bin_q[5];
-    assign odd_diff[0] = bin_q[5] - bin_i[5];
-    assign odd_sum[1] = bin_i[7] + bin_q[7];
-    assign odd_diff[1] = bin_q[7] - bin_i[7];
-
     always @(posedge stage2_clk) begin
         even_i[0] <= bin_i[0] + bin_i[4];
         even_q[0] <= bin_q[0] + bin_q[4];
-        even_i[1] <= bin_i[2] + bin_q[6];
-        even_q[1] <= bin_q[2] - bin_i[6];
+        even_i[1] <= bin_i[2] + bin_q[5];
+        even_q[1] <= bin_q[2] - bin_i[5];
         even_i[2] <= bin_i[0] - bin_i[4];
         even_q[2] <= bin_q[0] - bin_q[4];
-        even_i[3] <= bin_i[2] - bin_q[6];
-        even_q[3] <= bin_q[2] + bin_i[6];
+        even_i[3] <= bin_i[2] - bin_q[5];
+        even_q[3] <= bin_q[2] + bin_i[5];
         base_i[0] <= bin_i[1] + 11'sd8;
         base_q[0] <= bin_q[1] + 11'sd8;
         base_i[1] <= bin_i[3] + 11'sd8;
         base_q[1] <= bin_q[3] + 11'sd8;
-        scaled_sum[0] <= odd_sum[0] * 19'sd181;
-        scaled_diff[0] <= odd_diff[0] * 19'sd181;
-        scaled_sum[1] <= odd_sum[1] * 19'sd181;
-        scaled_diff[1] <= odd_diff[1] * 19'sd181;
+        scaled_sum[0] <= turned_sum[0] * 19'sd181;
+        scaled_diff[0] <= turned_diff[0] * 19'sd181;
+        scaled_sum[1] <= turned_sum[1] * 19'sd181;
+        scaled_diff[1] <= turned_diff[1] * 19'sd181;
     end
 
     // Stage 3: odd beam twiddles, rounding and clamping

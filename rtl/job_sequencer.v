@@ -1,11 +1,11 @@
 // Job sequencer: job queue, code generator hand-over and job control.
-// Pushes go into the job queue SRAM, and the head job is read into the waiting
-// generator, which tracks 128 chips behind the job's code phase at the latest
-// sample. Once the running job has left the code window, the waiting generator
-// refills the window at one chip a cycle until it is current, and the next
-// sample that finds the job allowed to start becomes its sample 0. The
-// generators swap roles at every start, and job_done follows the last sample
-// after the partitions' completion bound.
+// The head job is read from the queue SRAM into the waiting generator, which
+// tracks 128 chips behind the job's code phase at the latest sample. Once the
+// running job has left the code window, the waiting generator refills the
+// window at one chip a cycle until it is current, and the next sample that
+// finds the job allowed to start becomes its sample 0. The generators swap
+// roles at every start, and job_done follows the job's last sample after the
+// partitions' completion bound.
 module job_sequencer (
     input  wire        clk,
     input  wire        rst_n,
@@ -88,7 +88,8 @@ module job_sequencer (
 
     // Queue pointers and SRAM port
     // A push takes the port before a head read, which then follows a cycle
-    // later and so always sees the written word.
+    // later and so always sees the written word. The head job leaves the
+    // queue when it is read into the waiting generator.
     reg  [7:0] write_pointer;
     reg  [7:0] read_pointer;
     reg        start_now;
@@ -105,11 +106,11 @@ module job_sequencer (
         end else begin
             if (push_accept)
                 write_pointer <= write_pointer + 8'd1;
-            if (start_now)
+            if (head_request)
                 read_pointer <= read_pointer + 8'd1;
-            if (push_accept && !start_now)
+            if (push_accept)
                 queue_count <= queue_count + 9'd1;
-            else if (start_now && !push_accept)
+            else if (head_request)
                 queue_count <= queue_count - 9'd1;
             queue_enable <= push_accept || head_request;
             queue_write <= push_accept;
@@ -181,7 +182,6 @@ module job_sequencer (
     reg         wait_jump;
     reg         run_step;
     wire [1:0]  generator_chip [0:1];
-    wire [15:0] generator_index [0:1];
 
     genvar g;
     generate
@@ -197,21 +197,91 @@ module job_sequencer (
                 .restart(waiting && wait_restart),
                 .step(waiting ? wait_step : run_step),
                 .jump(waiting && wait_jump),
-                .chip(generator_chip[g]),
-                .index(generator_index[g])
+                .chip(generator_chip[g])
             );
         end
     endgenerate
 
-    wire [15:0] wait_index = run_generator ? generator_index[0] : generator_index[1];
+    // The waiting generator's index is shadowed here, so that the approach and
+    // refill decisions do not wait for the generator select.
+    reg [15:0] wait_index;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            wait_index <= 16'd0;
+        else if (wait_load || wait_restart || (wait_step && wait_index == LAST_CHIP))
+            wait_index <= 16'd0;
+        else if (wait_jump)
+            wait_index <= wait_index + 16'd32;
+        else if (wait_step)
+            wait_index <= wait_index + 16'd1;
+    end
+
     wire [1:0]  wait_chip = run_generator ? generator_chip[0] : generator_chip[1];
     wire [1:0]  run_chip = run_generator ? generator_chip[1] : generator_chip[0];
 
     // Approach to the prepare index
+    // The gap to the prepare index is compared a cycle ahead and registered,
+    // and the move then made is taken off it, to keep the subtraction out of
+    // the generators' control path. The target only grows between loads, so
+    // the registered gap never lets the generator pass it.
+    localparam [1:0] MOVE_HOLD = 2'd0;
+    localparam [1:0] MOVE_STEP = 2'd1;
+    localparam [1:0] MOVE_JUMP = 2'd2;
+    localparam [1:0] MOVE_RESTART = 2'd3;
+
     wire [16:0] prepare_gap = {1'b0, prepare_chip} - {1'b0, wait_index};
-    wire        gap_negative = prepare_gap[16];
-    wire        gap_far = !gap_negative && (prepare_gap[15:5] != 11'd0);
-    wire        gap_zero = (prepare_gap == 17'd0);
+
+    reg       gap_negative;
+    reg       gap_one_up;
+    reg       gap_two_up;
+    reg       gap_jump_up;
+    reg       gap_jump_one_up;
+    reg       gap_two_jumps_up;
+    reg [1:0] last_move;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            last_move <= MOVE_HOLD;
+        else if (wait_load || wait_restart)
+            last_move <= MOVE_RESTART;
+        else if (wait_jump)
+            last_move <= MOVE_JUMP;
+        else if (wait_step)
+            last_move <= MOVE_STEP;
+        else
+            last_move <= MOVE_HOLD;
+    end
+
+    always @(posedge clk) begin
+        gap_negative <= prepare_gap[16];
+        gap_one_up <= !prepare_gap[16] && (prepare_gap != 17'd0);
+        gap_two_up <= !prepare_gap[16] && (prepare_gap[15:1] != 15'd0);
+        gap_jump_up <= !prepare_gap[16] && (prepare_gap[15:5] != 11'd0);
+        gap_jump_one_up <= !prepare_gap[16] && (prepare_gap[15:0] > 16'd32);
+        gap_two_jumps_up <= !prepare_gap[16] && (prepare_gap[15:6] != 10'd0);
+    end
+
+    // Gap left after the last move: at least 32, at least 1, or none
+    reg gap_far;
+    reg gap_near;
+
+    always @* begin
+        case (last_move)
+            MOVE_STEP: begin
+                gap_far = gap_jump_one_up;
+                gap_near = gap_two_up;
+            end
+            MOVE_JUMP: begin
+                gap_far = gap_two_jumps_up;
+                gap_near = gap_jump_one_up;
+            end
+            default: begin
+                gap_far = gap_jump_up;
+                gap_near = gap_one_up;
+            end
+        endcase
+    end
 
     // Running job
     reg        run_active;
@@ -257,18 +327,22 @@ module job_sequencer (
                 end
             end
             NEXT_SETTLE: begin
-                if (next_wait == 2'd1)
+                // The phase stages and then the gap flags take in the new window.
+                if (next_wait == 2'd2)
                     state_after = NEXT_PREPARE;
             end
             NEXT_PREPARE: begin
-                if (gap_negative)
-                    wait_restart = 1'b1;
-                else if (gap_far)
-                    wait_jump = 1'b1;
-                else if (!gap_zero)
-                    wait_step = 1'b1;
-                else if (window_free)
-                    state_after = NEXT_REFILL;
+                // After a restart the registered gap is a cycle old, so we wait.
+                if (last_move != MOVE_RESTART) begin
+                    if (gap_negative)
+                        wait_restart = 1'b1;
+                    else if (gap_far)
+                        wait_jump = 1'b1;
+                    else if (gap_near)
+                        wait_step = 1'b1;
+                    else if (window_free)
+                        state_after = NEXT_REFILL;
+                end
             end
             NEXT_REFILL: begin
                 if (stage_valid && stage_jump) begin
@@ -281,8 +355,8 @@ module job_sequencer (
                     wait_step = 1'b1;
                 end
             end
-            NEXT_READY: begin
-                // A sample that does not fit the window follows a timebase load.
+            default: begin
+                // Ready: a sample that does not fit the window follows a timebase load.
                 if (stage_valid) begin
                     if (stage_jump || wait_index != start_chip) begin
                         state_after = NEXT_PREPARE;
@@ -296,9 +370,6 @@ module job_sequencer (
                         end
                     end
                 end
-            end
-            default: begin
-                state_after = NEXT_EMPTY;
             end
         endcase
     end

@@ -12,8 +12,7 @@ module long_code_generator (
     input  wire        restart,
     input  wire        step,
     input  wire        jump,
-    output wire [1:0]  chip,
-    output wire [15:0] index
+    output wire [1:0]  chip
 );
 
     localparam [15:0] LAST_CHIP = 16'd38399;
@@ -78,6 +77,5 @@ module long_code_generator (
     wire c2_bit = odd_chip ? c2_odd : c2_even;
 
     assign chip = {z_bit ^ odd_chip ^ c2_bit, z_bit};
-    assign index = chip_index;
 
 endmodule
