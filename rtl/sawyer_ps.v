@@ -332,7 +332,9 @@ module sawyer_ps (
     // Pin-group registers
     // Bits of partition p sit beside its pins: beam and profile words in
     // 24p+23:24p, profile address in 9p+8:9p, dwells in 8p+7:8p, code chip in
-    // 2p+1:2p and single signals in bit p.
+    // 2p+1:2p and single signals in bit p. The four copies of a signal are
+    // kept, because synthesis would otherwise merge them into one register far
+    // from three of the partitions.
     reg  [3:0]  pin_rst_n;
     reg  [95:0] pin_beam_sample;
     reg  [3:0]  pin_beam_valid;
@@ -346,31 +348,38 @@ module sawyer_ps (
     reg  [35:0] pin_profile_addr;
     wire [95:0] profile_data;
 
-    always @(posedge clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
-            pin_rst_n <= 4'b0000;
-            pin_beam_valid <= 4'b0000;
-            pin_code_shift <= 4'b0000;
-            pin_job_start <= 4'b0000;
-            pin_profile_read <= 4'b0000;
-        end else begin
-            pin_rst_n <= 4'b1111;
-            pin_beam_valid <= {4{beam_valid}};
-            pin_code_shift <= {4{code_shift}};
-            pin_job_start <= {4{job_start}};
-            pin_profile_read <= {4{profile_read}};
-        end
-    end
+    genvar p;
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : g_pin_group
+            (* keep *)
+            always @(posedge clk or negedge core_rst_n) begin
+                if (!core_rst_n) begin
+                    pin_rst_n[p] <= 1'b0;
+                    pin_beam_valid[p] <= 1'b0;
+                    pin_code_shift[p] <= 1'b0;
+                    pin_job_start[p] <= 1'b0;
+                    pin_profile_read[p] <= 1'b0;
+                end else begin
+                    pin_rst_n[p] <= 1'b1;
+                    pin_beam_valid[p] <= beam_valid;
+                    pin_code_shift[p] <= code_shift;
+                    pin_job_start[p] <= job_start;
+                    pin_profile_read[p] <= profile_read;
+                end
+            end
 
-    always @(posedge clk) begin
-        pin_beam_sample <= beam;
-        pin_code_chip <= {4{code_chip}};
-        pin_job_bank <= {4{job_bank}};
-        pin_job_dwells <= {4{job_dwells}};
-        pin_profile_bank <= {4{profile_bank}};
-        pin_profile_addr <= {4{profile_addr}};
-        pin_profile_data <= profile_data;
-    end
+            (* keep *)
+            always @(posedge clk) begin
+                pin_beam_sample[24 * p + 23 : 24 * p] <= beam[24 * p + 23 : 24 * p];
+                pin_code_chip[2 * p + 1 : 2 * p] <= code_chip;
+                pin_job_bank[p] <= job_bank;
+                pin_job_dwells[8 * p + 7 : 8 * p] <= job_dwells;
+                pin_profile_bank[p] <= profile_bank;
+                pin_profile_addr[9 * p + 8 : 9 * p] <= profile_addr;
+                pin_profile_data[24 * p + 23 : 24 * p] <= profile_data[24 * p + 23 : 24 * p];
+            end
+        end
+    endgenerate
 
     correlator u_correlator0 (
         .clk(clk),
