@@ -244,8 +244,8 @@ Reset values apply after a core reset (``rst_n``).
      - ``STATUS``
      - read
      - 0
-     - 8:0 jobs in the queue (0 to 256), 17:9 result words in the buffer
-       (0 to 256), 24 a job is running, 25 the peak picker is busy
+     - 8:0 jobs pushed and not yet started (0 to 256), 17:9 result words in
+       the buffer (0 to 256), 24 a job is running, 25 the peak picker is busy
    * - 0x003
      - ``ERROR``
      - read, write 1 to clear
@@ -320,8 +320,10 @@ Job word
 
 The write to ``JOB_HIGH`` pushes the job unless one of these holds, in this
 order: ``dwells`` is 0 (``DWELLS_ZERO`` is set), ``window`` is 76,800 or more
-(``WINDOW_RANGE``), or the queue already holds 256 jobs (``QUEUE_FULL``). A
-refused push changes nothing else and is acknowledged like any write.
+(``WINDOW_RANGE``), or 256 jobs are already pushed and not yet started
+(``QUEUE_FULL``). A refused push changes nothing else and is acknowledged like
+any write. A job counts in ``STATUS`` from its push until it starts, also while
+its generator is being prepared.
 
 Jobs
 ----
