@@ -9,6 +9,7 @@ module peak_picker #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        job_done,
     input  wire        job_done_bank,
     input  wire [14:0] job_done_threshold,
@@ -137,12 +138,9 @@ module peak_picker #(
     // list 0 also the partition of its cell. Within a partition the scan
     // order is also the tie-break order, so a scanned word goes above a slot
     // only when its energy is strictly greater.
-    reg  [32 * 25 - 1:0] list_value;
-    reg  [32 * 9 - 1:0]  list_cell;
-    reg  [8 * 2 - 1:0]   list_part;
-    wire [32 * 25 - 1:0] value_next;
-    wire [32 * 9 - 1:0]  cell_next;
-    wire [8 * 2 - 1:0]   part_next;
+    wire [32 * 25 - 1:0] list_value;
+    wire [32 * 9 - 1:0]  list_cell;
+    wire [8 * 2 - 1:0]   list_part;
 
     // Bottom slot of the list being drained
     reg  [23:0] drain_energy;
@@ -189,22 +187,33 @@ module peak_picker #(
 
             for (i = 0; i < 8; i = i + 1) begin : slot
                 wire [24:0] value = list_value[25 * (8 * p + i) +: 25];
-                wire [8:0]  location = list_cell[9 * (8 * p + i) +: 9];
                 wire        take = (offer & above[i]) | shift_all;
+                wire        slot_clk;
                 wire [24:0] value_in;
                 wire [8:0]  cell_in;
+                reg  [24:0] value_reg;
+                reg  [8:0]  cell_reg;
 
-                // A drained cell ranks above an equal one of its own
-                // partition, which came out of the list before it and so
-                // has the higher delay or beam. That is the extra low bit.
+                // An empty slot is below any word. A drained cell ranks
+                // above an equal one of its own partition, which came out
+                // of the list before it and so has the higher delay or beam.
+                // That is the extra low bit.
                 if (p == 0) begin : ranked
                     wire [1:0] part = list_part[2 * i +: 2];
                     wire       tie_wins = drain & (part == drain_part);
 
-                    assign above[i] = {1'b1, offer_energy, tie_wins} > {value, 1'b0};
+                    assign above[i] = !value[24] || ({offer_energy, tie_wins} > {value[23:0], 1'b0});
                 end else begin : plain
-                    assign above[i] = {1'b1, offer_energy} > value;
+                    assign above[i] = !value[24] || (offer_energy > value[23:0]);
                 end
+
+                // The slot is clocked only to take a word or to be emptied
+                clock_gate u_slot_gate (
+                    .clk(clk),
+                    .enable(take | job_done),
+                    .scan_en(scan_en),
+                    .gated_clk(slot_clk)
+                );
 
                 // Slot i takes the offered word, or the content of slot
                 // i - 1 when the offered word goes higher up
@@ -213,7 +222,13 @@ module peak_picker #(
                     assign cell_in = offer_cell;
 
                     if (p == 0) begin : top_part
-                        assign part_next[1:0] = take ? offer_part : list_part[1:0];
+                        reg [1:0] part_reg;
+
+                        always @(posedge slot_clk) begin
+                            part_reg <= offer_part;
+                        end
+
+                        assign list_part[1:0] = part_reg;
                     end
                 end else begin : shifted
                     wire from_above = above[i - 1] | shift_all;
@@ -222,27 +237,26 @@ module peak_picker #(
                     assign cell_in = from_above ? list_cell[9 * (8 * p + i - 1) +: 9] : offer_cell;
 
                     if (p == 0) begin : shifted_part
-                        assign part_next[2 * i +: 2] =
-                            !take ? list_part[2 * i +: 2] :
-                            from_above ? list_part[2 * (i - 1) +: 2] :
-                            offer_part;
+                        reg [1:0] part_reg;
+
+                        always @(posedge slot_clk) begin
+                            part_reg <= from_above ? list_part[2 * (i - 1) +: 2] : offer_part;
+                        end
+
+                        assign list_part[2 * i +: 2] = part_reg;
                     end
                 end
 
-                assign value_next[25 * (8 * p + i) +: 25] =
-                    job_done ? {1'b0, value[23:0]} :
-                    take ? value_in :
-                    value;
-                assign cell_next[9 * (8 * p + i) +: 9] = take ? cell_in : location;
+                always @(posedge slot_clk) begin
+                    value_reg <= {value_in[24] & ~job_done, value_in[23:0]};
+                    cell_reg <= cell_in;
+                end
+
+                assign list_value[25 * (8 * p + i) +: 25] = value_reg;
+                assign list_cell[9 * (8 * p + i) +: 9] = cell_reg;
             end
         end
     endgenerate
-
-    always @(posedge clk) begin
-        list_value <= value_next;
-        list_cell <= cell_next;
-        list_part <= part_next;
-    end
 
     // Read-out of list 0, best first
     reg [23:5] out_energy;
