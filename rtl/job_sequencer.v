@@ -88,8 +88,9 @@ module job_sequencer (
 
     // Queue pointers and SRAM port
     // A push takes the port before a head read, which then follows a cycle
-    // later and so always sees the written word. The head job leaves the
-    // queue when it is read into the waiting generator.
+    // later and so always sees the written word. The count holds every job
+    // pushed and not yet started, so with no job waiting it equals the SRAM's
+    // fill.
     reg  [7:0] write_pointer;
     reg  [7:0] read_pointer;
     reg        start_now;
@@ -108,9 +109,9 @@ module job_sequencer (
                 write_pointer <= write_pointer + 8'd1;
             if (head_request)
                 read_pointer <= read_pointer + 8'd1;
-            if (push_accept)
+            if (push_accept && !start_now)
                 queue_count <= queue_count + 9'd1;
-            else if (head_request)
+            else if (start_now && !push_accept)
                 queue_count <= queue_count - 9'd1;
             queue_enable <= push_accept || head_request;
             queue_write <= push_accept;
