@@ -297,6 +297,7 @@ module sawyer_ps (
     ) u_peak_picker (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .job_done(job_done),
         .job_done_bank(job_done_bank),
         .job_done_threshold(job_done_threshold),
