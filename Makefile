@@ -30,3 +30,42 @@ mutants:
 early:
 	signoff run signoff/correlator.toml -j 4 --early build/correlator/place.odb --out $(SIGNOFF_OUT)/correlator.early
 	signoff run signoff/sawyer_ps.toml -j 4 --early build/sawyer_ps/synth.v --out $(SIGNOFF_OUT)/sawyer_ps.early
+
+# Flow: ORFS synthesis, then our own openroad stages, each redone when the
+# content of its inputs changes
+FLOW = flow/run.sh
+PLACE_STAGES = synth floorplan scan pdn global_place place
+CHECK = openroad -exit -no_init scripts/check_floorplan.tcl
+
+.PHONY: synth-correlator place-correlator views-correlator ci-flow check-floorplan \
+	check-correlator synth-top place-top check-top
+
+synth-correlator:
+	$(FLOW) correlator synth
+
+place-correlator:
+	$(FLOW) correlator $(PLACE_STAGES)
+
+views-correlator:
+	$(FLOW) correlator $(PLACE_STAGES) views
+
+# The partition through global placement; the stages stop on an unconstrained
+# endpoint, a constraint that matches nothing, an illegal macro or an
+# unconnected supply.
+ci-flow:
+	$(FLOW) correlator synth floorplan scan pdn global_place
+
+check-floorplan: ci-flow
+	LEVEL=correlator STAGE=global_place $(CHECK)
+
+check-correlator: place-correlator
+	LEVEL=correlator $(CHECK)
+
+synth-top:
+	$(FLOW) sawyer_ps synth
+
+place-top: views-correlator
+	$(FLOW) sawyer_ps $(PLACE_STAGES)
+
+check-top: place-top
+	LEVEL=sawyer_ps $(CHECK)

@@ -1,0 +1,124 @@
+# Correlator partition floorplan
+
+source flow/common.tcl
+
+read_libraries
+read_physical
+read_verilog $build_dir/synth.v
+link_design correlator
+read_constraints
+
+# ABC's buffers go before the outline is sized; repair adds what timing needs.
+remove_buffers
+set cell_area [std_cell_area]
+
+# Tie cells
+# Synthesis drives every constant from one tie cell each. Each load gets its
+# own, to be placed beside it; after global placement neighbours share them.
+foreach tie {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO} {
+  repair_tie_fanout -separation 5 [get_lib_pins */$tie]
+}
+
+# Outline
+# The partitions fill the die's quadrants around the band and the spine, so
+# their width follows from their height and the die's aspect.
+set sram [lindex [insts_of_master RM_IHPSG13_2P_*] 0]
+set sram_width [ord::dbu_to_microns [[$sram getMaster] getWidth]]
+set sram_height [ord::dbu_to_microns [[$sram getMaster] getHeight]]
+lassign $core_margin(correlator) margin_x margin_y
+
+# Rows are cut under the two SRAM rows and their halos. The outer row sits
+# against the core's far edge, so its outer halo lies outside the core.
+set block_width [expr {2 * $sram_width + 4 * $sram_halo}]
+set block_area [expr {$block_width * (2 * $sram_height + 3 * $sram_halo)}]
+set need [expr {$cell_area / $utilization(correlator) + $block_area}]
+
+# Solve (aspect h + offset - 2 margin_x)(h - 2 margin_y) = need for the height h.
+set offset [expr {($die_aspect * $band_height - $spine_width) / 2.0}]
+set a $die_aspect
+set b [expr {$offset - 2 * $margin_x - 2 * $die_aspect * $margin_y}]
+set c [expr {-2 * $margin_y * ($offset - 2 * $margin_x) - $need}]
+set die_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
+
+# The SRAM rows set the least width; a smaller netlist then starts below the
+# target utilization.
+set least_width [expr {$block_width + 2 * $sram_halo + 2 * $margin_x}]
+set least_height [expr {($least_width - $offset) / $die_aspect}]
+if {$die_height < $least_height} {
+  puts "WARNING: the SRAM rows widen the partition beyond the utilization target"
+  set die_height $least_height
+}
+set die_height [expr {ceil($die_height / 3.78) * 3.78}]
+set die_width [expr {ceil(($die_aspect * $die_height + $offset) / 0.96) * 0.96}]
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+
+# Tracks
+# The platform's tracks miss the cells' grid; these match it.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# SRAM block
+# Outer row R0 against the far (north) edge with its pins facing down into the
+# channel, inner row MX with its pins facing up. Beam 0 banks on the west half,
+# beam 1 banks on the east half.
+set core_top [expr {$die_height - $margin_y}]
+set centre_x [expr {$die_width / 2.0}]
+set outer_y [expr {$core_top - $sram_height}]
+set inner_y [expr {$outer_y - $sram_channel - $sram_height}]
+set row_y(0) [expr {floor(($outer_y - $margin_y) / 3.78) * 3.78 + $margin_y}]
+set row_y(1) [expr {floor(($inner_y - $margin_y) / 3.78) * 3.78 + $margin_y}]
+set orientation(0) R0
+set orientation(1) MX
+set west_x [snap [expr {$centre_x - $sram_halo - $sram_width}] 0.48]
+set east_x [snap [expr {$centre_x + $sram_halo}] 0.48]
+
+foreach beam {0 1} x [list $west_x $east_x] {
+  foreach bank {0 1} {
+    set matches [lsearch -all -inline -glob [lmap inst [insts_of_master RM_IHPSG13_2P_*] {$inst getName}] "*profile_b${beam}_k${bank}*"]
+    if {[llength $matches] != 1} {
+      fail "expected one SRAM of beam $beam bank $bank, found [llength $matches]"
+    }
+    place_macro -macro_name [lindex $matches 0] -location [list $x $row_y($bank)] -orientation $orientation($bank)
+    [[block] findInst [lindex $matches 0]] setPlacementStatus FIRM
+  }
+}
+cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# Pins
+# One group on the south edge, which faces the band. The clock pin ends the
+# group at the edge's centre, so that in all four placements it lies on the x
+# (or y) that the H-tree's stubs reach, and the group keeps to the half away
+# from the spine, where the top's band SRAMs sit.
+proc bus {pattern} {
+  return [lsort -dictionary [lmap port [get_ports $pattern] {get_name $port}]]
+}
+set pins [bus {profile_data[*]}]
+lappend pins profile_read profile_bank {*}[bus {profile_addr[*]}]
+lappend pins job_start job_bank {*}[bus {job_dwells[*]}]
+lappend pins code_shift {*}[bus {code_chip[*]}]
+lappend pins {*}[bus {beam_sample[*]}] beam_valid
+lappend pins {*}[bus {scan_out[*]}] {*}[bus {scan_in[*]}] scan_en test_mode rst_n clk
+if {[llength $pins] != [llength [[block] getBTerms]]} {
+  fail "pin list has [llength $pins] of [llength [[block] getBTerms]] ports"
+}
+set x [expr {[snap $centre_x 0.48] - ([llength $pins] - 1) * $partition_pin_pitch}]
+foreach pin $pins {
+  place_pin -pin_name $pin -layer $partition_pin_layer -location [list $x 0.5] -pin_size {0.2 1.0} -force_to_die_boundary -placed_status
+  set x [expr {$x + $partition_pin_pitch}]
+}
+
+puts [format "floorplan: cell area %.0f um2, die %.2f x %.2f um, core %.2f x %.2f um" \
+  $cell_area $die_width $die_height $core_width $core_height]
+set report [open $build_dir/floorplan.txt w]
+puts $report "cell_area_um2 $cell_area"
+close $report
+
+save_stage floorplan

@@ -1,0 +1,50 @@
+# Sawyer-PS top power grid
+
+source flow/common.tcl
+load_stage scan
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# Rails on Metal1 meet TopMetal1 straps in the band and the spine, and
+# TopMetal2 straps cross the whole die. The TopMetal1 straps sit half a pitch
+# either side of the centre line, clear of the H-tree trunk there; pdngen
+# leaves out any strap that meets the tree's reserved tracks.
+set pitch 37.92
+set width 2.2
+set core_x [ord::dbu_to_microns [[[block] getCoreArea] xMin]]
+set centre_x [expr {[ord::dbu_to_microns [[[block] getDieArea] xMax]] / 2.0}]
+set offset [expr {fmod($centre_x - $pitch / 2.0 - $width / 2.0 - $core_x, $pitch)}]
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $width -pitch $pitch -offset $offset
+add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -pitch 60.0 -offset 20.0
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Partitions
+# Their supply pins are their TopMetal1 straps, which the TopMetal2 straps cross.
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells correlator
+add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
+
+# SRAM grid
+# Metal5 straps across the SRAMs' Metal4 supply pins
+define_pdn_grid -name sram -voltage_domains CORE -macro \
+  -cells {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} -halo {1.0 1.0}
+add_pdn_stripe -grid sram -layer Metal5 -width 3.0 -pitch 15.12 -offset 4.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+save_stage pdn

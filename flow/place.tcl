@@ -1,0 +1,48 @@
+# Electrical and timing repair, detailed placement and reports
+
+source flow/common.tcl
+load_stage global_place
+estimate_parasitics -placement
+
+# Electrical repair
+# The kit's fanout limit of 8 and its slew and capacitance limits, with margin
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+
+# Timing repair
+# Setup first at the slow corner, then hold at the fast corner, with the margins
+# that the tree and routing will eat into.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+
+# Supplies reach every placed cell.
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# Reports
+estimate_parasitics -placement
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
+  -format full_clock_expanded -fields {fanout input_pin} -digits 3 > $build_dir/place_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 \
+  -format full_clock_expanded -digits 3 > $build_dir/place_hold.rpt
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set report [open $build_dir/place.txt w]
+puts $report [format "setup_wns_ns %.3f" [expr {min(0.0, $setup_slack)}]]
+puts $report [format "setup_tns_ns %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $report [format "hold_wns_ns %.3f" [expr {min(0.0, $hold_slack)}]]
+puts $report [format "cell_area_um2 %.0f" [std_cell_area]]
+puts $report "instances [llength [[block] getInsts]]"
+close $report
+puts "place: [exec cat $build_dir/place.txt]"
+
+# Picture of the cells and macros alone
+save_image -width 480 -display_option {Layers/* false} -display_option {Misc/Instances/Names false} $build_dir/place.png
+
+save_stage place

@@ -1,0 +1,79 @@
+#!/usr/bin/env bash
+# Run flow stages of one level in order, each only when the content of its inputs has changed.
+# Usage: flow/run.sh LEVEL STAGE...
+set -euo pipefail
+
+level=$1
+shift
+build=${BUILD_ROOT:-build}/$level
+mkdir -p "$build"
+
+export LEVEL=$level BUILD_ROOT=${BUILD_ROOT:-build}
+export TMPDIR=/tmp
+# Yosys's abc hangs when TERM is unset or dumb.
+export TERM=xterm
+threads=8
+
+script() {
+  if [ -f "flow/$1_$level.tcl" ]; then echo "flow/$1_$level.tcl"; else echo "flow/$1.tcl"; fi
+}
+
+# Files whose content keys each stage, besides the key of the stage before it
+inputs() {
+  case $1 in
+    synth) echo "flow/$level/config.mk constraints/${level}_func.sdc $(find rtl -type f 2>/dev/null | sort)" ;;
+    views) echo "flow/common.tcl flow/settings.tcl flow/views.tcl constraints/${level}_func.sdc" ;;
+    global_place) echo "flow/common.tcl flow/settings.tcl $(script global_place) flow/ties.tcl flow/scan_stitch.tcl flow/checks.tcl constraints/${level}_func.sdc" ;;
+    *) echo "flow/common.tcl flow/settings.tcl $(script "$1") constraints/${level}_func.sdc" ;;
+  esac
+}
+
+previous=""
+for stage in "$@"; do
+  key_file=$build/$stage.key
+  {
+    sha256sum $(inputs "$stage")
+    echo "${ORFS_ARGS:-}"
+    [ -z "$previous" ] || cat "$build/$previous.key"
+    # The top floorplan reads the partition's views.
+    if [ "$level" = sawyer_ps ] && [ "$stage" = floorplan ]; then cat "$BUILD_ROOT/correlator/views.key"; fi
+  } | sha256sum | cut -d' ' -f1 > "$key_file.new"
+  previous=$stage
+
+  if [ -f "$key_file" ] && cmp -s "$key_file" "$key_file.new"; then
+    echo "== $level $stage: inputs unchanged"
+    rm -f "$key_file.new"
+    continue
+  fi
+  rm -f "$key_file"
+  echo "== $level $stage"
+  start=$(date +%s)
+
+  case $stage in
+    synth)
+      # The netlist alone: the top's database would need the partition's
+      # abstract, which comes later.
+      orfs="make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/$level/config.mk WORK_HOME=$PWD/$build/orfs NUM_CORES=$threads ${ORFS_ARGS:-}"
+      netlist=$build/orfs/results/ihp-sg13g2/$level/base/1_2_yosys.v
+      eval "$orfs clean_synth" > "$build/synth.log" 2>&1
+      eval "$orfs $PWD/$netlist" >> "$build/synth.log" 2>&1 || { tail -20 "$build/synth.log"; exit 1; }
+      cp "$netlist" "$build/synth.v"
+      cp "$build/orfs/reports/ihp-sg13g2/$level/base/synth_stat.txt" "$build/synth_stat.txt"
+      ;;
+    views)
+      # One corner a session: with several loaded, every view gets the slow
+      # corner's clock-to-output, which hides hold misses at the top.
+      for corner in slow fast typ; do
+        CORNER=$corner openroad -exit -no_init -threads $threads flow/views.tcl > "$build/views_$corner.log" 2>&1 \
+          || { tail -20 "$build/views_$corner.log"; exit 1; }
+      done
+      ;;
+    *)
+      QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $threads "$(script "$stage")" > "$build/$stage.log" 2>&1 \
+        || { tail -30 "$build/$stage.log"; exit 1; }
+      ;;
+  esac
+
+  mv "$key_file.new" "$key_file"
+  echo "== $level $stage done in $(( $(date +%s) - start )) s"
+done

@@ -1,0 +1,131 @@
+# Scan chains, stitched by location after global placement
+
+# Net on a port, made if the netlist left the port unconnected
+proc port_net {name} {
+  set bterm [[block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    fail "no port $name for a scan chain"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [block] $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Inputs without an input delay are asynchronous.
+utl::teeStringBegin
+check_setup -verbose -no_input_delay
+set asynchronous_inputs [lrange [split [string trim [utl::teeStringEnd]] "\n"] 1 end]
+set asynchronous_inputs [lmap name $asynchronous_inputs {string trim $name}]
+
+# A first synchronizer stage samples a signal from outside its clock domain:
+# its D comes from an asynchronous input or a register on another clock, or
+# is a constant, as in a reset synchronizer.
+proc first_sync_stage {flop clock domain_of} {
+  set d [$flop findITerm D]
+  set net [$d getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  foreach pin [get_pins -of_objects [dict get $::sta_cell_of [$flop getName]]] {
+    if {[get_property $pin lib_pin_name] ne "D"} continue
+    foreach start [get_fanin -to $pin -startpoints_only -flat] {
+      if {[get_property $start is_port]} {
+        if {[get_name $start] in $::asynchronous_inputs} {
+          return 1
+        }
+      } else {
+        set name [[sta::sta_to_db_inst [get_cells -of_objects $start]] getName]
+        if {[dict exists $domain_of $name] && [dict get $domain_of $name] ne $clock} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set domain_of {}
+set sta_cell_of {}
+foreach {clock count} $scan_chains($level) {
+  foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+    if {[string match sg13g2_sdf* [get_property $cell ref_name]]} {
+      set name [[sta::sta_to_db_inst $cell] getName]
+      dict set domain_of $name $clock
+      dict set ::sta_cell_of $name $cell
+    }
+  }
+}
+
+set chain $scan_first_chain($level)
+foreach {clock count} $scan_chains($level) {
+  set flops {}
+  dict for {name domain} $domain_of {
+    if {$domain eq $clock} {
+      set inst [[block] findInst $name]
+      lappend flops [list {*}[$inst getLocation] $inst]
+    }
+  }
+  set per_chain [expr {int(ceil([llength $flops] / double($count)))}]
+  if {$per_chain > $scan_chain_max} {
+    fail "$clock needs chains of $per_chain flops, more than $scan_chain_max"
+  }
+
+  # Slabs side by side, each walked in bands of three rows, west to east and back
+  set band [um 11.34]
+  set flops [lsort -integer -index 0 $flops]
+  for {set slab 0} {$slab < $count} {incr slab} {
+    set members [lrange $flops [expr {$slab * $per_chain}] [expr {($slab + 1) * $per_chain - 1}]]
+    set keyed {}
+    foreach flop $members {
+      lassign $flop x y inst
+      set row [expr {$y / $band}]
+      set along [expr {$row % 2 ? -$x : $x}]
+      lappend keyed [list $row $along $inst]
+    }
+    set order [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+
+    # End the chain on a flop that is no first synchronizer stage.
+    set last [expr {[llength $order] - 1}]
+    while {$last > 0 && [first_sync_stage [lindex $order $last] $clock $domain_of]} {
+      incr last -1
+    }
+    if {$last < [llength $order] - 1} {
+      set moved [lrange $order $last+1 end]
+      set order [concat [lrange $order 0 $last-1] $moved [list [lindex $order $last]]]
+    }
+
+    set previous [port_net "scan_in\[$chain\]"]
+    foreach flop $order {
+      [$flop findITerm SCD] connect $previous
+      set q [$flop findITerm Q]
+      set previous [$q getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create [block] "[$flop getName]_scan_q"]
+        $q connect $previous
+      }
+    }
+
+    # The netlist ties the scan outputs low until the chains exist.
+    set out [[block] findBTerm "scan_out\[$chain\]"]
+    set tie_net [$out getNet]
+    $out disconnect
+    if {$tie_net ne "NULL" && [$tie_net getBTermCount] == 0 && [$tie_net getITermCount] == 1} {
+      set tie [[lindex [$tie_net getITerms] 0] getInst]
+      if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $tie_net
+      }
+    }
+    $out connect $previous
+    puts "scan: chain $chain on $clock, [llength $order] flops"
+    incr chain
+  }
+}
