@@ -1,9 +1,9 @@
 // Eight fixed beams from the eight antennas, an exact radix-2 spatial FFT.
-// Stage 1 takes the 4-point transforms of the even and the odd antennas.
-// Stage 2 combines them for the even beams and multiplies the odd antennas'
-// bins 1 and 3 by 181 (1 - j). Stage 3 adds quarter turns of those products
-// to the even antennas' bins for the odd beams, then rounds and clamps every
-// beam to plus or minus 31.
+// Stage 1 takes the 4-point transforms of the even and the odd antennas, with
+// (1 - j) applied to the odd antennas' bins 1 and 3. Stage 2 combines the bins
+// for the even beams and scales those two products by 181. Stage 3 adds quarter
+// turns of the products to the even antennas' bins for the odd beams, then
+// rounds and clamps every beam to plus or minus 31.
 module beamformer (
     input  wire         clk,
     input  wire         rst_n,
