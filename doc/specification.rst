@@ -189,8 +189,10 @@ from chip 0 when the target is behind it (a frame wrap or a timebase load).
 So a timebase load re-prepares the waiting job at once, while the running
 job's generator simply steps one chip every second sample from its start.
 
-When the running job's last dump is done, the sequencer refills the four code
-windows from the waiting generator at one chip a cycle. It starts 128 chips
+When the lanes have made their last update of the running job, the sequencer
+refills the four code windows from the waiting generator at one chip a cycle.
+The dumps of the running job may still be in flight, because the dump path
+reads only the lanes' sums and never the window. It starts 128 chips
 before the current newest chip, sends 129 chips, and then sends one more chip
 for every chip that the samples arriving meanwhile have added. The first
 sample that arrives after that is the new job's first sample, with
