@@ -159,9 +159,10 @@ its phase from the loaded timebase (see Jobs).
 Report port
 -----------
 
-The result buffer is a first-in first-out store of 256 result words. While it
-holds a word, ``report_valid`` is high and ``report_data`` shows the oldest
-word. The word is taken at a rising edge of ``clk`` where ``report_valid`` and
+The result buffer is a first-in first-out store of 256 result words. When it
+holds a word, ``report_valid`` rises within 8 cycles and ``report_data`` shows
+the oldest word. While the peak picker writes a job's words the buffer's SRAM
+port is busy, so ``report_valid`` can drop for a few cycles between words. The word is taken at a rising edge of ``clk`` where ``report_valid`` and
 ``report_ready`` are both high, and the next word, if any, is shown from that
 edge. ``report_data`` is stable while ``report_valid`` is high and the word has
 not been taken. ``report_ready`` may stay high with no word waiting.
