@@ -258,3 +258,214 @@ Limits of the model
   phase is so far away that its preparation outlasts a short previous job,
   are not checked. Every later job in the cases needs less preparation than
   the job before it runs.
+
+Testbench
+---------
+
+The testbench ``tb/sawyer_ps_tb.v`` (top ``sawyer_ps_tb``) checks the top
+level at its ports against the interface document, from which it was written.
+It reaches nowhere inside the design, so the same runs serve the RTL and the
+netlists. A run is chosen with ``+test=NAME`` and takes the ``clk`` period from
+``+period_ns`` (7.272 ns if absent). ``cpu_clk`` runs at 20 ns with a phase
+that differs from run to run. Every run begins with both resets low for eight
+``clk`` cycles and ends with ``BENCH PASS``, or with ``BENCH FAIL`` and the
+reason at the first check that fails.
+
+Inputs are driven and outputs sampled on falling clock edges, so no result
+depends on the order in which the simulator evaluates processes at a rising
+edge. While ``north_valid`` is low the north bus carries random data. Case
+runs drive the case's samples in file order at 16 cycles (17 or 18 in
+``real_rate``), push the case's jobs before the first sample, and write
+``SLOT_NEXT`` for each slot load once the previous strobe has passed, holding
+the load's sample until the write is acknowledged.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - What it checks
+   * - ``workload``
+     - ``workload``
+     - Three jobs of 32 dwells back to back at 16 cycles a sample, with
+       ``report_ready`` high. The run prints ``FIGURE updates_per_cycle``.
+   * - ``real_rate``
+     - ``search``
+     - Samples 17 or 18 cycles apart from a phase accumulator of 6,875/384
+       cycles a sample and ``report_ready`` at random. The words show windows
+       across slots and the frame end, a long preparation and paths at the
+       first and last delay in all four partitions.
+   * - ``sparse``
+     - ``sparse``
+     - A job of three words, an empty job and a job whose profile saturates.
+       Among the pushes, a job with ``dwells`` 0 and one with ``window``
+       76,800 are refused with ``DWELLS_ZERO`` and ``WINDOW_RANGE``, leave the
+       queue count unchanged and give no words.
+   * - ``core_reset_traffic``
+     - ``search``
+     - ``rst_n`` pulsed while a job runs, words wait and samples arrive. In
+       reset ``south_valid`` and ``report_valid`` are low and samples are
+       ignored. Afterwards every register reads its reset value, the queue and
+       the buffer are empty and the timebase counts from (0, 0). A sample at
+       the third rising edge after ``rst_n`` rises is passed south and
+       counted, one at the second is not, and a read raised in the first
+       ``cpu_clk`` cycle after the core leaves reset completes. The case is
+       then run again from its first sample.
+   * - ``core_reset_handshake``
+     - none
+     - A push of a job that always gives one empty word, with ``rst_n``
+       pulsed 1.5 ns to 274.5 ns after ``reg_req`` rises in steps of 7 ns, and
+       once after ``reg_req`` has fallen with ``reg_ack`` still high. A push
+       whose ``reg_ack`` was low when the reset began must be in the queue
+       afterwards, and one whose ``reg_ack`` was high must not. A pending push
+       is then run and gives exactly one job and one word, and an
+       acknowledged one gives none.
+   * - ``cpu_reset``
+     - ``search``
+     - ``cpu_rst_n`` pulsed three times while jobs run, before ``reg_ack``,
+       with ``reg_ack`` and ``reg_req`` high, and after ``reg_req`` fell. A
+       write raised in the first cycle after the release is performed,
+       acknowledged writes are kept, and ``CONTROL``, the job count and the
+       words are unaffected.
+   * - ``report_full``
+     - ``full``
+     - ``report_ready`` is held low until ``STATUS`` shows 256 words.
+       ``JOB_START`` must then count 32 jobs and ``STATUS`` show one job
+       waiting and none running, twice over. All 264 words are then read and
+       compared.
+   * - ``slot_load``
+     - ``slotload``
+     - A wrong slot load at sample 0 and a correct one while the first job
+       runs and the second waits. The skipped first job's words are read and
+       the others compared.
+   * - ``errors``
+     - none
+     - Reset values, 16 unmapped addresses, the fields of ``CONTROL``,
+       ``JOB_LOW`` and ``SLOT_NEXT``, ``TIMEBASE`` counting with a strobe at
+       (0, 0), strobes without ``north_valid``, a load, ``SLOT_MISMATCH``,
+       ``SLOT_RANGE``, ``SPACING`` at 15 cycles but not at 16, the order of
+       refusals with and without a full queue, ``QUEUE_FULL`` after 256
+       pushes and the clearing of each ``ERROR`` bit alone.
+
+Checkers
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checker
+     - Rule
+   * - South monitor
+     - In every cycle outside a core reset, ``south_sample``,
+       ``south_valid`` and ``south_slot`` equal the north bus three rising
+       edges earlier. In reset ``south_valid`` and ``south_slot`` are low.
+       The monitor models the two-flop reset synchronizer, so samples at the
+       first two edges after ``rst_n`` rises must not appear.
+   * - Report monitor
+     - A word is taken at a rising edge where ``report_valid`` and
+       ``report_ready`` are high. Until then ``report_valid`` stays high and
+       ``report_data`` does not change. ``report_valid`` is low in a core
+       reset.
+   * - Word checker
+     - Each word taken is compared in order with the case's expected words,
+       after the words of skipped jobs up to their ``last`` flag. A job gives
+       at most eight words, an empty word is 0xC0000000 and alone in its job,
+       and every delay is below ``8 * LANES``. A word beyond the expected ones
+       fails.
+   * - Register driver
+     - Four-phase handshake, with ``reg_ack`` required within 16 ``cpu_clk``
+       cycles of ``reg_req`` rising and of its falling, and ``reg_rdata``
+       unchanged while ``reg_ack`` is high. ``reg_req`` is sometimes raised a
+       cycle after the address and sometimes held a few cycles after
+       ``reg_ack``, and address and data turn random once ``reg_ack`` is
+       seen. Users are served in order of request.
+   * - Register monitor
+     - ``reg_ack`` rises only while ``reg_req`` is high and, outside a core
+       reset, falls only after ``reg_req`` has fallen. It is low in a
+       register port reset and for two ``cpu_clk`` edges after it, and low in
+       a core reset unless it was high when that reset began.
+   * - Timebase model
+     - The testbench counts accepted samples and slot loads as the interface
+       describes and compares ``TIMEBASE`` with its count while the north bus
+       is quiet. It also predicts ``SPACING``, ``SLOT_MISMATCH`` and
+       ``SLOT_RANGE``, and every case run must end with ``ERROR`` equal to
+       the prediction.
+   * - Job starts
+     - During case runs ``JOB_START`` is read continuously, and the frame
+       index of each new job is matched to a driven sample. The first job
+       must start within 1,500 cycles of the later of ``RUN`` being set and
+       the first slot load. A later job must start 8 to 12 samples after the
+       previous job's last sample if its generator was ready, which we take
+       to be the case when the previous job started at least 1,266 cycles
+       before its last sample. Otherwise it must start at least 8 samples
+       after that sample and within 216 cycles of the later of that sample
+       and the moment its generator had to be ready.
+   * - End of a case run
+     - ``JOBS_DONE`` and the count in ``JOB_START`` equal the number of
+       jobs, ``STATUS`` reads 0, ``ERROR`` equals the prediction, and no word
+       appears in the next 200 cycles.
+
+The ``workload`` run counts ``16 * LANES * 16 * D`` updates for each job,
+with ``LANES`` from ``ID``, over the cycles from the first job's first sample
+at the north pins plus 8 to the last job's last sample plus 24. Both samples
+are found through ``JOB_START``. At 32 lanes the figure is 30.74.
+
+Every run has a watchdog, a limit in ``clk`` cycles of 30,000 to 60,000, and
+fails with ``watchdog`` when it is reached. Waits for ``reg_ack`` are bounded
+by the interface's 16 cycles, and a case run that uses up its samples fails.
+
+Each check was seen to fail on a wrong input, made in a scratch copy of the
+RTL, the case files or the testbench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrong input
+     - Run
+     - Failure
+   * - Station 3 inverts one sample bit
+     - ``sparse``
+     - ``south_sample`` differs from the north bus three edges earlier
+   * - The result buffer loads a new word into ``report_data`` while the
+       shown word waits
+     - ``sparse``
+     - ``report_data`` changed while valid and not taken
+   * - The register port keeps ``reg_ack`` high after ``reg_req`` falls
+     - ``errors``
+     - ``reg_ack`` did not fall within 16 cycles
+   * - The sequencer never starts a job
+     - ``workload``
+     - The case ran out of samples
+   * - Watchdog limit cut to 3,000 cycles
+     - ``workload``
+     - Watchdog
+   * - One expected word with a bit changed
+     - ``sparse``
+     - Result word 1 differs
+   * - Samples file cut to 60 samples
+     - ``real_rate``
+     - The case ran out of samples
+   * - ``LANES`` 30 in the parameters
+     - ``slot_load``
+     - The case's ``LANES`` differs from ``ID``
+   * - Jobs file missing
+     - ``report_full``
+     - The file cannot be opened
+
+Where the documents leave room, the testbench reads them as follows:
+
+* The south bus repeats the north bus in every cycle, also without
+  ``north_valid``, so all 128 sample bits are compared in every cycle.
+* A refused push sets only the bit of the first reason that holds, in the
+  interface's order.
+* ``TIMEBASE`` shows the position that the next sample will be given, which
+  is (0, 0) after reset.
+* A core reset may keep an acknowledged ``reg_ack`` high or mask it, but
+  ``reg_ack`` must be high after the reset until ``reg_req`` falls.
+
+Not checked: the step from sample 5,119 to the next slot and the frame wrap
+(5,120 samples each, about 16 s of simulation), an error in the same cycle as
+its clearing write (which the ports cannot place), and scan.
