@@ -66,12 +66,12 @@ module correlator (
 
     // Sequencer
     wire [3:0]  next_cycle;
-    wire [3:0]  next_phase;
+    wire [15:0] next_dwell_start;
     wire [2:0]  next_chip_select;
     wire [15:0] cell_enable;
     wire        dump_active;
     wire        dump_first;
-    wire [3:0]  dump_phase;
+    wire [15:0] dump_phase;
     wire [3:0]  dump_cycle;
     wire        active_bank;
 
@@ -84,7 +84,7 @@ module correlator (
         .job_bank(bank_q),
         .job_dwells(dwells_q),
         .next_cycle(next_cycle),
-        .next_phase(next_phase),
+        .next_dwell_start(next_dwell_start),
         .next_chip_select(next_chip_select),
         .cell_enable(cell_enable),
         .dump_active(dump_active),
@@ -118,8 +118,10 @@ module correlator (
     wire [13:0] upper_terms = next_cycle[3] ? {beam0_b, beam0_a} : {beam1_b, beam1_a};
 
     // Lane groups and lanes
-    wire [4*GROUPS-1:0] group_cell_select;
-    wire [4*GROUPS-1:0] group_dwell_phase;
+    // A lane starts a dwell in the samples of its own phase
+    wire [4*LANES-1:0]  lane_cell_select;
+    wire [2*LANES-1:0]  lane_quarter_select;
+    wire [LANES-1:0]    lane_first;
     wire [3*GROUPS-1:0] group_chip_select;
     wire [7*GROUPS-1:0] group_sum_a;
     wire [7*GROUPS-1:0] group_sum_b;
@@ -131,14 +133,19 @@ module correlator (
     genvar lane;
     generate
         for (g = 0; g < GROUPS; g = g + 1) begin : group
-            lane_broadcast u_broadcast (
+            localparam MEMBERS = (LANES - g * GROUP_LANES < GROUP_LANES) ? LANES - g * GROUP_LANES : GROUP_LANES;
+
+            lane_broadcast #(
+                .GROUP_LANES(MEMBERS)
+            ) u_broadcast (
                 .clk(clk),
                 .next_cycle(next_cycle),
-                .next_phase(next_phase),
+                .next_first(next_dwell_start[(g*GROUP_LANES) % 16 +: MEMBERS]),
                 .next_chip_select(next_chip_select),
                 .next_terms((g * GROUP_LANES >= 16) ? upper_terms : lower_terms),
-                .cell_select(group_cell_select[4*g +: 4]),
-                .dwell_phase(group_dwell_phase[4*g +: 4]),
+                .cell_select(lane_cell_select[4*g*GROUP_LANES +: 4*MEMBERS]),
+                .quarter_select(lane_quarter_select[2*g*GROUP_LANES +: 2*MEMBERS]),
+                .first(lane_first[g*GROUP_LANES +: MEMBERS]),
                 .chip_select(group_chip_select[3*g +: 3]),
                 .sum_a(group_sum_a[7*g +: 7]),
                 .sum_b(group_sum_b[7*g +: 7]),
@@ -148,14 +155,13 @@ module correlator (
         end
 
         for (lane = 0; lane < LANES; lane = lane + 1) begin : lanes
-            correlator_lane #(
-                .PHASE(lane % 16)
-            ) u_lane (
+            correlator_lane u_lane (
                 .clk(clk),
                 .scan_en(scan_en),
                 .cell_enable(cell_enable),
-                .cell_select(group_cell_select[4*(lane/GROUP_LANES) +: 4]),
-                .dwell_phase(group_dwell_phase[4*(lane/GROUP_LANES) +: 4]),
+                .cell_select(lane_cell_select[4*lane +: 4]),
+                .quarter_select(lane_quarter_select[2*lane +: 2]),
+                .first(lane_first[lane]),
                 .chip_select(group_chip_select[3*(lane/GROUP_LANES) +: 3]),
                 .chips(window[8*lane +: 10]),
                 .sum_a(group_sum_a[7*(lane/GROUP_LANES) +: 7]),
@@ -188,14 +194,17 @@ module correlator (
             wire [3:0] lower_quarter;
             wire [3:0] upper_quarter;
 
+            localparam LOWER = b / 11;
+            localparam UPPER = 2 + b / 11;
+
             for (q = 0; q < 4; q = q + 1) begin : quarter
                 sg13g2_mux4_1 u_lower (
                     .A0(padded_sum[22*(4*q)+b]),
                     .A1(padded_sum[22*(4*q+1)+b]),
                     .A2(padded_sum[22*(4*q+2)+b]),
                     .A3(padded_sum[22*(4*q+3)+b]),
-                    .S0(dump_phase[0]),
-                    .S1(dump_phase[1]),
+                    .S0(dump_phase[4*LOWER]),
+                    .S1(dump_phase[4*LOWER+1]),
                     .X(lower_quarter[q])
                 );
 
@@ -205,8 +214,8 @@ module correlator (
                         .A1(padded_sum[22*(16+4*q+1)+b]),
                         .A2(padded_sum[22*(16+4*q+2)+b]),
                         .A3(padded_sum[22*(16+4*q+3)+b]),
-                        .S0(dump_phase[0]),
-                        .S1(dump_phase[1]),
+                        .S0(dump_phase[4*UPPER]),
+                        .S1(dump_phase[4*UPPER+1]),
                         .X(upper_quarter[q])
                     );
                 end else begin : missing
@@ -219,8 +228,8 @@ module correlator (
                 .A1(lower_quarter[1]),
                 .A2(lower_quarter[2]),
                 .A3(lower_quarter[3]),
-                .S0(dump_phase[2]),
-                .S1(dump_phase[3]),
+                .S0(dump_phase[4*LOWER+2]),
+                .S1(dump_phase[4*LOWER+3]),
                 .X(lower_dump[b])
             );
 
@@ -229,20 +238,20 @@ module correlator (
                 .A1(upper_quarter[1]),
                 .A2(upper_quarter[2]),
                 .A3(upper_quarter[3]),
-                .S0(dump_phase[2]),
-                .S1(dump_phase[3]),
+                .S0(dump_phase[4*UPPER+2]),
+                .S1(dump_phase[4*UPPER+3]),
                 .X(upper_dump[b])
             );
         end
     endgenerate
 
     wire        late_half = dump_cycle[3];
-    wire        upper_exists = UPPER_LANES[dump_phase];
+    wire        upper_exists = UPPER_LANES[dump_phase[3:0]];
 
     wire        dump0_valid = dump_active & (~late_half | upper_exists);
     wire        dump1_valid = dump_active & (late_half | upper_exists);
-    wire [7:0]  dump0_addr = {late_half, dump_phase, dump_cycle[2:0]};
-    wire [7:0]  dump1_addr = {~late_half, dump_phase, dump_cycle[2:0]};
+    wire [7:0]  dump0_addr = {late_half, dump_phase[3:0], dump_cycle[2:0]};
+    wire [7:0]  dump1_addr = {~late_half, dump_phase[3:0], dump_cycle[2:0]};
     wire [21:0] dump0_sum = late_half ? upper_dump : lower_dump;
     wire [21:0] dump1_sum = late_half ? lower_dump : upper_dump;
 
@@ -252,25 +261,27 @@ module correlator (
     reg  [23:0] captured_b1_k0;
     reg  [23:0] captured_b1_k1;
 
-    wire        rmw0_read;
+    wire [1:0]  rmw0_read;
     wire [7:0]  rmw0_read_addr;
-    wire        rmw0_write;
+    wire [1:0]  rmw0_write;
     wire [7:0]  rmw0_write_addr;
     wire [23:0] rmw0_write_data;
-    wire        rmw1_read;
+    wire [1:0]  rmw1_read;
     wire [7:0]  rmw1_read_addr;
-    wire        rmw1_write;
+    wire [1:0]  rmw1_write;
     wire [7:0]  rmw1_write_addr;
     wire [23:0] rmw1_write_data;
 
     profile_rmw u_rmw0 (
         .clk(clk),
         .rst_n(reset_n_q),
+        .active_bank(active_bank),
         .dump_valid(dump0_valid),
         .dump_first(dump_first),
         .dump_addr(dump0_addr),
         .dump_sum(dump0_sum),
-        .read_word(active_bank ? captured_b0_k1 : captured_b0_k0),
+        .read_word0(captured_b0_k0),
+        .read_word1(captured_b0_k1),
         .read_enable(rmw0_read),
         .read_addr(rmw0_read_addr),
         .write_enable(rmw0_write),
@@ -281,11 +292,13 @@ module correlator (
     profile_rmw u_rmw1 (
         .clk(clk),
         .rst_n(reset_n_q),
+        .active_bank(active_bank),
         .dump_valid(dump1_valid),
         .dump_first(dump_first),
         .dump_addr(dump1_addr),
         .dump_sum(dump1_sum),
-        .read_word(active_bank ? captured_b1_k1 : captured_b1_k0),
+        .read_word0(captured_b1_k0),
+        .read_word1(captured_b1_k1),
         .read_enable(rmw1_read),
         .read_addr(rmw1_read_addr),
         .write_enable(rmw1_write),
@@ -319,10 +332,6 @@ module correlator (
     // Profile banks
     // Port B serves the read-modify-write of the active bank first and the
     // profile read port otherwise. A read of the active bank is undefined.
-    wire        rmw_read_b0_k0 = rmw0_read & ~active_bank;
-    wire        rmw_read_b0_k1 = rmw0_read & active_bank;
-    wire        rmw_read_b1_k0 = rmw1_read & ~active_bank;
-    wire        rmw_read_b1_k1 = rmw1_read & active_bank;
     wire [23:0] read_data_b0_k0;
     wire [23:0] read_data_b0_k1;
     wire [23:0] read_data_b1_k0;
@@ -330,41 +339,41 @@ module correlator (
 
     profile_ram u_profile_b0_k0 (
         .clk(clk),
-        .write_enable(rmw0_write & ~active_bank),
+        .write_enable(rmw0_write[0]),
         .write_addr(rmw0_write_addr),
         .write_data(rmw0_write_data),
-        .read_enable(rmw_read_b0_k0 | reader_enable[0]),
-        .read_addr(rmw_read_b0_k0 ? rmw0_read_addr : reader_addr),
+        .read_enable(rmw0_read[0] | reader_enable[0]),
+        .read_addr(rmw0_read[0] ? rmw0_read_addr : reader_addr),
         .read_data(read_data_b0_k0)
     );
 
     profile_ram u_profile_b0_k1 (
         .clk(clk),
-        .write_enable(rmw0_write & active_bank),
+        .write_enable(rmw0_write[1]),
         .write_addr(rmw0_write_addr),
         .write_data(rmw0_write_data),
-        .read_enable(rmw_read_b0_k1 | reader_enable[1]),
-        .read_addr(rmw_read_b0_k1 ? rmw0_read_addr : reader_addr),
+        .read_enable(rmw0_read[1] | reader_enable[1]),
+        .read_addr(rmw0_read[1] ? rmw0_read_addr : reader_addr),
         .read_data(read_data_b0_k1)
     );
 
     profile_ram u_profile_b1_k0 (
         .clk(clk),
-        .write_enable(rmw1_write & ~active_bank),
+        .write_enable(rmw1_write[0]),
         .write_addr(rmw1_write_addr),
         .write_data(rmw1_write_data),
-        .read_enable(rmw_read_b1_k0 | reader_enable[2]),
-        .read_addr(rmw_read_b1_k0 ? rmw1_read_addr : reader_addr),
+        .read_enable(rmw1_read[0] | reader_enable[2]),
+        .read_addr(rmw1_read[0] ? rmw1_read_addr : reader_addr),
         .read_data(read_data_b1_k0)
     );
 
     profile_ram u_profile_b1_k1 (
         .clk(clk),
-        .write_enable(rmw1_write & active_bank),
+        .write_enable(rmw1_write[1]),
         .write_addr(rmw1_write_addr),
         .write_data(rmw1_write_data),
-        .read_enable(rmw_read_b1_k1 | reader_enable[3]),
-        .read_addr(rmw_read_b1_k1 ? rmw1_read_addr : reader_addr),
+        .read_enable(rmw1_read[1] | reader_enable[3]),
+        .read_addr(rmw1_read[1] ? rmw1_read_addr : reader_addr),
         .read_data(read_data_b1_k1)
     );
 

@@ -3,14 +3,13 @@
 // and writes the sum back through the cell's own clock gate. The first update
 // of a dwell loads the product instead, so the value read in that cycle is the
 // finished sum of the previous dwell, and the dump path takes it from here.
-module correlator_lane #(
-    parameter PHASE = 0
-) (
+module correlator_lane (
     input  wire        clk,
     input  wire        scan_en,
     input  wire [15:0] cell_enable,
     input  wire [3:0]  cell_select,
-    input  wire [3:0]  dwell_phase,
+    input  wire [1:0]  quarter_select,
+    input  wire        first,
     input  wire [2:0]  chip_select,
     input  wire [9:0]  chips,
     input  wire [6:0]  sum_a,
@@ -20,18 +19,32 @@ module correlator_lane #(
     output wire [21:0] cell_sum
 );
 
-    // Code chip of the cell
-    reg [1:0] chip;
+    // Code chip of the cell, from window positions 4L to 4L + 4
+    wire [1:0] chip;
 
-    always @(*) begin
-        case (chip_select)
-            3'd0: chip = chips[1:0];
-            3'd1: chip = chips[3:2];
-            3'd2: chip = chips[5:4];
-            3'd3: chip = chips[7:6];
-            default: chip = chips[9:8];
-        endcase
-    end
+    genvar c;
+    generate
+        for (c = 0; c < 2; c = c + 1) begin : chip_bit
+            wire near;
+
+            sg13g2_mux4_1 u_near (
+                .A0(chips[c]),
+                .A1(chips[2+c]),
+                .A2(chips[4+c]),
+                .A3(chips[6+c]),
+                .S0(chip_select[0]),
+                .S1(chip_select[1]),
+                .X(near)
+            );
+
+            sg13g2_mux2_1 u_far (
+                .A0(near),
+                .A1(chips[8+c]),
+                .S(chip_select[2]),
+                .X(chip[c])
+            );
+        end
+    endgenerate
 
     // Sample times conjugate chip
     // With A = bI + bQ and B = bI - bQ the product is (A, -B) turned by a
@@ -68,36 +81,24 @@ module correlator_lane #(
     endgenerate
 
     // Accumulate
-    // The product has seven bits, so the upper four bits of a sum either stay
-    // or step by one. We form both steps beside the low adder and pick one by
-    // its carry, which keeps the ripple to seven bits.
-    wire        first = (dwell_phase == PHASE[3:0]);
     wire [10:0] base_i = first ? 11'd0 : cell_sum[10:0];
     wire [10:0] base_q = first ? 11'd0 : cell_sum[21:11];
-    wire [7:0]  low_i = {1'b0, base_i[6:0]} + {1'b0, term_i} + {7'd0, negate_i};
-    wire [7:0]  low_q = {1'b0, base_q[6:0]} + {1'b0, term_q} + {7'd0, negate_q};
-    wire [3:0]  up_i = base_i[10:7] + 4'd1;
-    wire [3:0]  up_q = base_q[10:7] + 4'd1;
-    wire [3:0]  down_i = base_i[10:7] - 4'd1;
-    wire [3:0]  down_q = base_q[10:7] - 4'd1;
-    reg  [3:0]  high_i;
-    reg  [3:0]  high_q;
+    wire [10:0] next_i;
+    wire [10:0] next_q;
 
-    always @(*) begin
-        case ({term_i[6], low_i[7]})
-            2'b01: high_i = up_i;
-            2'b10: high_i = down_i;
-            default: high_i = base_i[10:7];
-        endcase
-        case ({term_q[6], low_q[7]})
-            2'b01: high_q = up_q;
-            2'b10: high_q = down_q;
-            default: high_q = base_q[10:7];
-        endcase
-    end
+    lane_adder u_adder_i (
+        .base(base_i),
+        .term(term_i),
+        .carry_in(negate_i),
+        .sum(next_i)
+    );
 
-    wire [10:0] next_i = {high_i, low_i[6:0]};
-    wire [10:0] next_q = {high_q, low_q[6:0]};
+    lane_adder u_adder_q (
+        .base(base_q),
+        .term(term_q),
+        .carry_in(negate_q),
+        .sum(next_q)
+    );
 
     // Cells
     // The sums have no reset: the first update of every dwell loads them.
@@ -125,8 +126,9 @@ module correlator_lane #(
     endgenerate
 
     // Read port
-    // We instantiate the kit's four-input mux here and for the code product,
-    // because the mapper builds these from AND-OR gates at twice the cell count.
+    // We instantiate the kit's muxes here, for the chip and for the code
+    // product, because the mapper builds them from AND-OR gates at twice the
+    // cell count and cannot see their delay in front of the adders.
     genvar b;
     genvar q;
     generate
@@ -139,8 +141,8 @@ module correlator_lane #(
                     .A1(cell_value[4*q+1][b]),
                     .A2(cell_value[4*q+2][b]),
                     .A3(cell_value[4*q+3][b]),
-                    .S0(cell_select[0]),
-                    .S1(cell_select[1]),
+                    .S0((b < 11) ? cell_select[0] : quarter_select[0]),
+                    .S1((b < 11) ? cell_select[1] : quarter_select[1]),
                     .X(quarter[q])
                 );
             end

@@ -12,13 +12,13 @@ module lane_sequencer (
     input  wire        job_bank,
     input  wire [7:0]  job_dwells,
     output reg  [3:0]  next_cycle,
-    output wire [3:0]  next_phase,
+    output reg  [15:0] next_dwell_start,
     output wire [2:0]  next_chip_select,
     output reg  [15:0] cell_enable,
-    output wire        dump_active,
-    output wire        dump_first,
-    output wire [3:0]  dump_phase,
-    output wire [3:0]  dump_cycle,
+    output reg         dump_active,
+    output reg         dump_first,
+    output reg  [15:0] dump_phase,
+    output reg  [3:0]  dump_cycle,
     output reg         active_bank
 );
 
@@ -27,18 +27,21 @@ module lane_sequencer (
     reg        pass_even;
     reg [3:0]  pass_cycle;
     reg [11:0] pass_sample;
+    reg [15:0] pass_dwell_start;
     reg        job_active;
     reg        flush_pending;
     reg [7:0]  dwells;
 
+    // Index of the sample after this one, ready long before it arrives
+    reg [11:0] following;
+    reg        following_last;
+
     // Pass starts
-    wire        new_job = sample_valid & job_start;
-    wire        sample_start = sample_valid & (job_start | job_active);
-    wire [7:0]  start_dwells = new_job ? job_dwells : dwells;
-    wire [11:0] sample_index = new_job ? 12'd0 : pass_sample + 12'd1;
-    wire        last_sample = (sample_index == {start_dwells, 4'he});
-    wire        pass_end = pass_run & (pass_cycle == 4'd15);
-    wire        flush_start = pass_end & flush_pending;
+    wire new_job = sample_valid & job_start;
+    wire sample_start = sample_valid & (job_start | job_active);
+    wire last_sample = ~new_job & following_last;
+    wire pass_end = pass_run & (pass_cycle == 4'd15);
+    wire flush_start = pass_end & flush_pending;
 
     reg        next_run;
     reg        next_update;
@@ -50,16 +53,14 @@ module lane_sequencer (
         next_update = pass_update;
         next_even = pass_even;
         next_sample = pass_sample;
+        next_dwell_start = pass_dwell_start;
         next_cycle = pass_cycle;
-        if (sample_start) begin
+        if (sample_start | flush_start) begin
             next_run = 1'b1;
-            next_update = 1'b1;
+            next_update = sample_start;
             next_even = code_shift;
-            next_sample = sample_index;
-            next_cycle = 4'd0;
-        end else if (flush_start) begin
-            next_update = 1'b0;
-            next_sample = sample_index;
+            next_sample = new_job ? 12'd0 : following;
+            next_dwell_start = new_job ? 16'd1 : {pass_dwell_start[14:0], pass_dwell_start[15]};
             next_cycle = 4'd0;
         end else if (pass_end) begin
             next_run = 1'b0;
@@ -70,7 +71,6 @@ module lane_sequencer (
 
     // Chip position of the cell, ceil(m/2) after a shift and floor(m/2) otherwise
     assign next_chip_select = {1'b0, next_cycle[2:1]} + {2'd0, next_cycle[0] & next_even};
-    assign next_phase = next_sample[3:0];
 
     // Pass state
     always @(posedge clk) begin
@@ -79,9 +79,11 @@ module lane_sequencer (
             job_active <= 1'b0;
             flush_pending <= 1'b0;
             cell_enable <= 16'd0;
+            dump_active <= 1'b0;
         end else begin
             pass_run <= next_run;
             cell_enable <= (next_run & next_update) ? (16'd1 << next_cycle) : 16'd0;
+            dump_active <= next_run & (next_sample[11:4] != 8'd0);
             if (sample_start) begin
                 job_active <= ~last_sample;
                 flush_pending <= last_sample;
@@ -92,21 +94,32 @@ module lane_sequencer (
     end
 
     // Pass data, read only while a pass runs
+    // The broadcast registers load the same values, and synthesis would
+    // otherwise merge these into one of them far from the sequencer.
+    (* keep *)
     always @(posedge clk) begin
         pass_update <= next_update;
         pass_even <= next_even;
         pass_sample <= next_sample;
+        pass_dwell_start <= next_dwell_start;
         pass_cycle <= next_cycle;
+        following <= pass_sample + 12'd1;
+        following_last <= (pass_sample + 12'd1 == {dwells, 4'he});
         if (new_job) begin
             dwells <= job_dwells;
             active_bank <= job_bank;
         end
     end
 
-    // Dumps: the dwells ended in the sample before, from the second block of 16 samples on
-    assign dump_active = pass_run & (pass_sample[11:4] != 8'd0);
-    assign dump_first = (pass_sample[11:4] == 8'd1);
-    assign dump_phase = pass_sample[3:0];
-    assign dump_cycle = pass_cycle;
+    // Dump controls, a copy of their own beside the dump bus
+    // Dumps take the dwells that ended in the sample before, from the second
+    // block of 16 samples on. The phase selects 220 dump muxes, so it comes
+    // in four copies, one for each half of each half of the lanes.
+    (* keep *)
+    always @(posedge clk) begin
+        dump_first <= (next_sample[11:4] == 8'd1);
+        dump_phase <= {4{next_sample[3:0]}};
+        dump_cycle <= next_cycle;
+    end
 
 endmodule

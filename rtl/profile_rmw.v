@@ -5,17 +5,22 @@
 module profile_rmw (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        active_bank,
     input  wire        dump_valid,
     input  wire        dump_first,
     input  wire [7:0]  dump_addr,
     input  wire [21:0] dump_sum,
-    input  wire [23:0] read_word,
-    output wire        read_enable,
+    input  wire [23:0] read_word0,
+    input  wire [23:0] read_word1,
+    output reg  [1:0]  read_enable,
     output wire [7:0]  read_addr,
-    output reg         write_enable,
+    output reg  [1:0]  write_enable,
     output reg  [7:0]  write_addr,
     output reg  [23:0] write_data
 );
+
+    // Own copy of the job's bank beside the SRAMs
+    reg        bank;
 
     // Dump bus register at the far end of the lane columns
     reg        dump_valid_q;
@@ -38,10 +43,12 @@ module profile_rmw (
     reg [19:0] square_q;
 
     // Energy, aligned with the captured read word
+    // No product exceeds 62 in magnitude, so the energy fits 20 bits.
     reg        energy_valid;
-    reg        energy_first;
+    reg        energy_use0;
+    reg        energy_use1;
     reg [7:0]  energy_addr;
-    reg [20:0] energy;
+    reg [19:0] energy;
 
     // Parts of a sum lie within -992 to 992, so the magnitudes fit 10 bits
     wire [10:0] dump_i = dump_sum_q[10:0];
@@ -68,26 +75,35 @@ module profile_rmw (
         end
     endfunction
 
-    wire [23:0] old_word = energy_first ? 24'd0 : read_word;
-    wire [24:0] total = {4'd0, energy} + {1'b0, old_word};
+    wire        dump_read = dump_valid_q & ~dump_first_q;
+    // The old word comes from the active bank, or is 0 in the first dwell
+    wire [23:0] old_word = (read_word0 & {24{energy_use0}}) | (read_word1 & {24{energy_use1}});
+    wire [24:0] total = {5'd0, energy} + {1'b0, old_word};
 
     always @(posedge clk) begin
         if (!rst_n) begin
             dump_valid_q <= 1'b0;
             cross_valid <= 1'b0;
+            read_enable <= 2'b00;
             square_valid <= 1'b0;
             energy_valid <= 1'b0;
-            write_enable <= 1'b0;
+            write_enable <= 2'b00;
         end else begin
             dump_valid_q <= dump_valid;
             cross_valid <= dump_valid_q;
+            read_enable <= {dump_read & bank, dump_read & ~bank};
             square_valid <= cross_valid;
             energy_valid <= square_valid;
-            write_enable <= energy_valid;
+            write_enable <= {energy_valid & bank, energy_valid & ~bank};
         end
     end
 
+    // The two beams carry equal flags and low address bits, and each keeps
+    // its own pipeline beside its own SRAMs, which synthesis would merge.
+    (* keep *)
     always @(posedge clk) begin
+        bank <= active_bank;
+
         dump_first_q <= dump_first;
         dump_addr_q <= dump_addr;
         dump_sum_q <= dump_sum;
@@ -102,15 +118,15 @@ module profile_rmw (
         square_i <= square(magnitude_i);
         square_q <= square(magnitude_q);
 
-        energy_first <= square_first;
+        energy_use0 <= ~square_first & ~bank;
+        energy_use1 <= ~square_first & bank;
         energy_addr <= square_addr;
-        energy <= {1'b0, square_i} + {1'b0, square_q};
+        energy <= square_i + square_q;
 
         write_addr <= energy_addr;
         write_data <= total[24] ? 24'hffffff : total[23:0];
     end
 
-    assign read_enable = cross_valid & ~cross_first;
     assign read_addr = cross_addr;
 
 endmodule
