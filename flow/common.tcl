@@ -51,15 +51,15 @@ proc load_stage {stage} {
 
 # The flow reads the functional constraints with scan_en and test_mode free,
 # so that shift paths get hold repair too; sign-off holds them by case analysis
-# in each mode. Timed at the functional clock, these two would claim most of
-# the cycle for their trees to every flop, though they switch only between
-# shift and capture, many cycles apart, so the flow gives them a tenth of it.
+# in each mode. These two switch only between shift and capture, many cycles
+# apart, and reach every flop of the level, so the flow gives their paths five
+# cycles for setup, about a shift cycle, and keeps hold at the launch edge.
 proc read_constraints {} {
   global level platform_dir
   read_sdc constraints/${level}_func.sdc
   unset_case_analysis [get_ports {scan_en test_mode}]
-  set period [get_property [get_clocks clk] period]
-  set_input_delay -clock clk -max [expr {0.1 * $period}] [get_ports {scan_en test_mode}]
+  set_multicycle_path -setup 5 -from [get_ports {scan_en test_mode}]
+  set_multicycle_path -hold 4 -from [get_ports {scan_en test_mode}]
   source $platform_dir/setRC.tcl
 }
 

@@ -27,9 +27,9 @@ foreach net {VDD VSS} {
 
 # Reports
 estimate_parasitics -placement
-report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -format full_clock_expanded -fields {fanout input_pin} -digits 3 > $build_dir/place_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 \
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
   -format full_clock_expanded -digits 3 > $build_dir/place_hold.rpt
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -43,6 +43,6 @@ close $report
 puts "place: [exec cat $build_dir/place.txt]"
 
 # Picture of the cells and macros alone
-save_image -width 480 -display_option {Layers/* false} -display_option {Misc/Instances/Names false} $build_dir/place.png
+save_image -width 640 -display_option {Layers/* false} -display_option {Misc/Instances/Names false} $build_dir/place.png
 
 save_stage place

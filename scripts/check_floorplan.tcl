@@ -28,41 +28,52 @@ set die_height [um [$die dy]]
 set centre_x [expr {$die_width / 2.0}]
 
 # Utilization
-# Cell area of the first synthesis over the rows, which end at every macro's
-# halo, less the halo blockages that the top keeps around its SRAMs.
+# Cell area of the first synthesis over the core less the macros and the SRAMs'
+# halos, all clipped to the core, with overlaps counted once
 set synth_area ""
 set source [open $build_dir/floorplan.txt]
 foreach {key value} [read $source] {
   if {$key eq "cell_area_um2"} { set synth_area $value }
 }
 close $source
-set row_area 0.0
-foreach row [$block getRows] {
-  set row_area [expr {$row_area + [um [[$row getBBox] dx]] * [um [[$row getBBox] dy]]}]
+set halo [ord::microns_to_dbu $sram_halo]
+set boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set grow [expr {[string match RM_IHPSG13_* [[$inst getMaster] getName]] ? $halo : 0}]
+  lappend boxes [list [expr {max([$core xMin], [$box xMin] - $grow)}] [expr {max([$core yMin], [$box yMin] - $grow)}] \
+    [expr {min([$core xMax], [$box xMax] + $grow)}] [expr {min([$core yMax], [$box yMax] + $grow)}]]
 }
-foreach blockage [$block getBlockages] {
-  if {[$blockage getInstance] eq "NULL"} continue
-  set box [$blockage getBBox]
-  foreach row [$block getRows] {
-    set row_box [$row getBBox]
-    set dx [expr {min([$box xMax], [$row_box xMax]) - max([$box xMin], [$row_box xMin])}]
-    set dy [expr {min([$box yMax], [$row_box yMax]) - max([$box yMin], [$row_box yMin])}]
-    if {$dx > 0 && $dy > 0} {
-      set row_area [expr {$row_area - [um $dx] * [um $dy]}]
-    }
+set edges [lsort -integer -unique [concat {*}[lmap box $boxes {list [lindex $box 0] [lindex $box 2]}]]]
+set blocked 0.0
+foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+  set spans {}
+  foreach box $boxes {
+    if {[lindex $box 0] <= $left && [lindex $box 2] >= $right} { lappend spans [list [lindex $box 1] [lindex $box 3]] }
   }
+  set covered 0
+  set reach -1
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high
+    set low [expr {max($low, $reach)}]
+    if {$high > $low} { incr covered [expr {$high - $low}] }
+    set reach [expr {max($reach, $high)}]
+  }
+  set blocked [expr {$blocked + [um [expr {$right - $left}]] * [um $covered]}]
 }
+set free_area [expr {[um [$core dx]] * [um [$core dy]] - $blocked}]
 set placed_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] ne "CORE"} continue
   set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set start [expr {$synth_area / $row_area}]
+set start [expr {$synth_area / $free_area}]
 set target $utilization($level)
 verdict [expr {$start <= $target + 0.005 && $start >= $target - 0.02}] \
   [format "utilization at the start %.3f, target %.2f" $start $target]
-puts [format "note: utilization as placed %.3f" [expr {$placed_area / $row_area}]]
+puts [format "note: utilization as placed %.3f" [expr {$placed_area / $free_area}]]
 
 # Macros: orientation, position and keep-outs
 proc macro {pattern} {
@@ -159,7 +170,9 @@ if {$level eq "correlator"} {
   set centred {* 0.25}
 } else {
   set sides {clk north cpu_clk north rst_n north cpu_rst_n north north_* north south_* south scan_* south test_mode south report_* east reg_* west}
-  set spine_share [expr {$spine / 2.0 / $die_width}]
+  # Pins may reach past the spine into the core margin below or above the
+  # partitions' corners, where their wires escape to the spine.
+  set spine_share [expr {($spine / 2.0 + 2 * [lindex $core_margin(sawyer_ps) 0]) / $die_width}]
   set centred [list clk 0.0 cpu_clk $spine_share rst_n $spine_share cpu_rst_n $spine_share \
     north_* $spine_share south_* $spine_share scan_* $spine_share test_mode $spine_share]
 }
