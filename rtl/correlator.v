@@ -118,7 +118,6 @@ module correlator (
     wire [13:0] upper_terms = next_cycle[3] ? {beam0_b, beam0_a} : {beam1_b, beam1_a};
 
     // Lane groups and lanes
-    // A lane starts a dwell in the samples of its own phase
     wire [4*LANES-1:0]  lane_cell_select;
     wire [2*LANES-1:0]  lane_quarter_select;
     wire [LANES-1:0]    lane_first;
@@ -133,7 +132,8 @@ module correlator (
     genvar lane;
     generate
         for (g = 0; g < GROUPS; g = g + 1) begin : group
-            localparam MEMBERS = (LANES - g * GROUP_LANES < GROUP_LANES) ? LANES - g * GROUP_LANES : GROUP_LANES;
+            localparam MEMBERS = (LANES - g * GROUP_LANES < GROUP_LANES)
+                                 ? LANES - g * GROUP_LANES : GROUP_LANES;
 
             lane_broadcast #(
                 .GROUP_LANES(MEMBERS)
@@ -325,6 +325,7 @@ module correlator (
         .profile_word(reader_word)
     );
 
+    // Pin register
     always @(posedge clk) begin
         profile_data <= reader_word;
     end

@@ -20,6 +20,9 @@ module correlator_lane (
 );
 
     // Code chip of the cell, from window positions 4L to 4L + 4
+    // We instantiate the kit's muxes here and in the code product and the
+    // read port, because the mapper builds them from AND-OR gates at twice
+    // the cell count and cannot see their delay in front of the adders.
     wire [1:0] chip;
 
     genvar c;
@@ -126,9 +129,6 @@ module correlator_lane (
     endgenerate
 
     // Read port
-    // We instantiate the kit's muxes here, for the chip and for the code
-    // product, because the mapper builds them from AND-OR gates at twice the
-    // cell count and cannot see their delay in front of the adders.
     genvar b;
     genvar q;
     generate

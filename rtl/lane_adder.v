@@ -1,9 +1,8 @@
 // Accumulator adder of a lane: an 11-bit sum plus a 7-bit signed term and a carry.
-// The mapper sees only this adder behind the read port's muxes, so it takes
-// the whole cycle for it and builds a slow carry. We instantiate the kit's
-// cells instead: the low seven bits ripple through a carry chain that
-// alternates its polarity, one gate a bit, and the upper four bits, which
-// either stay or step by one, are picked by a mux once that carry is known.
+// The mapper sees only this adder behind the read port's muxes and builds a
+// slow carry, so we instantiate kit cells: the low seven bits ripple through a
+// chain of alternating polarity, one gate a bit, and the upper four bits, which
+// stay or step by one, are picked by a mux once that carry is known.
 module lane_adder (
     input  wire [10:0] base,
     input  wire [6:0]  term,

@@ -114,7 +114,7 @@ module lane_sequencer (
     // Dump controls, a copy of their own beside the dump bus
     // Dumps take the dwells that ended in the sample before, from the second
     // block of 16 samples on. The phase selects 220 dump muxes, so it comes
-    // in four copies, one for each half of each half of the lanes.
+    // in four copies, for the I and Q bits of the lanes below 16 and above.
     (* keep *)
     always @(posedge clk) begin
         dump_first <= (next_sample[11:4] == 8'd1);

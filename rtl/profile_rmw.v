@@ -75,8 +75,10 @@ module profile_rmw (
         end
     endfunction
 
+    // Read of the old word, none in the first dwell
     wire        dump_read = dump_valid_q & ~dump_first_q;
-    // The old word comes from the active bank, or is 0 in the first dwell
+
+    // Saturating sum with the old word of the active bank
     wire [23:0] old_word = (read_word0 & {24{energy_use0}}) | (read_word1 & {24{energy_use1}});
     wire [24:0] total = {5'd0, energy} + {1'b0, old_word};
 
@@ -98,8 +100,8 @@ module profile_rmw (
         end
     end
 
-    // The two beams carry equal flags and low address bits, and each keeps
-    // its own pipeline beside its own SRAMs, which synthesis would merge.
+    // The two beams carry equal flags and low address bits. Each keeps its
+    // own pipeline beside its own SRAMs, which synthesis would otherwise merge.
     (* keep *)
     always @(posedge clk) begin
         bank <= active_bank;
