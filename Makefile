@@ -38,7 +38,7 @@ PLACE_STAGES = synth floorplan scan pdn global_place place
 CHECK = openroad -exit -no_init scripts/check_floorplan.tcl
 
 .PHONY: synth-correlator place-correlator views-correlator ci-flow check-floorplan \
-	check-correlator synth-top place-top check-top
+	check-correlator flow-check-faults synth-top place-top check-top
 
 synth-correlator:
 	$(FLOW) correlator synth
@@ -60,6 +60,20 @@ check-floorplan: ci-flow
 
 check-correlator: place-correlator
 	LEVEL=correlator $(CHECK)
+
+# The flow's own checks, each seen to fail on a planted fault with its own
+# message; a crash catches nothing.
+FAULTS = unmatched:constraints unconstrained:check_setup macro:macro supply:supply
+flow-check-faults: place-correlator
+	mkdir -p build/flow/cases
+	for fault in $(FAULTS); do \
+	  LEVEL=correlator FAULT=$${fault%%:*} openroad -exit -no_init tests/cases/flow_check_faults.tcl \
+	    > build/flow/cases/$${fault%%:*}.log 2>&1; \
+	  grep -q "^ERROR: $${fault#*:}" build/flow/cases/$${fault%%:*}.log || { echo "fault $${fault%%:*} not caught"; exit 1; }; \
+	done
+	openroad -exit -no_init tests/cases/rotated_sram.tcl > build/flow/cases/rotated_sram.log 2>&1
+	-LEVEL=correlator ODB=build/flow/cases/rotated_sram.odb $(CHECK) > build/flow/cases/check_rotated.log 2>&1
+	grep -q "^FAIL .*profile_b0_k1.* is MX" build/flow/cases/check_rotated.log
 
 synth-top:
 	$(FLOW) sawyer_ps synth

@@ -6,9 +6,9 @@ if {[llength $problems]} {
   fail "constraints: [lindex $problems 0]"
 }
 
-# Every endpoint is constrained and every register clocked.
+# Every endpoint and output is constrained and every register clocked.
 utl::teeStringBegin
-check_setup -verbose -unconstrained_endpoints -no_clock -loops
+check_setup -verbose -unconstrained_endpoints -no_output_delay -no_clock -loops
 set messages [utl::teeStringEnd]
 if {[string trim $messages] ne ""} {
   fail "check_setup: [lindex [split [string trim $messages] \n] 0]"

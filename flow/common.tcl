@@ -1,6 +1,9 @@
 # Libraries, design and constraints for our own openroad stages
 
 set level $::env(LEVEL)
+if {![info exists ::env(BUILD_ROOT)]} {
+  set ::env(BUILD_ROOT) build
+}
 set build_dir $::env(BUILD_ROOT)/$level
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

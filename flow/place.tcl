@@ -31,6 +31,27 @@ report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_c
   -format full_clock_expanded -fields {fanout input_pin} -digits 3 > $build_dir/place_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
   -format full_clock_expanded -digits 3 > $build_dir/place_hold.rpt
+# Worst setup path to each endpoint, with its logic depth, for the RTL's owners
+set summary [open $build_dir/place_paths.txt w]
+puts $summary "slack_ns logic buffers startpoint -> endpoint"
+foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
+  set logic 0
+  set buffers 0
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[regexp {^sg13g2_(buf|dlygate)} $cell]} {
+      incr buffers
+    } elseif {![regexp {^(sg13g2_s?df|RM_IHPSG13)} $cell]} {
+      incr logic
+    }
+  }
+  puts $summary [format "%8.3f %5d %7d %s -> %s" [get_property $path_end slack] $logic $buffers \
+    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+}
+close $summary
+
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set report [open $build_dir/place.txt w]
