@@ -22,7 +22,8 @@
     "rtl/profile_rmw.v",
     "rtl/profile_reader.v",
     "rtl/profile_ram.v",
-    "rtl/clock_gate.v"
+    "rtl/clock_gate.v",
+    "rtl/lane_adder.v"
   ],
   "inc": [
     "rtl"

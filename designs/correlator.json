@@ -3,6 +3,7 @@
   "files": [
     "rtl/correlator.v",
     "rtl/correlator_lane.v",
+    "rtl/lane_adder.v",
     "rtl/lane_sequencer.v",
     "rtl/lane_broadcast.v",
     "rtl/code_window.v",

@@ -506,7 +506,7 @@ captured at rising edge ``t`` drives its word on ``profile_data`` from edge
 ``t+4`` until edge ``t+5``. A read may be made every cycle. Reading the bank of
 the running job gives undefined data.
 
-The code window holds 129 chips. Each cycle with ``code_shift`` high shifts
+The code window holds ``4 * LANES + 1`` chips. Each cycle with ``code_shift`` high shifts
 ``code_chip`` in as the newest chip. The top sends one chip with every second
 sample of a job, on the same cycle as that sample's ``beam_valid``, and one chip
 every cycle while it refills the window between jobs. Because the window and

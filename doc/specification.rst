@@ -166,7 +166,8 @@ read-modify-write never meets a write to the same address in flight.
 The code window
 ~~~~~~~~~~~~~~~
 
-Each partition keeps the last 129 chips in a shift register. For a sample with
+Each partition keeps the last ``4 * LANES + 1`` chips in a shift register
+(129 at 32 lanes, 105 at 26). For a sample with
 ``(n - W)`` even, the newest chip is ``C(i)`` with ``i = (n - W) / 2`` and delay
 ``d`` uses window position ``ceil(d / 2)``. For a sample with ``(n - W)`` odd,
 the newest chip is the same as for the sample before, and delay ``d`` uses
@@ -174,7 +175,8 @@ position ``floor(d / 2)``. So even delays use position ``d / 2`` and an odd
 delay alternates between two positions with the sample's parity. The window
 shifts in a new chip with every sample where ``(n - W)`` is even, on the same
 cycle as the sample. At 256 delays the window needs 129 chips, one more than
-the 128 chips that 256 half-chips suggest.
+the 128 chips that 256 half-chips suggest, and in general one more than half
+the delays.
 
 Jobs and the code generators
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -419,5 +421,39 @@ The lane count ``LANES`` (even, 24 to 32) is the partition's sizing parameter,
 set in ``rtl/sawyer_params.vh``. It is chosen at the first synthesis to bring
 the partition nearest its 18,000-cell estimate while keeping the workload's
 ``updates_per_cycle`` at 24 or more, which from the Throughput formula needs
-``LANES`` of at least 26. The arithmetic and the run that gave it are recorded
-in runs/.
+``LANES`` of at least 26 (``0.953 * 24 = 22.9`` falls short, ``0.953 * 26 =
+24.8`` does not).
+
+The flow's synthesis of the partition alone gave these counts (runs/, record
+First synthesis and lane count):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Cells
+     - Flip-flops
+   * - 32
+     - 24,600
+     - 12,529
+   * - 30
+     - 23,286
+     -
+   * - 28
+     - 21,909
+     -
+   * - 26
+     - 20,626
+     - 10,314
+   * - 24 (fails the throughput goal)
+     - 19,396
+     -
+
+Each lane costs about 650 cells (352 sum flops, 16 clock gates, the read and
+product muxes and the adder), and the rest of the partition about 3,500. No
+allowed count reaches 18,000, so we take the nearest, ``LANES = 26``, which
+searches ``8 * 26 = 208`` delays (104 chips) on each beam. The workload run
+then measured 24.98 updates per cycle against the goal of 24. At 54%
+utilization the partition's cells need about 2.0 mm2 of core beside the SRAM
+block, so the outline grows beyond the first estimate of 1,735 x 1,330 um and
+is derived again in the floorplan script.

@@ -1,2 +1,2 @@
 // Lane count of each correlator partition (even, 24 to 32)
-localparam LANES = 32;
+localparam LANES = 26;
