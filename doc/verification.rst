@@ -368,7 +368,9 @@ Checkers
      - A word is taken at a rising edge where ``report_valid`` and
        ``report_ready`` are high. Until then ``report_valid`` stays high and
        ``report_data`` does not change. ``report_valid`` is low in a core
-       reset.
+       reset. With ``report_ready`` low, ``report_valid`` must be high 8
+       cycles after ``STATUS`` has shown a word (``core_reset_traffic`` and
+       ``report_full``).
    * - Word checker
      - Each word taken is compared in order with the case's expected words,
        after the words of skipped jobs up to their ``last`` flag. A job gives
@@ -411,7 +413,11 @@ Checkers
 The ``workload`` run counts ``16 * LANES * 16 * D`` updates for each job,
 with ``LANES`` from ``ID``, over the cycles from the first job's first sample
 at the north pins plus 8 to the last job's last sample plus 24. Both samples
-are found through ``JOB_START``. At 32 lanes the figure is 30.74.
+are found through ``JOB_START``. At 26 lanes the figure is 24.98.
+
+The nine runs simulate about 1 ms together and take about 30 s in Verilator,
+most of it in ``workload``, ``sparse`` and ``report_full``, whose length the
+cases set.
 
 Every run has a watchdog, a limit in ``clk`` cycles of 30,000 to 60,000, and
 fails with ``watchdog`` when it is reached. Waits for ``reg_ack`` are bounded

@@ -285,10 +285,8 @@ module sawyer_ps_tb;
 
   reg ack_at_core_reset = 1'b0;
 
-  always @(negedge rst_n) begin
+  always @(negedge rst_n)
     core_fall_time = $realtime;
-    ack_at_core_reset = reg_ack;
-  end
 
   // timebase model
   integer model_slot = 0;
@@ -872,8 +870,10 @@ module sawyer_ps_tb;
       #0.25;
   endtask
 
+  // reg_ack is taken before rst_n falls, because the reset clears it in the same time step
   task automatic core_reset_begin;
     away_from_edges();
+    ack_at_core_reset = reg_ack;
     rst_n = 1'b0;
   endtask
 
@@ -911,6 +911,7 @@ module sawyer_ps_tb;
   task automatic power_on_reset;
     integer release_edge;
     #1.0;
+    ack_at_core_reset = 1'b0;
     rst_n = 1'b0;
     cpu_rst_n = 1'b0;
     repeat (8)
@@ -932,6 +933,15 @@ module sawyer_ps_tb;
     lanes = value[15:8];
     if (lanes < 24 || lanes > 32 || lanes % 2 != 0)
       fail($sformatf("ID gives LANES = %0d, not even from 24 to 32", lanes));
+  endtask
+
+  // with report_ready low, a word seen in STATUS must show on the port within 8 cycles
+  task automatic report_valid_soon(input string what);
+    repeat (8)
+      @(posedge clk);
+    @(negedge clk);
+    if (!report_valid)
+      fail($sformatf("report_valid low 8 cycles after %s", what));
   endtask
 
   // case runs
@@ -1068,6 +1078,7 @@ module sawyer_ps_tb;
       if (value[17:9] > 9'd256)
         fail($sformatf("STATUS shows %0d result words", value[17:9]));
     end
+    report_valid_soon("STATUS showed 256 words");
     expect_register(ADDR_JOB_START, 32'hFF00_0000, 32 << 24, "JOB_START count with the buffer full");
     register_read(ADDR_STATUS, value);
     if (value[17:9] != 9'd256 || value[24] || value[8:0] != 9'd1)
@@ -1099,6 +1110,7 @@ module sawyer_ps_tb;
     value = 32'd0;
     while (value[17:9] == 9'd0 || !value[24])
       register_read(ADDR_STATUS, value);
+    report_valid_soon("STATUS showed a word");
     register_write(ADDR_SLOT_NEXT, 32'd15);
     register_write(ADDR_SLOT_NEXT, 32'd6);
     expect_errors("SLOT_RANGE before the core reset");
@@ -1169,13 +1181,13 @@ module sawyer_ps_tb;
 
   // A push of EMPTY_JOB with a core reset at delay_ns after reg_req rises. reg_req stays high
   // until reg_ack is seen after the reset, unless early_lower, which lowers it on the first reg_ack.
+  // JOB_LOW is left at its reset value, which is the low half of EMPTY_JOB.
   task automatic handshake_trial(input real delay_ns, input reg early_lower, output reg acknowledged);
     integer cycles;
     integer release_edge;
     integer request_edge;
     reg [31:0] unused;
     string trial;
-    register_write(ADDR_JOB_LOW, EMPTY_JOB[31:0]);
     register_lock();
     request_begin(1'b1, ADDR_JOB_HIGH, EMPTY_JOB[63:32], 1'b1);
     request_edge = cpu_edge_count;
