@@ -98,18 +98,24 @@ module result_buffer (
     end
 
     // Counts and room
+    // The count follows a taken word one cycle late, so that report_ready,
+    // which arrives late from the east edge, only steers the output queue.
     reg [5:0] open_jobs;
+    reg       taken_q;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             result_count <= 9'd0;
+            taken_q <= 1'b0;
             open_jobs <= 6'd0;
             jobs_done <= 16'd0;
             room_for_job <= 1'b1;
         end else begin
-            if (result_valid & ~taken)
+            taken_q <= taken;
+
+            if (result_valid & ~taken_q)
                 result_count <= result_count + 9'd1;
-            else if (taken & ~result_valid)
+            else if (taken_q & ~result_valid)
                 result_count <= result_count - 9'd1;
 
             if (job_started & ~result_job_end)
