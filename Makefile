@@ -6,8 +6,17 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: test ci lock bench bench-correlator mutants model cases early
 
-# Test command: what CI runs on every landing
-test ci: lock model bench bench-correlator mutants ci-flow early check-floorplan
+# Test command: what CI runs on every landing. The simulation checks and the
+# partition's flow run side by side, each with its own cores.
+test ci: lock model
+	$(MAKE) -j 2 verify physical
+
+.PHONY: verify physical
+verify:
+	$(MAKE) bench bench-correlator mutants
+
+physical:
+	$(MAKE) ci-flow early check-floorplan
 
 lock:
 	signoff lock
@@ -27,8 +36,8 @@ bench-correlator:
 mutants:
 	signoff run signoff/sawyer_ps.toml -j 8 --only mutants --out $(SIGNOFF_OUT)/sawyer_ps.mutants
 
-early:
-	signoff run signoff/correlator.toml -j 4 --early build/correlator/place.odb --out $(SIGNOFF_OUT)/correlator.early
+early: synth-top
+	signoff run signoff/correlator.toml -j 4 --early build/correlator/global_place.odb --out $(SIGNOFF_OUT)/correlator.early
 	signoff run signoff/sawyer_ps.toml -j 4 --early build/sawyer_ps/synth.v --out $(SIGNOFF_OUT)/sawyer_ps.early
 
 # Flow: ORFS synthesis, then our own openroad stages, each redone when the
