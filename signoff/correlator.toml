@@ -24,3 +24,22 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches the chains by location after placement"
+
+# Partition port budgets, our own. Every port is registered on both sides
+# beside the pins, so the top's launch and the channel get 60% of the cycle and
+# the partition keeps the rest; the minimum delays hold in all four placements.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.1, 4.363]
+output_ns = [-0.1, 4.363]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.1, 24.0]
+output_ns = [-0.1, 24.0]
+driver = "sg13g2_buf_4"
+load_ff = 20

@@ -38,3 +38,30 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop of the top for a scan flop and stitches its three chains by location after placement"
+
+# Scan ports in the functional mode: held by scan_en = 0, but still timed at
+# half the period each way
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.636]
+output_ns = [0.0, 3.636]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Clocks, resets and test controls: driven like the data ports
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Scan shift at 40 ns: every port keeps at least the tightest functional
+# budget, 2.9 ns each way
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_4"
+load_ff = 20
