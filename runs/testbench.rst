@@ -1,0 +1,33 @@
+Testbench, coverage and mutants
+===============================
+
+Run R05: ``signoff run signoff/sawyer_ps.toml --only design,bench`` and
+``--only mutants`` at commit c4704ed, 26 lanes, with the cases that the
+reference model wrote for 26 lanes.
+
+All nine testbench runs passed (13 of 13 bench items) and the workload run
+printed ``FIGURE updates_per_cycle 24.98`` against the goal of 24. The runs
+took 104 s of wall time at ``-j 4``, about 23 s of simulation in all.
+
+The mutant check passed both bars, 27 of 30 over all modules and 15 of 20 in
+control logic, in 678 s at ``-j 6``. The survivors were:
+
+.. code-block:: text
+
+   survivor 6 (all): rtl/sawyer_ps.v:356: pin_profile_read is never reset
+   survivor 12 (all): rtl/clock_gate.v:9: ... stuck at 0 at pin CLK of u_correlator2.lanes[7].u_lane.slot[10].u_gate.u_cell
+   survivor 30 (all): rtl/sawyer_ps.v:356: pin_rst_n is never reset
+   survivor 93 (control): rtl/lane_sequencer.v:77: the value after 'if (!rst_n) begin' inverted ... flush_pending
+   survivor 94 (control): rtl/correlator_lane.v:57: u_correlator3.lanes[0].u_lane.chip[1] stuck at 1 in '~chip[1]'
+   survivor 98 (control): rtl/result_buffer.v:124: bit 1 of 'open_jobs - 6'd1' inverted
+   survivor 105 (control): rtl/correlator_lane.v:57: u_correlator2.lanes[4].u_lane.chip[1] stuck at 0 in '~chip[1]'
+   survivor 106 (control): rtl/frame_timebase.v:39: u_control_registers.slot_next_write inverted ...
+
+Two of them (94 and 105) change the Q product of one lane in which no case had
+a path, and one (106) changes the timebase's load logic in a way that no run
+read back. These get better tests: paths spread over every lane of every
+partition, and checks of ``TIMEBASE`` around slot loads. The coverage run at
+commit a227974 reached 99.1% of lines and 98.2% of branches. Not reached were
+the slot step from sample 5,119 and the frame wrap of the timebase, the
+waiting generator's restart after a backward timebase load, and the reset
+synchronizer's test-mode path.
