@@ -92,11 +92,27 @@ foreach beam {0 1} x [list $west_x $east_x] {
 }
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
+# SRAM channel
+# The read-modify-write and profile read logic is fenced into the channel
+# between the SRAM rows, beside the pins it drives. Left free, the placer
+# spread it to both sides of the inner row, and every net across the row then
+# detoured round a 700 um macro, which global routing showed as 2.6 ns.
+set channel [odb::dbRegion_create [block] sram_channel]
+$channel setRegionType EXCLUSIVE
+odb::dbBox_create $channel [um [expr {$margin_x}]] [um [expr {$row_y(1) + $sram_height + $sram_halo}]] \
+  [um [expr {$die_width - $margin_x}]] [um [expr {$row_y(0) - $sram_halo}]]
+set channel_logic [odb::dbGroup_create $channel sram_channel_logic]
+foreach inst [[block] getInsts] {
+  if {![[$inst getMaster] isBlock] && [regexp {^(u_rmw|u_reader|u_profile_)} [$inst getName]]} {
+    $channel_logic addInst $inst
+  }
+}
+
 # Pins
-# One group on the south edge, which faces the band. The clock pin ends the
-# group at the edge's centre, so that in all four placements it lies on the x
-# (or y) that the H-tree's stubs reach, and the group keeps to the half away
-# from the spine, where the top's band SRAMs sit.
+# One group in the middle of the south edge, which faces the band, on the half
+# away from the spine and ending at the clock pin. Mirrored, the four copies
+# then put their clock pins on two lines symmetric about the die's centre,
+# which the H-tree's stubs reach.
 proc bus {pattern} {
   return [lsort -dictionary [lmap port [get_ports $pattern] {get_name $port}]]
 }
@@ -109,7 +125,7 @@ lappend pins {*}[bus {scan_out[*]}] {*}[bus {scan_in[*]}] scan_en test_mode rst_
 if {[llength $pins] != [llength [[block] getBTerms]]} {
   fail "pin list has [llength $pins] of [llength [[block] getBTerms]] ports"
 }
-set x [expr {[snap $centre_x 0.48] - ([llength $pins] - 1) * $partition_pin_pitch}]
+set x [expr {[snap [expr {$centre_x - $partition_clock_offset}] 0.48] - ([llength $pins] - 1) * $partition_pin_pitch}]
 foreach pin $pins {
   place_pin -pin_name $pin -layer $partition_pin_layer -location [list $x 0.5] -pin_size {0.2 1.0} -force_to_die_boundary -placed_status
   set x [expr {$x + $partition_pin_pitch}]

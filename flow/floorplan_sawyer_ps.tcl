@@ -105,17 +105,21 @@ proc clock_x {inst} {
 
 # Band SRAMs
 # Both sit R0 against the band's north edge, with their pins facing south into
-# logic rows: the job queue west of the centre, the result SRAM east of it.
+# logic rows. The job queue lies west of the centre, between u_correlator0's
+# pin group and the band's centre logic. The result SRAM lies at the east end,
+# beside the report port that its words leave by: between u_correlator1's pin
+# group and the centre, its read data and the report counters were pulled
+# 1.3 mm apart and missed by up to 0.6 ns.
 set job_master [[lindex $job_queue 0] getMaster]
 set job_width [ord::dbu_to_microns [$job_master getWidth]]
+set result_width [ord::dbu_to_microns [[[lindex $result_ram 0] getMaster] getWidth]]
 set sram_y [expr {floor(($band_top - [ord::dbu_to_microns [$job_master getHeight]] - $margin_y) / 3.78) * 3.78 + $margin_y}]
 set job_x [snap [expr {$centre_x - $sram_centre_gap / 2.0 - $job_width}] 0.48]
-set result_x [snap [expr {$centre_x + $sram_centre_gap / 2.0}] 0.48]
-set result_width [ord::dbu_to_microns [[[lindex $result_ram 0] getMaster] getWidth]]
+set result_x [snap [expr {$die_width - $margin_x - $sram_edge_clearance - $result_width}] 0.48]
 if {$job_x - $sram_halo < [lindex [pin_span $partition(0)] 1] + $pin_group_clearance} {
   fail "the job queue SRAM reaches u_correlator0's pin group"
 }
-if {$result_x + $result_width + $sram_halo > [lindex [pin_span $partition(1)] 0] - $pin_group_clearance} {
+if {$result_x - $sram_halo < [lindex [pin_span $partition(1)] 1] + $pin_group_clearance} {
   fail "the result SRAM reaches u_correlator1's pin group"
 }
 foreach sram [concat $job_queue $result_ram] x [list $job_x $result_x] {

@@ -14,7 +14,14 @@ detailed_placement
 # that the tree and routing will eat into.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
+
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+detailed_placement
+
+# Legalization and the hold buffers cost the long paths a little; one more
+# setup pass wins it back.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
 detailed_placement
 optimize_mirroring
 global_connect

@@ -22,9 +22,13 @@ set sram_halo 10.0
 # Partition SRAM block: channel between the outer and inner rows
 set sram_channel 100.0
 
-# Partition pins: one group in the middle of the edge facing the band
+# Partition pins: one group in the middle of the edge facing the band, ending
+# at the clock pin, which lies this far from the edge's centre, away from the
+# spine. That leaves the top's job queue SRAM room between u_correlator0's pin
+# group and the band's centre.
 set partition_pin_layer Metal4
 set partition_pin_pitch 0.96
+set partition_clock_offset 60.0
 
 # Top pins: neighbours alternate between the two layers
 set top_pin_layers {Metal2 Metal4}
@@ -55,12 +59,19 @@ set scan_flop_map {
 }
 
 # Placement
-set place_density(correlator) 0.70
+# The partition's fenced SRAM channel leaves the lanes a dense core, where
+# timing-driven global placement raised its own target past 0.95 and diverged
+# (GPL-0307), so the partition places for wire length and repairs afterwards.
+set place_density(correlator) 0.90
 set place_density(sawyer_ps) 0.80
+set place_timing_driven(correlator) 0
+set place_timing_driven(sawyer_ps) 1
 set setup_margin 0.05
 set hold_margin 0.03
 
-# Top SRAMs: gap kept free between them at the band's centre, and clearance
-# from each partition's pin group for its beam and profile registers
+# Top SRAMs: room kept free for the band's centre logic west of the centre
+# line, clearance from each partition's pin group for its beam and profile
+# registers, and from the east edge for the report port's wires
 set sram_centre_gap 60.0
 set pin_group_clearance 20.0
+set sram_edge_clearance 40.0

@@ -29,6 +29,7 @@ source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $build_dir/views/${level}_$corner.lib
+
 # The abstract blocks every layer that the partition uses. The bloated
 # obstructions can reach past the outline, so we clip them to it.
 if {$corner eq "slow"} {

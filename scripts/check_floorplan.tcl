@@ -133,22 +133,45 @@ if {$level eq "correlator"} {
   }
 }
 
-# No cell within an SRAM's halo
+# SRAM keep-outs
+# Each halo is free of rows or covered by a placement blockage. Legalized cells
+# must stay out of it; global placement has not legalized them yet, so there
+# the count is a note.
 set halo [ord::microns_to_dbu $sram_halo]
+set open_rows 0
 set intruders 0
 foreach inst [$block getInsts] {
   if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
   set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $halo}]
+  set y0 [expr {[$box yMin] - $halo}]
+  set x1 [expr {[$box xMax] + $halo}]
+  set y1 [expr {[$box yMax] + $halo}]
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set kept [$blockage getBBox]
+    if {[$kept xMin] <= $x0 && [$kept yMin] <= $y0 && [$kept xMax] >= $x1 && [$kept yMax] >= $y1} { set covered 1 }
+  }
+  if {!$covered} {
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box xMax] > $x0 && [$row_box xMin] < $x1 && [$row_box yMax] > $y0 && [$row_box yMin] < $y1} { incr open_rows }
+    }
+  }
   foreach other [$block getInsts] {
     if {[[$other getMaster] getType] ne "CORE" || ![$other isPlaced]} continue
     set other_box [$other getBBox]
-    if {[$other_box xMax] > [$box xMin] - $halo && [$other_box xMin] < [$box xMax] + $halo &&
-        [$other_box yMax] > [$box yMin] - $halo && [$other_box yMin] < [$box yMax] + $halo} {
+    if {[$other_box xMax] > $x0 && [$other_box xMin] < $x1 && [$other_box yMax] > $y0 && [$other_box yMin] < $y1} {
       incr intruders
     }
   }
 }
-verdict [expr {$intruders == 0}] "no cell in an SRAM halo of $sram_halo um ($intruders found)"
+verdict [expr {$open_rows == 0}] "SRAM halos of $sram_halo um keep rows out or are blocked ($open_rows rows)"
+if {$stage eq "global_place"} {
+  puts "note: $intruders cells in SRAM halos before legalization"
+} else {
+  verdict [expr {$intruders == 0}] "no cell in an SRAM halo ($intruders found)"
+}
 
 # Pins by edge
 proc pin_box {name} {
@@ -191,7 +214,8 @@ foreach bterm [$block getBTerms] {
   foreach {pattern share} $centred {
     if {[string match $pattern $name]} {
       set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-      if {abs($x - $centre_x) > $share * $die_width + 0.5} { lappend off_centre $name }
+      # Pins snap to their layer's tracks, so allow half a TopMetal1 pitch.
+      if {abs($x - $centre_x) > $share * $die_width + 1.2} { lappend off_centre $name }
       break
     }
   }
