@@ -4,7 +4,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 SIGNOFF_OUT := build/signoff
 
-.PHONY: test ci lock bench bench-correlator mutants model cases early
+.PHONY: test ci lock bench bench-correlator mutants mutants-correlator model cases early
 
 # Test command: what CI runs on every landing. The simulation checks and the
 # partition's flow run side by side, each with its own cores.
@@ -13,7 +13,8 @@ test ci: lock model
 
 .PHONY: verify physical
 verify:
-	$(MAKE) bench bench-correlator mutants
+	$(MAKE) bench bench-correlator
+	$(MAKE) -j 2 mutants mutants-correlator
 
 physical:
 	$(MAKE) ci-flow early check-floorplan
@@ -34,7 +35,10 @@ bench-correlator:
 	signoff run signoff/correlator.toml -j 4 --only lock,design,bench --out $(SIGNOFF_OUT)/correlator.bench
 
 mutants:
-	signoff run signoff/sawyer_ps.toml -j 8 --only mutants --out $(SIGNOFF_OUT)/sawyer_ps.mutants
+	signoff run signoff/sawyer_ps.toml -j 7 --only mutants --out $(SIGNOFF_OUT)/sawyer_ps.mutants
+
+mutants-correlator:
+	signoff run signoff/correlator.toml -j 7 --only mutants --out $(SIGNOFF_OUT)/correlator.mutants
 
 early: synth-top
 	signoff run signoff/correlator.toml -j 4 --early build/correlator/global_place.odb --out $(SIGNOFF_OUT)/correlator.early

@@ -43,3 +43,11 @@ input_ns = [0.1, 24.0]
 output_ns = [-0.1, 24.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# The top's SRAMs, simulated where the partition is tested through the
+# top-level testbench
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
