@@ -92,22 +92,6 @@ foreach beam {0 1} x [list $west_x $east_x] {
 }
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
-# SRAM channel
-# The read-modify-write and profile read logic is fenced into the channel
-# between the SRAM rows, beside the pins it drives. Left free, the placer
-# spread it to both sides of the inner row, and every net across the row then
-# detoured round a 700 um macro, which global routing showed as 2.6 ns.
-set channel [odb::dbRegion_create [block] sram_channel]
-$channel setRegionType EXCLUSIVE
-odb::dbBox_create $channel [um [expr {$margin_x}]] [um [expr {$row_y(1) + $sram_height + $sram_halo}]] \
-  [um [expr {$die_width - $margin_x}]] [um [expr {$row_y(0) - $sram_halo}]]
-set channel_logic [odb::dbGroup_create $channel sram_channel_logic]
-foreach inst [[block] getInsts] {
-  if {![[$inst getMaster] isBlock] && [regexp {^(u_rmw|u_reader|u_profile_)} [$inst getName]]} {
-    $channel_logic addInst $inst
-  }
-}
-
 # Pins
 # One group in the middle of the south edge, which faces the band, on the half
 # away from the spine and ending at the clock pin. Mirrored, the four copies

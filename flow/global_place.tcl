@@ -3,8 +3,7 @@
 source flow/common.tcl
 load_stage pdn
 
-set timing_driven [expr {$place_timing_driven($level) ? "-timing_driven" : ""}]
-global_placement {*}$timing_driven -density $place_density($level) -pad_left 1 -pad_right 1
+global_placement -timing_driven -density $place_density($level) -pad_left 1 -pad_right 1
 source flow/ties.tcl
 global_connect
 

@@ -71,6 +71,6 @@ close $report
 puts "place: [exec cat $build_dir/place.txt]"
 
 # Picture of the cells and macros alone
-save_image -width 640 -display_option {Layers/* false} -display_option {Misc/Instances/Names false} $build_dir/place.png
+save_image -width 480 -display_option {Layers/* false} -display_option {Misc/Instances/Names false} $build_dir/place.png
 
 save_stage place

@@ -59,13 +59,8 @@ set scan_flop_map {
 }
 
 # Placement
-# The partition's fenced SRAM channel leaves the lanes a dense core, where
-# timing-driven global placement raised its own target past 0.95 and diverged
-# (GPL-0307), so the partition places for wire length and repairs afterwards.
-set place_density(correlator) 0.90
+set place_density(correlator) 0.70
 set place_density(sawyer_ps) 0.80
-set place_timing_driven(correlator) 0
-set place_timing_driven(sawyer_ps) 1
 set setup_margin 0.05
 set hold_margin 0.03
 
