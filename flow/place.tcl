@@ -38,6 +38,7 @@ report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_c
   -format full_clock_expanded -fields {fanout input_pin} -digits 3 > $build_dir/place_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
   -format full_clock_expanded -digits 3 > $build_dir/place_hold.rpt
+
 # Worst setup path to each endpoint, with its logic depth, for the RTL's owners
 set summary [open $build_dir/place_paths.txt w]
 puts $summary "slack_ns logic buffers startpoint -> endpoint"
@@ -59,16 +60,16 @@ foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_cou
 }
 close $summary
 
-set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+# Figures
+set figures [format "setup_wns_ns %.3f\nsetup_tns_ns %.3f\nhold_wns_ns %.3f\ncell_area_um2 %.0f\ninstances %d" \
+  [expr {min(0.0, [sta::time_sta_ui [sta::worst_slack_cmd max]])}] \
+  [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+  [expr {min(0.0, [sta::time_sta_ui [sta::worst_slack_cmd min]])}] \
+  [std_cell_area] [llength [[block] getInsts]]]
 set report [open $build_dir/place.txt w]
-puts $report [format "setup_wns_ns %.3f" [expr {min(0.0, $setup_slack)}]]
-puts $report [format "setup_tns_ns %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-puts $report [format "hold_wns_ns %.3f" [expr {min(0.0, $hold_slack)}]]
-puts $report [format "cell_area_um2 %.0f" [std_cell_area]]
-puts $report "instances [llength [[block] getInsts]]"
+puts $report $figures
 close $report
-puts "place: [exec cat $build_dir/place.txt]"
+puts $figures
 
 # Picture of the cells and macros alone
 save_image -width 480 -display_option {Layers/* false} -display_option {Misc/Instances/Names false} $build_dir/place.png
