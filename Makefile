@@ -40,7 +40,7 @@ mutants:
 mutants-correlator:
 	signoff run signoff/correlator.toml -j 7 --only mutants --out $(SIGNOFF_OUT)/correlator.mutants
 
-early: synth-top
+early: synth-top ci-flow
 	signoff run signoff/correlator.toml -j 4 --early build/correlator/global_place.odb --out $(SIGNOFF_OUT)/correlator.early
 	signoff run signoff/sawyer_ps.toml -j 4 --early build/sawyer_ps/synth.v --out $(SIGNOFF_OUT)/sawyer_ps.early
 

@@ -17,8 +17,8 @@ and the die to 3,179.52 x 2,543.94 um (aspect 1.2498), with a band of
 Top, report port
 ----------------
 
-The first placement of the top missed by 0.545 ns. The worst paths all ran
-from ``report_ready`` (2.9 ns of input delay) to the result count:
+An early placement of the top missed by 0.545 ns. The worst paths all ran from
+``report_ready`` (2.9 ns of input delay) to the result count:
 
 .. code-block:: text
 
@@ -26,33 +26,71 @@ from ``report_ready`` (2.9 ns of input delay) to the result count:
    Endpoint: u_result_buffer.result_count[1]$_DFFE_PN0P_
                      -0.545   slack (VIOLATED)
 
-The count's adder sat behind the port's late ready, and timing repair strung
-a chain of ``rebuffer`` cells on it. We made the count follow a registered
-take (commit c4704ed), so ``report_ready`` only steers the output queue. The
-next placement of the top met timing.
+The count's adder sat behind the port's late ready, and timing repair strung a
+chain of ``rebuffer`` cells on it. We made the count follow a registered take
+(commit c4704ed), so ``report_ready`` only steers the output queue, and moved
+the result SRAM to the east end of the band beside the report port.
+
+Results
+-------
+
+R03 and R04 are the first placements at 26 lanes. R06 and R07 are the final
+ones of this round, after the floorplan changes (result SRAM at the report
+port, the partition's clock pin moved 60 um off centre so the job queue fits
+beside u_correlator0's pin group, scan enable given five shift cycles in the
+flow's timing).
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - WNS before (ns)
-     - WNS after (ns)
-     - Worst path after
-   * - sawyer_ps
-     - -0.545
-     - 0.000
-     -
-   * - correlator, 26 lanes
-     -
+     - Run
+     - WNS (ns)
+     - Hold WNS (ns)
+     - Utilization, start and placed
+     - Worst path
+   * - correlator
+     - R03
      - -0.156
+     - 0
+     - 0.54
      - read-modify-write saturating add, 25 levels
+   * - correlator
+     - R06
+     - +0.088
+     - +0.039 (91 hold buffers)
+     - 0.540, 0.695
+     - lane broadcast select to a lane sum, 11 levels and 5 buffers
+   * - sawyer_ps
+     - R04
+     - -0.135
+     - 0
+     - 0.485
+     - ``report_ready`` to the result count (netlist before c4704ed)
+   * - sawyer_ps
+     - R07
+     - +0.313
+     - +0.026 (102 hold buffers)
+     - 0.487, 0.632
+     - peak picker merge step to a list entry, 12 levels and 8 buffers
 
-The partition's worst path is the profile word's saturating add in the
-read-modify-write (``u_rmw1.energy_use0`` to ``u_rmw1.write_data[23]``), within
-the 0.36 ns allowed at this stage. The lane update paths have about +0.05 ns.
+Scan chains as stitched: five of 2,062 or 2,063 flops in the partition, two of
+1,714 and 1,715 flops on ``clk`` and one of 86 on ``cpu_clk`` in the top.
+
+Global route trial
+------------------
+
+A global route of the partition (R08, outside the flow) had no overflow but
+read -1.55 ns of setup: the dump path into ``u_rmw1`` detours around the inner
+SRAM row, whose routing blockage the placer does not see. A fence that kept
+the read-modify-write logic in the SRAM channel cut this from -2.6 to -0.9 ns
+at 32 lanes, but at 26 lanes it pushed the lanes to a density of 0.9 and gave
+2,516 overflows and -4.0 ns, so it was dropped. The dump path needs another
+register stage where it enters the channel, or repair at global route, before
+the clock tree and routing.
 
 Not run
 -------
 
-Clock trees, routing, extraction and the sign-off timing. Hold at the fast
-corner is 0 with ideal clocks and means nothing yet.
+Clock trees, routing, extraction and the sign-off timing. Hold is judged with
+ideal clocks here and means little until the trees exist.

@@ -44,7 +44,7 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
      - first-synthesis.rst
    * - R03
      - correlator, 26 lanes
-     - see record
+     - c4704ed
      - placement
      - -0.156
      - -0.178
@@ -55,14 +55,47 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
      - placement.rst
    * - R04
      - sawyer_ps
-     - see record
+     - c4704ed
      - placement
-     - 0.000
-     - 0
+     - -0.135
+     - -0.342
      - 0
      - not run
      - not run
-     - 382,762
+     - 383,223
+     - placement.rst
+   * - R06
+     - correlator, 26 lanes
+     - 5ba7fe1
+     - placement
+     - +0.088
+     - 0
+     - +0.039
+     - not run
+     - not run
+     - 918,266
+     - placement.rst
+   * - R07
+     - sawyer_ps
+     - 5ba7fe1
+     - placement
+     - +0.313
+     - 0
+     - +0.026
+     - not run
+     - not run
+     - 382,603
+     - placement.rst
+   * - R08
+     - correlator, 26 lanes
+     - 3785c3a, trial
+     - global route
+     - -1.55
+     - not recorded
+     - not run
+     - 0
+     - not run
+     - not recorded
      - placement.rst
    * - R05
      - sawyer_ps testbench

@@ -24,8 +24,8 @@ items are listed in `signoff/pending`.
 | RTL line and branch coverage | 90%, 90% | 99.1%, 98.2% | coverage at a227974, runs/runs.rst R05 |
 | Partition cells (estimate 18,000, ceiling 36,000) | nearest the estimate, 24 to 32 lanes | 20,626 at 26 lanes | runs/first-synthesis.rst, R02 |
 | Top cells of its own (estimate 12,000, ceiling 24,000) | at most 24,000 | 18,802 | runs/first-synthesis.rst |
-| Partition placed worst setup slack, slow corner | -0.36 ns or better | -0.156 ns | runs/placement.rst, R03 |
-| Top placed worst setup slack, slow corner | -0.36 ns or better | 0.000 ns | runs/placement.rst, R04 |
+| Partition placed worst setup slack, slow corner | -0.36 ns or better | +0.088 ns | runs/placement.rst, R06 |
+| Top placed worst setup slack, slow corner | -0.36 ns or better | +0.313 ns | runs/placement.rst, R07 |
 | Clock 137.5 MHz (7.272 ns) at the slow corner, both levels signed off | SIGNOFF PASS | not run yet | |
 | H-tree tap spread, insertion delay, skew | 100 ps, 5.1 ns, 0.6 ns | not built yet | |
 | Hold buffers | under 10% of cell area | not built yet | |
