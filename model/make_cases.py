@@ -159,14 +159,18 @@ def sparse(lanes, rng):
     top = 8 * lanes - 1
     first, second, third = codes(rng, 3)
 
-    # The third job's two strongest paths reach exactly 2^24 and saturate.
+    # The third job's two paths pass 2^24 - 1 in their last dwell and
+    # saturate. They use beams 0 and 4, whose steering keeps the antenna
+    # samples within 2 (|Re g| + |Im g|) per path, so both can have gain 31.
+    # The second job overlaps their start and its threshold lies above four
+    # dwells of any product, so it stays empty.
     jobs = [Job(first, 76700, 4, 700),
-            Job(second, 76000, 4, 2000),
-            Job(third, 76300, 64, 16400)]
+            Job(second, 76000, 4, 8000),
+            Job(third, 76300, 18, 16400)]
     paths = [
         [Path(1, 33, 10), Path(2, top - 7, 6 + 8j), Path(6, 150, 8 - 6j)],
         [],
-        [Path(0, 180, 16), Path(5, 64, 16j), Path(3, 5, 12)],
+        [Path(0, 180, 31), Path(4, 64, 31j)],
     ]
     ranges = start_ranges(jobs)
     signals = (path_signals(jobs[0], paths[0], *span(ranges, jobs, 0))
@@ -178,18 +182,21 @@ def full(lanes, rng):
     top = 8 * lanes - 1
     code = codes(rng, 1)[0]
     count_jobs = 33
-    step = 3
     base = 76500
 
-    # One user on all eight beams. The windows move by three half-chips from
-    # job to job, so every job sees the paths at its own delays. We use two
-    # dwells because in a single 16-sample dwell some cross-correlation cells
-    # of the long code reach the full path energy at some starts.
-    first_delays = [top - shift for shift in (0, 5, 13, 22, 30, 41, 57, 66)]
+    # One user on all eight beams. Its paths lie within eight half-chips of
+    # each other, and the window moves by 6 or 7 half-chips from job to job,
+    # so every beam's path walks down from the top lane to lane 0 and visits
+    # every lane on the way. We use two dwells because in a single 16-sample
+    # dwell some cross-correlation cells of the long code reach the full path
+    # energy at some starts.
+    travel = top - 7
+    moves = [travel * index // (count_jobs - 1) for index in range(count_jobs)]
+    first_delays = [top - shift for shift in (0, 5, 2, 7, 4, 1, 6, 3)]
     gains = [5, 4 + 3j, 5 + 1j, -5, 1 - 5j, 5j, -3 - 4j, 4 - 3j]
-    jobs = [Job(code, base + step * index, 2, 100) for index in range(count_jobs)]
-    paths = [[Path(beam, first_delays[beam] - step * index, gains[beam]) for beam in range(8)]
-             for index in range(count_jobs)]
+    jobs = [Job(code, base + move, 2, 100) for move in moves]
+    paths = [[Path(beam, first_delays[beam] - move, gains[beam]) for beam in range(8)]
+             for move in moves]
     ranges = start_ranges(jobs, {count_jobs - 1: DRAIN_SAMPLES})
     count = sample_count(ranges, jobs)
     signals = [Signal(beam, code, (base + first_delays[beam]) % FRAME_SAMPLES, gains[beam], 0, count)
@@ -286,6 +293,15 @@ def check_job(case, beam_i, beam_q, frames, index):
     return expected, rejected / threshold
 
 
+def missing_lanes(words, lanes):
+    """(beam, lane) pairs that no reported word of the given words lies in."""
+    reached = set()
+    for word in words:
+        if not word & EMPTY:
+            reached.add(((word >> 27) & 7, ((word >> 19) & 0xFF) // 8))
+    return [(beam, lane) for beam in range(8) for lane in range(lanes) if (beam, lane) not in reached]
+
+
 def build(case):
     frames = design_frames(case.count, case.loads)
     antenna_i, antenna_q = antenna_samples(case.signals, true_frames(case.count, case.true_start))
@@ -340,11 +356,13 @@ def main():
         raise SystemExit("LANES %d is outside the specification's range" % lanes)
     arguments.output.mkdir(parents=True, exist_ok=True)
 
+    checked = []
     for builder in CASES:
         if arguments.only and builder.__name__ not in arguments.only:
             continue
         case = builder(lanes, np.random.default_rng([SEED, CASES.index(builder)]))
         lines, expected, summary = build(case)
+        checked += expected
         write_case(case, lines, expected, arguments.output)
         print("%s: %d samples, %d jobs, %d expected words, LANES %d"
               % (case.name, case.count, len(case.jobs), len(expected), lanes))
@@ -352,6 +370,14 @@ def main():
             note = "skipped" if ratio is None else "worst rejected cell %.2f of threshold" % ratio
             print("  job %2d  starts %4d to %4d  chip %5d  %d words  %s"
                   % (index, low, high, phase, words, note))
+
+    # A lane fault shows only in a reported path cell, so every lane of every
+    # beam needs one.
+    if not arguments.only:
+        missing = missing_lanes(checked, lanes)
+        if missing:
+            raise SystemExit("no checked path cell in (beam, lane) %s" % missing)
+        print("every lane of every beam holds a checked path cell")
     return 0
 
 

@@ -367,6 +367,16 @@ def test_committed_cases_match_model():
         assert checked == expect, name
 
 
+def test_committed_cases_reach_every_lane():
+    lanes = make_cases.read_lanes()
+    words = []
+    for builder in make_cases.CASES:
+        words += [int(line, 16) for line in read_hex(make_cases.CASES_DIR / (builder.__name__ + ".expect.hex"))]
+    assert make_cases.missing_lanes(words, lanes) == []
+    trimmed = [word for word in words if word & correlator.EMPTY or ((word >> 27) & 7, (word >> 22) & 31) != (6, 0)]
+    assert make_cases.missing_lanes(trimmed, lanes) == [(6, 0)]
+
+
 def test_generator_reproduces_committed_cases():
     with tempfile.TemporaryDirectory() as directory:
         saved = sys.argv
