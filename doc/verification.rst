@@ -79,6 +79,12 @@ last are kept in the checks as assertions.
      - Words recomputed from the case files for the current ``LANES``, and a
        fresh generation identical to the committed files
      - One edited expected word (tried by hand)
+   * - Lane reach
+     - Every lane of every beam holds a reported path cell in the expected
+       words of the committed cases
+     - The expected words without those of beam 6, lane 0. By hand, the full
+       case with its former window step of three half-chips (115 of the 208
+       pairs reached)
 
 Test cases
 ----------
@@ -151,14 +157,16 @@ Cases
        mid-job. Paths at delay 0 and ``8 * LANES - 1`` in all four
        partitions, thresholds equal to the path profile.
    * - ``sparse``
-     - 3
-     - Three words, then one empty word, then a job of 64 dwells whose two
-       strongest paths sum to exactly ``2^24`` and saturate, with threshold
-       bit 63 set
+     - 3 of 4, 4 and 18 dwells
+     - Three words, then one empty word, then a job with threshold bit 63 set
+       whose two paths of gain 31 (beams 0 and 4) stay below ``2^24 - 1`` for
+       17 dwells and saturate in the 18th
    * - ``full``
      - 33 of 2 dwells
-     - One user on all eight beams, windows three half-chips apart, eight
-       words per job
+     - One user on all eight beams with its paths within eight half-chips of
+       each other. The windows move by 6 or 7 half-chips from job to job, so
+       each beam's path walks from the top lane down to lane 0 and visits
+       every lane. Eight words per job.
    * - ``slotload``
      - 3 (first skipped)
      - Slot 2 loaded at sample 0 and slot 9 at sample 120, where the true
@@ -171,9 +179,22 @@ job 0, because in a single 16-sample dwell some cross-correlation cells of the
 long code reach the full path energy at some starts, so no noise-free stimulus
 gives the same words for every start.
 
+A fault inside one lane, such as a wrong carry into its Q adder, changes only
+the cells of that lane and shows only in a reported path cell. The generator
+therefore stops unless the expected words of all cases together hold a path
+cell in every lane of every beam, which the full case provides. The expected
+words cover 284 of the 1,664 cells.
+
+The beams of one job share the antennas, and the steering puts up to
+``2 sqrt(2) |g|`` of each path on an antenna sample. Beams 0, 2, 4 and 6 are
+the exception, with at most ``2 (|Re g| + |Im g|)``, which is why the two
+saturating paths of the sparse case use beams 0 and 4. Its empty job overlaps
+their first samples, so its threshold (8,000) lies above the energy of four
+dwells of any product.
+
 The cases are written by ``make cases`` (``python3 model/make_cases.py``),
 which reads ``LANES`` from ``rtl/sawyer_params.vh``, uses a fixed seed and
-takes about 7 s. It prints for every job its start range, the code phase at
+takes about 5 s. It prints for every job its start range, the code phase at
 its earliest start, its word count and its worst rejected cell. Options
 ``--lanes``, ``--output`` and ``--only`` serve trials, and every even lane
 count from 24 to 32 passes the checks.
@@ -252,8 +273,9 @@ Limits of the model
   reached. A unit
   testbench against the model's ``beamform`` on random antenna samples covers
   this.
-* Only the designed path cells are compared exactly. A fault in any other
-  cell shows only if it lifts that cell into the reported words.
+* Only the designed path cells are compared exactly, 284 of the 1,664 cells
+  with at least one in every lane of every beam. A fault in any other cell
+  shows only if it lifts that cell into the reported words.
 * Jobs that start outside the ranges above, for example a job whose code
   phase is so far away that its preparation outlasts a short previous job,
   are not checked. Every later job in the cases needs less preparation than
@@ -312,8 +334,9 @@ Runs
        the buffer are empty and the timebase counts from (0, 0). A sample at
        the third rising edge after ``rst_n`` rises is passed south and
        counted, one at the second is not, and a read raised in the first
-       ``cpu_clk`` cycle after the core leaves reset completes. The case is
-       then run again from its first sample.
+       ``cpu_clk`` cycle after the core leaves reset completes. With
+       ``test_mode`` at 1 a sample at the first edge after ``rst_n`` rises is
+       counted. The case is then run again from its first sample.
    * - ``core_reset_handshake``
      - none
      - A push of a job that always gives one empty word, with ``rst_n``
@@ -322,7 +345,10 @@ Runs
        whose ``reg_ack`` was low when the reset began must be in the queue
        afterwards, and one whose ``reg_ack`` was high must not. A pending push
        is then run and gives exactly one job and one word, and an
-       acknowledged one gives none.
+       acknowledged one gives none. Before ``RUN`` is set, the pending job
+       sees four loads back to slot 1, three of them while its code window is
+       refilled and one once it is ready. At the end, slot 3 runs out with
+       samples every cycle.
    * - ``cpu_reset``
      - ``search``
      - ``cpu_rst_n`` pulsed three times while jobs run, before ``reg_ack``,
@@ -332,10 +358,14 @@ Runs
        words are unaffected.
    * - ``report_full``
      - ``full``
-     - ``report_ready`` is held low until ``STATUS`` shows 256 words.
-       ``JOB_START`` must then count 32 jobs and ``STATUS`` show one job
-       waiting and none running, twice over. All 264 words are then read and
-       compared.
+     - A job that always gives one empty word is pushed after the case's
+       jobs. ``report_ready`` is held low until ``STATUS`` shows 256 words.
+       ``JOB_START`` must then count 32 jobs and ``STATUS`` show two jobs
+       waiting and none running. With seven words taken the last case job
+       must still wait 300 cycles later, and with the eighth it must start
+       within 1,500 cycles. Once its words have filled the buffer again, the
+       empty job must start within 1,500 cycles of 16 words taken. All 265
+       words are then read and compared.
    * - ``slot_load``
      - ``slotload``
      - A wrong slot load at sample 0 and a correct one while the first job
@@ -348,7 +378,11 @@ Runs
        (0, 0), strobes without ``north_valid``, a load, ``SLOT_MISMATCH``,
        ``SLOT_RANGE``, ``SPACING`` at 15 cycles but not at 16, the order of
        refusals with and without a full queue, ``QUEUE_FULL`` after 256
-       pushes and the clearing of each ``ERROR`` bit alone.
+       pushes and the clearing of each ``ERROR`` bit alone. A ``SLOT_NEXT``
+       write meets its strobe at eight successive ``clk`` edges, and
+       ``TIMEBASE`` must show each strobe either ahead of the write, with the
+       load still pending, or taking the new slot. Slot 14 then runs out with
+       samples every cycle, so the frame wraps.
 
 Checkers
 ~~~~~~~~
@@ -363,7 +397,8 @@ Checkers
        ``south_valid`` and ``south_slot`` equal the north bus three rising
        edges earlier. In reset ``south_valid`` and ``south_slot`` are low.
        The monitor models the two-flop reset synchronizer, so samples at the
-       first two edges after ``rst_n`` rises must not appear.
+       first two edges after ``rst_n`` rises must not appear. In test mode it
+       follows ``rst_n`` itself.
    * - Report monitor
      - A word is taken at a rising edge where ``report_valid`` and
        ``report_ready`` are high. Until then ``report_valid`` stays high and
@@ -415,9 +450,10 @@ with ``LANES`` from ``ID``, over the cycles from the first job's first sample
 at the north pins plus 8 to the last job's last sample plus 24. Both samples
 are found through ``JOB_START``. At 26 lanes the figure is 24.98.
 
-The nine runs simulate about 1 ms together and take about 30 s in Verilator,
-most of it in ``workload``, ``sparse`` and ``report_full``, whose length the
-cases set.
+The nine runs simulate about 1 ms together and take 25 to 30 s in Verilator,
+most of it in ``workload`` and ``report_full``, whose length the cases set.
+The ``errors`` and ``core_reset_handshake`` runs each spend about 37 us on
+5,120 samples every cycle to reach the end of a slot.
 
 Every run has a watchdog, a limit in ``clk`` cycles of 30,000 to 60,000, and
 fails with ``watchdog`` when it is reached. Waits for ``reg_ack`` are bounded
@@ -460,6 +496,23 @@ RTL, the case files or the testbench:
    * - Jobs file missing
      - ``report_full``
      - The file cannot be opened
+   * - The timebase takes the slot of a ``SLOT_NEXT`` write a cycle after
+       the load becomes pending
+     - ``errors``
+     - ``TIMEBASE`` reads 0x000C0001 after a strobe that took
+       ``SLOT_NEXT`` = 3
+   * - Bit 1 of the decrement inverted in the result buffer's count of jobs
+       in flight
+     - ``report_full``
+     - The empty job did not start within 1,500 cycles of room for eight
+       words
+   * - Lane 0 of ``u_correlator3`` never sets the carry of its Q adder
+     - ``report_full``
+     - Result word 256 (job 32) differs, with the path of beam 6 at delay 1
+       raised to the first rank
+   * - Lane 4 of ``u_correlator2`` always sets the carry of its Q adder
+     - ``report_full``
+     - The case ran out of samples
 
 Where the documents leave room, the testbench reads them as follows:
 
@@ -471,7 +524,53 @@ Where the documents leave room, the testbench reads them as follows:
   is (0, 0) after reset.
 * A core reset may keep an acknowledged ``reg_ack`` high or mask it, but
   ``reg_ack`` must be high after the reset until ``reg_req`` falls.
+* When a ``SLOT_NEXT`` write and a strobe arrive close together, the strobe
+  either comes first, counts on and leaves the load pending, or takes the
+  written slot. It never takes the slot of an earlier write.
+* A job that waits only for room in the result buffer starts within 1,500
+  cycles once the buffer has room for eight words, as a job that finds the
+  searcher idle does.
+* Samples less than 16 cycles apart are still counted by the timebase.
 
-Not checked: the step from sample 5,119 to the next slot and the frame wrap
-(5,120 samples each, about 16 s of simulation), an error in the same cycle as
-its clearing write (which the ports cannot place), and scan.
+Not checked: an error in the same cycle as its clearing write (which the
+ports cannot place), and scan.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+These mutants of the sign-off draw survive the runs. Each was either shown to
+change no port or is too costly to catch. The second to fourth were put into
+a scratch copy of the RTL together, in all four partitions where they apply,
+and all nine runs passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Reason
+   * - Clock of one cell stuck at 0 (``rtl/clock_gate.v``, cell 10 of lane 7
+       in ``u_correlator2``)
+     - The cell keeps its power-up value, which shows only when the cell is a
+       reported path cell. A job reports at most eight cells, so reaching all
+       1,664 needs 208 jobs. At two dwells, the fewest that the robustness
+       rule allows, a job takes about 57 samples or 900 cycles, so the runs
+       would grow by about 190,000 cycles or 35 s, and with the present 25 s
+       exceed the bench's limit of 40 s. The cases reach 284 cells, so about
+       one such mutant in six is caught.
+   * - ``flush_pending`` reset to 1 (``rtl/lane_sequencer.v``)
+     - The flag is read only at the end of a pass. After a reset no pass runs
+       until a sample with ``job_start``, which loads the flag first, so the
+       change is never seen.
+   * - ``pin_profile_read`` without reset (``rtl/sawyer_ps.v``)
+     - The register then drops the picker's read a cycle after a core reset
+       begins instead of at once. The extra read goes to port B of a profile
+       bank, where the read-modify-write keeps priority, and its word meets a
+       picker whose read pipeline is already reset, so no port sees it.
+   * - ``pin_rst_n`` without reset (``rtl/sawyer_ps.v``)
+     - The partitions are then reset only by their start from zeros. After a
+       core reset a partition may go on with the abandoned job and write its
+       bank, but the next job's first sample restarts the partition's
+       sequencer, and the job's first dwell writes every profile word of its
+       bank without reading it. The picker reads a bank only after that
+       job's last sample, so the words are unchanged.
+

@@ -40,6 +40,7 @@ module sawyer_ps_tb;
   localparam integer READY_LOW = 0;
   localparam integer READY_HIGH = 1;
   localparam integer READY_RANDOM = 2;
+  localparam integer READY_COUNTED = 3;
 
   // run selection and clocks
   string test_name = "";
@@ -100,6 +101,7 @@ module sawyer_ps_tb;
   wire [31:0] report_data;
   wire report_valid;
   reg report_ready = 1'b0;
+  reg test_mode = 1'b0;
   reg reg_req = 1'b0;
   reg reg_write = 1'b0;
   reg [11:0] reg_addr = 12'd0;
@@ -129,7 +131,7 @@ module sawyer_ps_tb;
     .reg_ack(reg_ack),
     .reg_rdata(reg_rdata),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(23'd0),
     .scan_out(scan_out)
   );
@@ -276,7 +278,7 @@ module sawyer_ps_tb;
   always @(posedge clk) begin
     clk_rise_time = $realtime;
     edge_count <= edge_count + 1;
-    capture_live <= core_sync2;
+    capture_live <= test_mode ? rst_n : core_sync2;
     capture_valid <= north_valid;
     capture_slot <= north_slot;
     capture_sample <= north_sample;
@@ -307,6 +309,7 @@ module sawyer_ps_tb;
   // report port
   reg monitors_on = 1'b0;
   integer ready_mode = READY_LOW;
+  integer ready_limit = 0;
   reg [31:0] ready_noise = 32'h7F4A_7C15;
   reg previous_valid = 1'b0;
   reg [31:0] previous_data = 32'd0;
@@ -440,6 +443,7 @@ module sawyer_ps_tb;
     case (ready_mode)
       READY_HIGH: report_ready = 1'b1;
       READY_RANDOM: report_ready = (ready_noise[3:2] != 2'b00);
+      READY_COUNTED: report_ready = (words_taken < ready_limit);
       default: report_ready = 1'b0;
     endcase
   end
@@ -450,6 +454,8 @@ module sawyer_ps_tb;
   reg stream_real_rate = 1'b0;
   integer stream_spacing = 16;
   integer stream_index = 0;
+  integer stream_length = 0;
+  integer stream_strobe = -1;
   integer stream_next_edge = 0;
   integer rate_accumulator = 0;
   integer load_cursor = 0;
@@ -501,9 +507,12 @@ module sawyer_ps_tb;
     end else if (stream_on && edge_count + 1 >= stream_next_edge) begin
       if (!stream_from_case) begin
         north_valid = 1'b1;
+        north_slot = (stream_index == stream_strobe);
         last_sent_edge = edge_count + 1;
         stream_index = stream_index + 1;
         stream_next_edge = edge_count + 1 + next_spacing(0);
+        if (stream_index == stream_length)
+          stream_on = 1'b0;
       end else if (stream_index >= sample_count) begin
         fail($sformatf("the case ran out of samples (%0d driven) before its jobs were done", sample_count));
       end else if (!(load_cursor < load_count && load_sample[load_cursor] == stream_index
@@ -532,8 +541,19 @@ module sawyer_ps_tb;
     load_cursor = 0;
     load_issue = 0;
     first_load_edge = 0;
+    stream_length = 0;
+    stream_strobe = -1;
     stream_next_edge = edge_count + 2;
     stream_on = 1'b1;
+  endtask
+
+  // a given number of samples without a case, then the stream stops
+  task automatic send_burst(input integer count, input integer spacing);
+    start_stream(1'b0, 1'b0, spacing);
+    stream_length = count;
+    wait (!stream_on);
+    repeat (4)
+      @(posedge clk);
   endtask
 
   task automatic stop_stream;
@@ -588,7 +608,7 @@ module sawyer_ps_tb;
   always @(posedge cpu_clk) begin
     cpu_rise_time = $realtime;
     cpu_edge_count <= cpu_edge_count + 1;
-    capture_cpu_live <= cpu_sync2;
+    capture_cpu_live <= test_mode ? cpu_rst_n : cpu_sync2;
     capture_req <= reg_req;
     capture_core_reset <= !rst_n && (core_fall_time < $realtime);
   end
@@ -850,6 +870,15 @@ module sawyer_ps_tb;
     wait (!poll_active);
   endtask
 
+  // a slot load on a given sample of a stream without a case
+  task automatic strobe_load(input integer slot, input integer at_sample);
+    register_write(ADDR_SLOT_NEXT, slot);
+    if (stream_index > at_sample)
+      fail($sformatf("SLOT_NEXT was written after sample %0d had passed", at_sample));
+    stream_strobe = at_sample;
+    wait (stream_index > at_sample);
+  endtask
+
   // SLOT_NEXT is written only after the previous strobe has passed, so no other strobe can take the load.
   initial begin : slot_loader
     forever begin
@@ -942,6 +971,15 @@ module sawyer_ps_tb;
     @(negedge clk);
     if (!report_valid)
       fail($sformatf("report_valid low 8 cycles after %s", what));
+  endtask
+
+  // report_ready high until the given number of words has been taken
+  task automatic take_words(input integer total);
+    ready_limit = total;
+    ready_mode = READY_COUNTED;
+    wait (words_taken >= total);
+    @(negedge clk);
+    ready_mode = READY_LOW;
   endtask
 
   // case runs
@@ -1057,21 +1095,9 @@ module sawyer_ps_tb;
     end_case_run();
   endtask
 
-  // report_full run
-  task automatic run_report_full;
-    integer index;
+  // the buffer fills to 256 words, and STATUS shows the jobs still waiting
+  task automatic wait_buffer_full(input integer waiting, input integer started);
     reg [31:0] value;
-    begin_case_run("full");
-    if (job_count != 33 || word_count != 264)
-      fail($sformatf("case full has %0d jobs and %0d words, expected 33 and 264", job_count, word_count));
-    for (index = 0; index < job_count; index = index + 1)
-      push_case_job(index);
-    start_check_limit = 32;
-    ready_mode = READY_LOW;
-    poll_on = 1'b1;
-    set_run();
-    start_stream(1'b1, 1'b0, 16);
-
     value = 32'd0;
     while (value[17:9] != 9'd256) begin
       register_read(ADDR_STATUS, value);
@@ -1079,14 +1105,62 @@ module sawyer_ps_tb;
         fail($sformatf("STATUS shows %0d result words", value[17:9]));
     end
     report_valid_soon("STATUS showed 256 words");
-    expect_register(ADDR_JOB_START, 32'hFF00_0000, 32 << 24, "JOB_START count with the buffer full");
-    register_read(ADDR_STATUS, value);
-    if (value[17:9] != 9'd256 || value[24] || value[8:0] != 9'd1)
-      fail($sformatf("STATUS reads 0x%08h with the buffer full, expected 256 words, one job waiting and none running",
-                     value));
-    expect_register(ADDR_JOB_START, 32'hFF00_0000, 32 << 24, "JOB_START count with the buffer still full");
+    expect_register(ADDR_JOB_START, 32'hFF00_0000, started << 24, "JOB_START count with the buffer full");
+    expect_register(ADDR_STATUS, 32'hFFFF_FFFF, status_word(waiting, 256, 0, 0), "STATUS with the buffer full");
+    expect_register(ADDR_JOB_START, 32'hFF00_0000, started << 24, "JOB_START count with the buffer still full");
+  endtask
+
+  task automatic wait_start(input integer started, input string what);
+    integer cycles;
+    cycles = 0;
+    while (starts_seen < started) begin
+      @(posedge clk);
+      cycles = cycles + 1;
+      if (cycles > 1500)
+        fail($sformatf("%s did not start within 1,500 cycles of room for eight words", what));
+    end
+  endtask
+
+  // report_full run
+  // An empty job follows the case's jobs. It waits for room a second time
+  // after the last case job has run alone, which a wrong count of the jobs
+  // in flight cannot pass both times.
+  task automatic run_report_full;
+    integer index;
+    begin_case_run("full");
+    if (job_count != 33 || word_count != 264)
+      fail($sformatf("case full has %0d jobs and %0d words, expected 33 and 264", job_count, word_count));
+    for (index = 0; index < job_count; index = index + 1)
+      push_case_job(index);
+    push_job(EMPTY_JOB);
+    pushed_dwells[pushed_count] = 1;
+    pushed_count = pushed_count + 1;
+    case_expect[word_count] = EMPTY_WORD;
+    word_count = word_count + 1;
+    job_count = job_count + 1;
+    start_check_limit = 32;
+    ready_mode = READY_LOW;
+    poll_on = 1'b1;
+    set_run();
+    start_stream(1'b1, 1'b0, 16);
+
+    wait_buffer_full(2, 32);
     if (words_taken != 0)
       fail("a word was taken while report_ready was low");
+
+    // room for seven words keeps the last case job waiting, room for eight starts it
+    take_words(7);
+    repeat (300)
+      @(posedge clk);
+    expect_register(ADDR_STATUS, 32'hFFFF_FFFF, status_word(2, 249, 0, 0), "STATUS with room for seven words");
+    expect_register(ADDR_JOB_START, 32'hFF00_0000, 32 << 24, "JOB_START count with room for seven words");
+    take_words(8);
+    wait_start(33, "the last case job");
+
+    // the empty job after the buffer has filled again
+    wait_buffer_full(1, 33);
+    take_words(16);
+    wait_start(34, "the empty job");
 
     ready_mode = READY_HIGH;
     wait_case_words();
@@ -1162,6 +1236,19 @@ module sawyer_ps_tb;
       @(posedge clk);
     expect_timebase("TIMEBASE after a sample at the second edge after the core reset");
     expect_errors("ERROR after a sample at the second edge after the core reset");
+
+    // test mode, a sample at the first edge after the release
+    test_mode = 1'b1;
+    core_reset_begin();
+    repeat (4)
+      @(posedge clk);
+    core_reset_end(release_edge);
+    send_single(1'b1, 1'b0, release_edge + 1);
+    repeat (4)
+      @(posedge clk);
+    test_mode = 1'b0;
+    expect_timebase("TIMEBASE after a sample at the first edge after a core reset in test mode");
+    expect_errors("ERROR after a core reset in test mode");
 
     // the case again from its first sample
     begin_case_run("search");
@@ -1260,8 +1347,14 @@ module sawyer_ps_tb;
     starts_seen = 0;
     ready_mode = READY_RANDOM;
     poll_on = 1'b1;
-    set_run();
+
+    // loads back to slot 1 while the job waits, in its refill and once ready
     start_stream(1'b0, 1'b0, 16);
+    strobe_load(1, 4);
+    strobe_load(1, 13);
+    strobe_load(1, 22);
+    strobe_load(1, 40);
+    set_run();
     wait_case_words();
     end_case_run();
 
@@ -1282,6 +1375,13 @@ module sawyer_ps_tb;
     if (words_taken != 0)
       fail("a result word appeared for a push that the core reset cleared");
     $display("core reset trials: %0d pending, %0d acknowledged", trials_pending, trials_acknowledged);
+
+    // the end of slot 3, with samples every cycle
+    register_write(ADDR_SLOT_NEXT, 32'd3);
+    send_spaced(1'b1, 16);
+    send_burst(SLOT_SAMPLES - 1, 1);
+    expect_timebase("TIMEBASE after the end of slot 3");
+    expect_errors("ERROR after samples every cycle");
   endtask
 
   // cpu_reset run
@@ -1364,6 +1464,55 @@ module sawyer_ps_tb;
   // errors run
   task automatic push_count_check(input integer queue, input string what);
     expect_register(ADDR_STATUS, 32'hFFFF_FFFF, status_word(queue, 0, 0, 0), what);
+  endtask
+
+  // One SLOT_NEXT write with a strobe at a given clk edge after the front end
+  // takes the request. The strobe either comes before the load is pending and
+  // counts on, or it takes the new slot, never an older one.
+  integer loaded_count = 0;
+
+  task automatic load_race_trial(input integer slot, input integer offset);
+    reg [31:0] value;
+    reg [31:0] unused;
+    reg [31:0] errors_before;
+    integer strobe_edge;
+    errors_before = model_errors;
+    register_lock();
+    request_begin(1'b1, ADDR_SLOT_NEXT, slot, 1'b1);
+    @(posedge cpu_clk);
+    @(posedge clk);
+    @(negedge clk);
+    strobe_edge = edge_count + offset;
+    fork
+      send_single(1'b1, 1'b1, strobe_edge);
+      begin
+        request_wait_ack(ADDR_SLOT_NEXT, unused);
+        request_end(1'b1, 32'd0);
+      end
+    join
+    register_unlock();
+
+    register_read(ADDR_TIMEBASE, value);
+    if (!value[31]) begin
+      if (value != timebase_word(1'b0, slot, 1))
+        fail($sformatf("TIMEBASE reads 0x%08h after a strobe that took SLOT_NEXT = %0d (edge %0d after the request)",
+                       value, slot, offset));
+      model_slot = slot;
+      model_position = 1;
+      model_errors = errors_before;
+      loaded_count = loaded_count + 1;
+    end else begin
+      if (value != timebase_word(1'b1, model_slot, model_position))
+        fail($sformatf("TIMEBASE reads 0x%08h after a strobe ahead of SLOT_NEXT = %0d (edge %0d after the request)",
+                       value, slot, offset));
+      model_pending = 1'b1;
+      model_next = slot;
+      send_spaced(1'b1, 16);
+    end
+    model_pending = 1'b0;
+    expect_timebase("TIMEBASE after the load");
+    expect_errors("ERROR after the load");
+    register_write(ADDR_ERROR, SLOT_MISMATCH);
   endtask
 
   task automatic run_errors;
@@ -1449,6 +1598,24 @@ module sawyer_ps_tb;
     expect_errors("ERROR after a strobe away from sample 0");
     register_write(ADDR_ERROR, SLOT_MISMATCH);
     expect_errors("ERROR after clearing SLOT_MISMATCH");
+
+    // SLOT_NEXT written while its strobe arrives, swept over the write
+    loaded_count = 0;
+    for (index = 2; index < 10; index = index + 1)
+      load_race_trial(index % 2 ? 3 : 12, index);
+    if (loaded_count == 0 || loaded_count == 8)
+      fail($sformatf("the strobes missed the moment of the SLOT_NEXT write (%0d of 8 loaded)", loaded_count));
+    $display("SLOT_NEXT race: %0d of 8 strobes took the load", loaded_count);
+
+    // the frame end, with samples every cycle
+    register_write(ADDR_SLOT_NEXT, 32'd14);
+    send_spaced(1'b1, 16);
+    send_burst(SLOT_SAMPLES - 2, 1);
+    expect_timebase("TIMEBASE before the frame end");
+    send_burst(1, 1);
+    expect_timebase("TIMEBASE after the frame end");
+    expect_errors("ERROR after samples every cycle");
+    register_write(ADDR_ERROR, SPACING);
 
     // SPACING at 15 cycles, not at 16
     send_spaced(1'b0, 16);
