@@ -31,3 +31,23 @@ commit a227974 reached 99.1% of lines and 98.2% of branches. Not reached were
 the slot step from sample 5,119 and the frame wrap of the timebase, the
 waiting generator's restart after a backward timebase load, and the reset
 synchronizer's test-mode path.
+
+Second round
+------------
+
+The cases and checks were then strengthened against the survivors (commits
+d0648a2 and b3d05cd, no RTL change). The full case moves its windows by 6 or 7
+half-chips from job to job, so that every lane of every partition holds a
+checked path cell on both beams (208 of 208 beam-lane pairs, 284 of the 1,664
+cells). The errors run meets a ``SLOT_NEXT`` write with a strobe at eight
+successive edges, and report_full checks when jobs start as room returns. The
+mutant run then caught 27 of 30 over all modules and 19 of 20 in control logic
+(629 s at ``-j 6``), and coverage reached 100% of lines and branches. The nine
+runs took 24 to 30 s in all, depending on the machine's load.
+
+Four survivors remain, each with its reason in the verification document: one
+cell's clock stuck at 0 (checking all 1,664 cells would need about 208 more
+jobs and break the 40 s budget), and three that no port can show
+(``flush_pending`` reset to 1, and the pin registers ``pin_profile_read`` and
+``pin_rst_n`` without reset). The mutant run of the partition's own draw
+passed with two survivors, in ``lane_adder.v`` and ``profile_reader.v``.

@@ -18,10 +18,10 @@ items are listed in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Hypothesis updates per cycle, workload run | at least 24 | 24.98 | bench, runs/runs.rst R05 |
-| Testbench runs passing | 9 of 9 | 9 of 9 | bench, runs/runs.rst R05 |
-| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | mutants, runs/runs.rst R05 |
-| RTL line and branch coverage | 90%, 90% | 99.1%, 98.2% | coverage at a227974, runs/runs.rst R05 |
+| Hypothesis updates per cycle, workload run | at least 24 | 24.98 | bench, runs/testbench.rst |
+| Testbench runs passing | 9 of 9 | 9 of 9 | bench, runs/testbench.rst |
+| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | mutants at b3d05cd, runs/testbench.rst |
+| RTL line and branch coverage | 90%, 90% | 100%, 100% | coverage at b3d05cd, runs/testbench.rst |
 | Partition cells (estimate 18,000, ceiling 36,000) | nearest the estimate, 24 to 32 lanes | 20,626 at 26 lanes | runs/first-synthesis.rst, R02 |
 | Top cells of its own (estimate 12,000, ceiling 24,000) | at most 24,000 | 18,802 | runs/first-synthesis.rst |
 | Partition placed worst setup slack, slow corner | -0.36 ns or better | +0.088 ns | runs/placement.rst, R06 |
