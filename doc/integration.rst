@@ -8,8 +8,12 @@ protocols are specified in the interface document (Sawyer-PS interface).
 Hand-off views
 --------------
 
-``make handoff`` builds the views from a clean checkout under
-``build/handoff/``:
+The hand-off is the following set of views for each level. So far the flow
+builds the partition's abstract LEF and its Liberty views for the slow,
+typical and fast corners from the placed partition (``make views-correlator``),
+which the top's floorplan and placement use. The routed GDS, netlists, SPEF,
+the clock H-tree script and the flat timing reports come with the first full
+pass through routing, and the README lists what has been built.
 
 .. list-table::
    :header-rows: 1
@@ -36,10 +40,6 @@ Hand-off views
      - SDC for ``func`` and ``shift``
      - SDC for ``func`` and ``shift``
 
-The clock H-tree script (``flow/scripts/htree.tcl``) and the flat timing reports
-(runs/) are part of the hand-off. What has been built and signed off so far is
-listed in the README.
-
 Placement in the chip
 ---------------------
 
@@ -49,7 +49,9 @@ RTL freeze. The north bus and the clock pins sit at the middle of the north
 edge, the south bus and the scan pins at the middle of the south edge, the
 report port on the east edge and the register port on the west edge. The top
 level routes signals up to TopMetal1 and its supply grid is on TopMetal2, so
-the chip grid joins it on TopMetal2.
+the chip grid joins it on TopMetal2. At 26 lanes the outline is
+3,179.52 x 2,543.94 um. It is fixed at RTL freeze, which has not been declared
+yet.
 
 Clocks and resets
 -----------------
