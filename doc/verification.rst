@@ -574,3 +574,69 @@ and all nine runs passed.
        bank without reading it. The picker reads a bank only after that
        job's last sample, so the words are unchanged.
 
+Area and channel targets
+------------------------
+
+``scripts/area_targets.tcl`` measures the hold-buffer share, the utilization
+and the plain channels of one level on its database, by default the routed and
+filled ``build/LEVEL/final.odb``. It writes one line per figure to
+``build/LEVEL/area_targets.txt`` and exits with status 1 on a miss, on a
+missing or unreadable database and on a figure it cannot form. ``ODB`` and
+``REPORT`` override the two paths, for example to run it on ``place.odb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured as
+     - Passes when
+   * - Hold buffers
+     - Area of the cells that hold repair names ``holdN`` and of every
+       ``sg13g2_dlygate*`` cell, over the level's standard-cell area
+     - Under 10%
+   * - Utilization
+     - Standard-cell area (tie and antenna cells included, fill, decap and
+       macros not) over the core less macros and the SRAMs' 10 um halos,
+       clipped to the core with overlaps counted once. The top's partitions
+       are macros without a halo, as the floorplan places them.
+     - Reported only, beside the starting target (54% partition, 50% top)
+   * - Routed utilization
+     - Signal nets with two or more pins but no wire, and the router's DRC
+       markers in the database
+     - Both are zero
+   * - Plain channels, top only
+     - Each side of a partition faces its nearest partition or the core edge.
+       The gap between them is listed with its width and the share of it
+       covered by rows, and a gap that holds no row and no cell is a plain
+       channel.
+     - A plain channel is at most 25 um wide
+
+No utilization ceiling is fixed ahead of routing. A level that is routed with
+every net wired and no DRC marker has shown that it routes at its present
+utilization, which then stands as its ceiling until a denser trial routes as
+well. The line therefore fails on a placed database.
+
+Each check was seen to fail. The faulty databases are written by
+``tests/cases/area_faults.tcl`` from the placed ones into ``build/areachk/cases``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Failure
+   * - ``FAULT=channel``: ``u_correlator0`` moved 30 um east, off the west
+       core edge where its rows were cut
+     - ``channel u_correlator0 to the west core edge: 30.00 um, plain``
+   * - ``FAULT=hold``: every ``sg13g2_buf_1`` of the partition turned into a
+       delay cell and 2,500 unplaced buffers named ``holdN`` added. Either
+       change alone stays under 10%, so counting by name and by cell are both
+       needed.
+     - ``hold buffers 13.20% of cell area``
+   * - The placed database of either level
+     - ``not routed clean, no ceiling shown``
+   * - A database path that does not exist
+     - ``database ... exists``
+
+A row-free strip inside a gap that holds rows is not measured. The spine's rows
+stop 2.4 um short of each partition, for example. The hold-buffer share is
+given per level, not over both levels together.
