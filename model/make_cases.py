@@ -164,13 +164,19 @@ def sparse(lanes, rng):
     # samples within 2 (|Re g| + |Im g|) per path, so both can have gain 31.
     # The second job overlaps their start and its threshold lies above four
     # dwells of any product, so it stays empty.
+    #
+    # Beam 4's path at delay 76 has gain -31j, so the Q sums of lane 9 fall
+    # to -992 in every dwell and pass every borrow of the adder's upper bits.
+    # No other case takes a sum below -256. The first job's path on beam 5 at
+    # delay 58 lies on cell 10 of lane 7 in partition 2, which no other case
+    # reports.
     jobs = [Job(first, 76700, 4, 700),
             Job(second, 76000, 4, 8000),
             Job(third, 76300, 18, 16400)]
     paths = [
-        [Path(1, 33, 10), Path(2, top - 7, 6 + 8j), Path(6, 150, 8 - 6j)],
+        [Path(1, 33, 10), Path(2, top - 7, 6 + 8j), Path(6, 150, 8 - 6j), Path(5, 58, -6 + 8j)],
         [],
-        [Path(0, 180, 31), Path(4, 64, 31j)],
+        [Path(0, 180, 31), Path(4, 76, -31j)],
     ]
     ranges = start_ranges(jobs)
     signals = (path_signals(jobs[0], paths[0], *span(ranges, jobs, 0))
