@@ -50,8 +50,8 @@ FLOW = flow/run.sh
 PLACE_STAGES = synth floorplan scan pdn global_place place
 CHECK = openroad -exit -no_init scripts/check_floorplan.tcl
 
-.PHONY: synth-correlator place-correlator views-correlator ci-flow check-floorplan \
-	check-correlator flow-check-faults synth-top place-top check-top
+.PHONY: synth-correlator place-correlator views-correlator layout-correlator ci-flow check-floorplan \
+	check-correlator flow-check-faults synth-top place-top layout-top check-top
 
 synth-correlator:
 	$(FLOW) correlator synth
@@ -59,8 +59,11 @@ synth-correlator:
 place-correlator:
 	$(FLOW) correlator $(PLACE_STAGES)
 
-views-correlator:
-	$(FLOW) correlator $(PLACE_STAGES) views
+# The partition's views come from its routed layout.
+ROUTE_STAGES = cts grt route final gds
+
+views-correlator layout-correlator:
+	$(FLOW) correlator $(PLACE_STAGES) $(ROUTE_STAGES) views
 
 # The partition through global placement; the stages stop on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or an
@@ -91,8 +94,31 @@ flow-check-faults: place-correlator
 synth-top:
 	$(FLOW) sawyer_ps synth
 
-place-top: views-correlator
+place-top: layout-correlator
 	$(FLOW) sawyer_ps $(PLACE_STAGES)
+
+layout-top: layout-correlator
+	$(FLOW) sawyer_ps $(PLACE_STAGES) $(ROUTE_STAGES)
 
 check-top: place-top
 	LEVEL=sawyer_ps $(CHECK)
+
+# Sign-off: every level from the checkout to GDS, the command at each level,
+# then the project's own checks. A failing step does not stop the others;
+# the list of failures ends the run.
+SIGNOFF_STEPS = signoff-correlator signoff-top
+
+.PHONY: signoff $(SIGNOFF_STEPS)
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+signoff-correlator: layout-correlator
+	signoff run signoff/correlator.toml -j 8 --out $(SIGNOFF_OUT)/correlator
+
+signoff-top: layout-top
+	signoff run signoff/sawyer_ps.toml -j 8 --out $(SIGNOFF_OUT)/sawyer_ps

@@ -68,7 +68,11 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # SRAM block
 # Outer row R0 against the far (north) edge with its pins facing down into the
 # channel, inner row MX with its pins facing up. Beam 0 banks on the west half,
-# beam 1 banks on the east half.
+# beam 1 banks on the east half. The banks sit flush with the core's west and
+# east edges, so that all the spare width forms one gap at the centre. The dump
+# and profile buses enter the channel there, beside the pin group. With 20 um
+# gaps at the centre and the ends, the dump path into the east banks detoured
+# round the inner row and missed setup by 1.55 ns at global route.
 set core_top [expr {$die_height - $margin_y}]
 set centre_x [expr {$die_width / 2.0}]
 set outer_y [expr {$core_top - $sram_height}]
@@ -77,8 +81,8 @@ set row_y(0) [expr {floor(($outer_y - $margin_y) / 3.78) * 3.78 + $margin_y}]
 set row_y(1) [expr {floor(($inner_y - $margin_y) / 3.78) * 3.78 + $margin_y}]
 set orientation(0) R0
 set orientation(1) MX
-set west_x [snap [expr {$centre_x - $sram_halo - $sram_width}] 0.48]
-set east_x [snap [expr {$centre_x + $sram_halo}] 0.48]
+set west_x $margin_x
+set east_x [expr {floor(($die_width - $margin_x - $sram_width) / 0.48) * 0.48}]
 
 foreach beam {0 1} x [list $west_x $east_x] {
   foreach bank {0 1} {

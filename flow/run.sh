@@ -22,7 +22,12 @@ script() {
 inputs() {
   case $1 in
     synth) echo "flow/$level/config.mk constraints/${level}_func.sdc $(find rtl -type f 2>/dev/null | sort)" ;;
-    views) echo "flow/common.tcl flow/settings.tcl flow/views.tcl constraints/${level}_func.sdc" ;;
+    views) echo "flow/common.tcl flow/settings.tcl flow/routing_common.tcl flow/views.tcl constraints/${level}_func.sdc" ;;
+    cts|grt|route|final)
+      echo "flow/common.tcl flow/settings.tcl flow/routing_common.tcl $(script "$1") constraints/${level}_func.sdc"
+      if [ "$level" = sawyer_ps ]; then echo "flow/htree_build.tcl flow/htree_balance.tcl flow/htree_route.tcl"; fi
+      ;;
+    gds) echo "flow/gds.sh" ;;
     global_place) echo "flow/common.tcl flow/settings.tcl $(script global_place) flow/ties.tcl flow/scan_stitch.tcl flow/checks.tcl constraints/${level}_func.sdc" ;;
     *) echo "flow/common.tcl flow/settings.tcl $(script "$1") constraints/${level}_func.sdc" ;;
   esac
@@ -35,8 +40,9 @@ for stage in "$@"; do
     sha256sum $(inputs "$stage")
     echo "${ORFS_ARGS:-}"
     [ -z "$previous" ] || cat "$build/$previous.key"
-    # The top floorplan reads the partition's views.
+    # The top floorplan reads the partition's views, and its layout holds the partition's.
     if [ "$level" = sawyer_ps ] && [ "$stage" = floorplan ]; then cat "$BUILD_ROOT/correlator/views.key"; fi
+    if [ "$level" = sawyer_ps ] && [ "$stage" = gds ]; then cat "$BUILD_ROOT/correlator/gds.key"; fi
   } | sha256sum | cut -d' ' -f1 > "$key_file.new"
   previous=$stage
 
@@ -67,6 +73,9 @@ for stage in "$@"; do
         CORNER=$corner openroad -exit -no_init -threads $threads flow/views.tcl > "$build/views_$corner.log" 2>&1 \
           || { tail -20 "$build/views_$corner.log"; exit 1; }
       done
+      ;;
+    gds)
+      flow/gds.sh "$level" > "$build/gds.log" 2>&1 || { tail -20 "$build/gds.log"; exit 1; }
       ;;
     *)
       QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $threads "$(script "$stage")" > "$build/$stage.log" 2>&1 \

@@ -1,4 +1,4 @@
-# Partition abstract and timing views, one corner a session
+# Partition abstract and timing views from the routed layout, one corner a session
 
 source flow/common.tcl
 set corner $::env(CORNER)
@@ -11,7 +11,7 @@ read_liberty $platform_dir/lib/sg13g2_stdcell_$stdcell_corner.lib
 foreach sram $srams($level) {
   read_liberty $sram_dir/lib/${sram}_$sram_corner.lib
 }
-read_db $build_dir/place.odb
+read_db $build_dir/final.odb
 
 # Constraints without the driving cell, which write_timing_model would count
 # into every arc, and with scan_en and test_mode free, so that the model has
@@ -23,10 +23,17 @@ regsub -all -line {^set_driving_cell .*$} $text {} text
 set copy [open $build_dir/views/${level}_views.sdc w]
 puts $copy $text
 close $copy
+set ::clock_tree_built 1
 read_sdc $build_dir/views/${level}_views.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build_dir/final.spef
+
+# Mean latency from the clock pin to the registers, which the top's own tree
+# is balanced to
+set latency [open $build_dir/views/${level}_latency_$corner.txt w]
+puts $latency [format %.4f [mean_clock_arrival clk]]
+close $latency
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $build_dir/views/${level}_$corner.lib
 

@@ -1,0 +1,49 @@
+# Global routing with timing repair on its parasitics, and antenna repair
+
+source flow/routing_common.tcl
+load_routed_stage cts
+
+# Layer adjustments
+# Metal2 carries the cells' pin access, so it gets the largest reduction. At
+# 0.65 the partition, which has only Metal2 to Metal4, overflowed.
+set layer_adjustment(correlator) {Metal2 0.3 Metal3 0.15 Metal4 0.15}
+set layer_adjustment(sawyer_ps) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+foreach {layer value} $layer_adjustment($level) {
+  set_global_routing_layer_adjustment $layer $value
+}
+
+# Route
+global_route -congestion_iterations 30 -congestion_report_file $build_dir/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes slow -digits 3 -format end -group_path_count 5
+report_checks -path_delay min -scenes fast -digits 3 -format end -group_path_count 5
+
+# Electrical repair
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_design.rpt
+
+# Timing repair
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin $hold_margin_tree -max_buffer_percent 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_timing.rpt
+
+# Antennas
+repair_antennas $antenna_diode -iterations 5 -ratio_margin 20
+check_placement -verbose
+check_antennas -report_file $build_dir/grt_antennas.rpt
+global_connect
+
+# The top's H-tree takes its reserved tracks.
+if {$level eq "sawyer_ps"} {
+  source flow/htree_route.tcl
+}
+
+# Reports
+estimate_parasitics -global_routing
+report_stage grt
+save_stage grt
