@@ -158,9 +158,12 @@ Cases
        partitions, thresholds equal to the path profile.
    * - ``sparse``
      - 3 of 4, 4 and 18 dwells
-     - Three words, then one empty word, then a job with threshold bit 63 set
-       whose two paths of gain 31 (beams 0 and 4) stay below ``2^24 - 1`` for
-       17 dwells and saturate in the 18th
+     - Four words, then one empty word, then a job with threshold bit 63 set
+       whose two paths of gains 31 and -31j (beams 0 and 4) stay below
+       ``2^24 - 1`` for 17 dwells and saturate in the 18th. The path of beam 4
+       at delay 76 takes the Q sums of lane 9 down to -992 in every dwell, and
+       the first job has a path on cell 10 of lane 7 in partition 2 (beam 5,
+       delay 58).
    * - ``full``
      - 33 of 2 dwells
      - One user on all eight beams with its paths within eight half-chips of
@@ -183,7 +186,14 @@ A fault inside one lane, such as a wrong carry into its Q adder, changes only
 the cells of that lane and shows only in a reported path cell. The generator
 therefore stops unless the expected words of all cases together hold a path
 cell in every lane of every beam, which the full case provides. The expected
-words cover 284 of the 1,664 cells.
+words cover 285 of the 1,664 cells.
+
+Only three reported paths, all in the sparse case, take a sum beyond 256 in
+magnitude: the I sums of lane 4 rise to 320 (beam 1) and those of lane 22 to
+992 (beam 0), and the Q sums of lane 9 fall to -992 (beam 4). Every other sum
+stays within -256 to 256, so the upper four bits of the other lanes' adders
+only take the values 14, 15, 0, 1 and 2, and a fault that shows only at other
+values goes unseen.
 
 The beams of one job share the antennas, and the steering puts up to
 ``2 sqrt(2) |g|`` of each path on an antenna sample. Beams 0, 2, 4 and 6 are
@@ -273,7 +283,7 @@ Limits of the model
   reached. A unit
   testbench against the model's ``beamform`` on random antenna samples covers
   this.
-* Only the designed path cells are compared exactly, 284 of the 1,664 cells
+* Only the designed path cells are compared exactly, 285 of the 1,664 cells
   with at least one in every lane of every beam. A fault in any other cell
   shows only if it lifts that cell into the reported words.
 * Jobs that start outside the ranges above, for example a job whose code
@@ -322,7 +332,7 @@ Runs
        first and last delay in all four partitions.
    * - ``sparse``
      - ``sparse``
-     - A job of three words, an empty job and a job whose profile saturates.
+     - A job of four words, an empty job and a job whose profile saturates.
        Among the pushes, a job with ``dwells`` 0 and one with ``window``
        76,800 are refused with ``DWELLS_ZERO`` and ``WINDOW_RANGE``, leave the
        queue count unchanged and give no words.
@@ -450,8 +460,9 @@ with ``LANES`` from ``ID``, over the cycles from the first job's first sample
 at the north pins plus 8 to the last job's last sample plus 24. Both samples
 are found through ``JOB_START``. At 26 lanes the figure is 24.98.
 
-The nine runs simulate about 1 ms together and take 25 to 30 s in Verilator,
-most of it in ``workload`` and ``report_full``, whose length the cases set.
+The nine runs simulate about 1 ms together and take 25 to 32 s in Verilator,
+depending on the machine's load, most of it in ``workload`` and
+``report_full``, whose length the cases set.
 The ``errors`` and ``core_reset_handshake`` runs each spend about 37 us on
 5,120 samples every cycle to reach the end of a slot.
 
@@ -535,44 +546,95 @@ Where the documents leave room, the testbench reads them as follows:
 Not checked: an error in the same cycle as its clearing write (which the
 ports cannot place), and scan.
 
-Surviving mutants
-~~~~~~~~~~~~~~~~~
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
 
-These mutants of the sign-off draw survive the runs. Each was either shown to
-change no port or is too costly to catch. The second to fourth were put into
-a scratch copy of the RTL together, in all four partitions where they apply,
-and all nine runs passed.
+Both checks run from the sources with the sign-off command of each level,
+``signoff run signoff/LEVEL.toml -j 4 --only coverage`` and ``--only
+mutants``. The partition's check simulates its mutants in all four partitions
+through the top-level testbench. The figures below are from commit 26e7f2e,
+and those before the change of the sparse case from commit 798f092.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``correlator``
+     - ``sawyer_ps``
+   * - Lines reached (bar 90%)
+     - 100%, 141 of 141
+     - 100%, 806 of 806
+   * - Branches reached (bar 90%)
+     - 100%, 43 of 43
+     - 100%, 325 of 325
+   * - Coverage run time
+     - 115 s
+     - 135 s
+   * - Mutants caught, all modules (bar 26 of 30)
+     - 30 of 30 (29 before the sparse case change)
+     - 28 of 30 (27 before), one set aside by rule
+   * - Mutants caught, control logic (bar 14 of 20)
+     - 19 of 20 (19 before)
+     - 19 of 20 (19 before)
+   * - Mutant run time
+     - 293 s
+     - 777 s
+
+Most of a coverage run is the Verilator build with coverage, about 120 s,
+and the nine runs then take about 12 s at ``-j 4``.
+
+Two survivors of the earlier draw are now caught by the sparse run. The
+partition's ``down[1]`` stuck at 1 in the Q adder of lane 9
+(``rtl/lane_adder.v``) shows only once a Q sum falls below -256, and the top's
+clock of cell 10 of lane 7 in ``u_correlator2`` stuck at 0
+(``rtl/clock_gate.v``) only when that cell is a reported path cell. Both are
+still sampled rather than covered. A stuck clock is seen only in the 285
+reported path cells. Reaching all 1,664 needs 208 jobs of eight words, and at
+two dwells, the fewest that the robustness rule allows, a job takes about 57
+samples or 900 cycles. The runs would grow by about 190,000 cycles or 35 s and
+exceed the bench's limit of 40 s. An adder fault that needs a sum beyond 256 in
+magnitude is seen only in lanes 4, 9 and 22 (see Cases). The full case cannot
+take that role, because its eight paths share the antennas and already leave
+the 8-bit range with gains 1.4 times their present size.
+
+These mutants survive and no port can show them:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Reason
-   * - Clock of one cell stuck at 0 (``rtl/clock_gate.v``, cell 10 of lane 7
-       in ``u_correlator2``)
-     - The cell keeps its power-up value, which shows only when the cell is a
-       reported path cell. A job reports at most eight cells, so reaching all
-       1,664 needs 208 jobs. At two dwells, the fewest that the robustness
-       rule allows, a job takes about 57 samples or 900 cycles, so the runs
-       would grow by about 190,000 cycles or 35 s, and with the present 25 s
-       exceed the bench's limit of 40 s. The cases reach 284 cells, so about
-       one such mutant in six is caught.
-   * - ``flush_pending`` reset to 1 (``rtl/lane_sequencer.v``)
-     - The flag is read only at the end of a pass. After a reset no pass runs
-       until a sample with ``job_start``, which loads the flag first, so the
-       change is never seen.
-   * - ``pin_profile_read`` without reset (``rtl/sawyer_ps.v``)
-     - The register then drops the picker's read a cycle after a core reset
-       begins instead of at once. The extra read goes to port B of a profile
-       bank, where the read-modify-write keeps priority, and its word meets a
-       picker whose read pipeline is already reset, so no port sees it.
-   * - ``pin_rst_n`` without reset (``rtl/sawyer_ps.v``)
-     - The partitions are then reset only by their start from zeros. After a
-       core reset a partition may go on with the abandoned job and write its
-       bank, but the next job's first sample restarts the partition's
-       sequencer, and the job's first dwell writes every profile word of its
-       bank without reading it. The picker reads a bank only after that
-       job's last sample, so the words are unchanged.
+   * - ``flush_pending`` reset to 1 (``rtl/lane_sequencer.v``, top draw, in
+       ``u_correlator3``)
+     - The flag is read only at the end of a pass, and ``pass_run`` is reset
+       in the same cycle. The first pass after a reset starts only with a
+       sample that has ``job_start``, and that sample loads the flag with 0,
+       so the reset value is never read.
+   * - ``pin_profile_read`` without reset (``rtl/sawyer_ps.v``, top draw)
+     - The register follows the picker's read for one more edge after a core
+       reset begins. That read goes to port B of a profile bank, which writes
+       no word, and its word reaches a picker whose read pipeline is already
+       reset, so it is dropped.
+   * - ``pin_rst_n`` without reset (``rtl/sawyer_ps.v``, top draw)
+     - The partitions then see no reset after power-up. After a core reset a
+       partition may carry on with the abandoned job and write its bank, but
+       the next job's first sample restarts the partition's sequencer, the
+       abandoned writes end a few cycles later, and the job's first dwell
+       writes every profile word of its bank without reading it. The picker
+       reads a bank only after that job's last sample, and the words it
+       reads are the partition's only functional output, so none changes.
+   * - ``read & ~addr[8]`` stuck at 1 in the enable of bank ``b0_k1``
+       (``rtl/profile_reader.v``, partition draw)
+     - Port B of ``b0_k1`` then also reads whenever ``profile_bank`` is 1,
+       with or without ``profile_read``. Port B writes no word, and a
+       read-modify-write read keeps port B in its own cycle. Each user takes
+       the capture register only in the cycle after its own read was
+       captured, so the extra reads change ``profile_data`` only in cycles
+       that carry no read word. The interface document (Partition ports)
+       defines ``profile_data`` only from the fourth to the fifth edge after
+       a read, and the picker samples it only then. A testbench of the
+       partition alone would see the change only by checking
+       ``profile_data`` outside that window.
 
 Area and channel targets
 ------------------------
