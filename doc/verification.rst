@@ -702,3 +702,153 @@ Each check was seen to fail. The faulty databases are written by
 A row-free strip inside a gap that holds rows is not measured. The spine's rows
 stop 2.4 um short of each partition, for example. The hold-buffer share is
 given per level, not over both levels together.
+
+Scan shift and four-state simulation
+------------------------------------
+
+Scan shift
+~~~~~~~~~~
+
+``scripts/scan_shift.py`` traces every scan chain of a level's netlist and then
+shifts patterns through all chains at once in Verilator, with the testbench
+``tb/scan_shift_tb.v``. The netlist is ``CORRELATOR_NETLIST`` or
+``TOP_NETLIST`` when set, else ``build/LEVEL/final.v``, else one that the
+script writes from ``build/LEVEL/place.odb`` into ``build/scansim``. The top's
+run takes the partition's netlist for all four copies of ``correlator``, so
+its 23 chains hold 44,771 scan flops.
+
+The trace starts at each ``scan_in`` bit and follows the chain element by
+element. It passes buffers and delay cells, counts inverters into the chain's
+polarity, passes a lockup latch from D to Q without counting it, counts a scan
+flop entered at SCD and goes on from its Q, and enters a partition at its
+``scan_in`` pin and leaves at the matching ``scan_out`` pin. Exactly one element
+must follow each step, the chain must end at the ``scan_out`` bit of its own
+number, no flop may come twice, and every scan flop of the level must lie on a
+chain. Anything else stops the script before the simulation.
+
+The shift runs with ``scan_en`` and ``test_mode`` at 1, both clocks at 40 ns in
+phase, both resets low for two cycles and then high, and the functional inputs
+random in every cycle. A chain of length L is given L alternating bits, then 16
+zeros, a one, 16 zeros, 16 ones, a zero and 16 ones. ``scan_out`` is sampled at
+every falling edge, and each of the L + 66 bits must come out exactly L cycles
+after it went in, inverted if the chain inverts. The alternating bits alone
+would pass a chain that is two flops longer or shorter, which the walking bits
+catch.
+
+Cells are modelled from the kit's typical Liberty, which Yosys turns into
+Verilog. The clock gates ``sg13g2_slgcp_1`` and ``sg13g2_lgcp_1`` have only a
+state table there, which Yosys skips, so their models are in
+``tb/clock_gate_cells.v``. The SRAMs use the kit's models with ``FUNCTIONAL``
+defined. Verilator's DFG optimizer is switched off, because it took 100 of the
+180 s that the top's conversion needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flops a chain
+     - Build, shift
+   * - ``correlator``
+     - 0 to 4
+     - 2,063, 2,063, 2,063, 2,063 and 2,062
+     - 53 s, 0.1 s
+   * - ``sawyer_ps``
+     - 0 to 19, through the partitions (chain ``5p + k`` is chain ``k`` of
+       ``u_correlator<p>``)
+     - As in the partition, the top adds only buffers
+     - 140 s, 0.1 s
+   * - ``sawyer_ps``
+     - 20 and 21 on ``clk``, 22 on ``cpu_clk``
+     - 1,715, 1,714 and 86
+     -
+
+These figures are from the placed databases. No chain inverts or holds a
+lockup latch, and every chain shifted its 4,192 cycles bit for bit. Verilator
+skips the build when no source has changed, and the trace takes 4 to 9 s.
+
+Four-state simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/four_state.sh`` simulates the top in Icarus Verilog with the
+testbench ``tb/four_state_tb.v``, on the RTL and on the synthesized netlists
+``build/sawyer_ps/synth.v`` and ``build/correlator/synth.v`` (``TOP_SYNTH`` and
+``CORRELATOR_SYNTH`` select others). Both use the kit's SRAM models with
+``FUNCTIONAL`` and the kit's cell models, which the RTL needs for its clock
+gates. For the netlist, the cell models are a run-time copy in which every
+flop and latch output has a delay of 100 ps. Without it a flop behind a clock
+gate, whose edge comes a delta cycle later, takes the new value of a flop on
+the ungated clock.
+
+The clocks run at 7.272 ns and 20 ns. Both resets are held low for eight
+``clk`` cycles and released together, and the inputs then stay idle for 300
+cycles (``north_valid`` low, the sample bus at 0, ``report_ready`` high,
+``scan_en`` and ``test_mode`` at 0). The register port then clears ``ERROR``,
+writes ``SLOT_NEXT`` = 3, pushes a job of one dwell through ``JOB_LOW`` and
+``JOB_HIGH``, sets ``CONTROL.RUN`` and reads ``STATUS`` and ``ID``, after which
+the inputs are idle for another 300 cycles. From the release on,
+``south_valid``, ``south_slot``, ``report_valid`` and ``scan_out`` are sampled
+at every falling ``clk`` edge and ``reg_ack`` at every falling ``cpu_clk``
+edge, and none may be X or Z. An access whose ``reg_ack`` does not rise or
+fall within 16 ``cpu_clk`` cycles fails too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Samples without X or Z
+     - Run time
+   * - RTL
+     - 792 ``clk``, 288 ``cpu_clk``
+     - About 25 s
+   * - Synthesized netlists
+     - 792 ``clk``, 288 ``cpu_clk``
+     - About 55 s
+
+Bad inputs
+~~~~~~~~~~
+
+The netlist copies with a planted fault are written into
+``build/scansim/LEVEL_FAULT``. The fault is placed on flop 100 of chain 0 in
+the partition and of chain 20 at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Command
+     - Failure
+   * - SCD of the flop cut
+     - ``scripts/scan_shift.py LEVEL --fault cut``
+     - ``chain 0 breaks after 99 flops`` (partition), ``chain 20 breaks after
+       99 flops`` (top)
+   * - SCE of the flop tied low
+     - ``scripts/scan_shift.py LEVEL --fault sce``
+     - ``chain 0: 886 of 2129 bits differ`` (partition), ``chain 20: 890 of
+       1781 bits differ`` (top)
+   * - The lengths of chains 0 to 3 in the partition's chain file one
+       higher, by hand
+     - The built simulator with ``+chains=FILE``
+     - Chains 0 to 3 fail at their first bit
+   * - ``report_valid`` forced to X for one ``clk`` cycle, 150 cycles after
+       the release
+     - ``scripts/four_state.sh --fault rtl``
+     - ``clk cycle 156 ... report_valid x``
+
+Limits of these checks
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The shift is simulated without delays, so the timing of the shift paths is
+  left to the shift mode of sign-off's timing. Capture with ``test_mode`` at 1
+  and ``scan_en`` at 0, and test coverage, are not checked.
+* Until ``final.v`` exists, the netlists are those of placement, without the
+  clock tree, hold buffers or fill.
+* The four-state run sends no samples and checks no data output
+  (``south_sample``, ``report_data``, ``reg_rdata``).
+* The RTL and the synthesized netlists tie ``scan_out`` low. On the placed
+  netlists, with the chains stitched, ``scan_out[19:0]`` stay X through the
+  whole four-state run, because every partition chain ends on a datapath
+  register without reset (for example ``u_rmw0.square_i[3]``) that idle inputs
+  never load. ``TOP_SYNTH=build/scansim/sawyer_ps_place.v
+  CORRELATOR_SYNTH=build/scansim/correlator_place.v scripts/four_state.sh
+  netlist`` shows it.
