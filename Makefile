@@ -11,10 +11,17 @@ SIGNOFF_OUT := build/signoff
 test ci: lock model
 	$(MAKE) -j 2 verify physical
 
-.PHONY: verify physical
+.PHONY: verify physical coverage coverage-correlator
 verify:
 	$(MAKE) bench bench-correlator
+	$(MAKE) -j 2 coverage coverage-correlator
 	$(MAKE) -j 2 mutants mutants-correlator
+
+coverage:
+	signoff run signoff/sawyer_ps.toml -j 4 --only coverage --out $(SIGNOFF_OUT)/sawyer_ps.coverage
+
+coverage-correlator:
+	signoff run signoff/correlator.toml -j 4 --only coverage --out $(SIGNOFF_OUT)/correlator.coverage
 
 physical:
 	$(MAKE) ci-flow early check-floorplan
@@ -106,7 +113,7 @@ check-top: place-top
 # Sign-off: every level from the checkout to GDS, the command at each level,
 # then the project's own checks. A failing step does not stop the others;
 # the list of failures ends the run.
-SIGNOFF_STEPS = signoff-correlator signoff-top
+SIGNOFF_STEPS = signoff-correlator signoff-top area-correlator area-top scan-shift four-state
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 signoff:
@@ -122,3 +129,30 @@ signoff-correlator: layout-correlator
 
 signoff-top: layout-top
 	signoff run signoff/sawyer_ps.toml -j 8 --out $(SIGNOFF_OUT)/sawyer_ps
+
+# Own checks of the targets that the command does not measure
+AREA = openroad -exit -no_init -threads 1 scripts/area_targets.tcl
+
+.PHONY: area-correlator area-top area-faults scan-shift four-state
+area-correlator: layout-correlator
+	LEVEL=correlator $(AREA)
+
+area-top: layout-top
+	LEVEL=sawyer_ps $(AREA)
+
+area-faults: place-top
+	mkdir -p build/areachk/cases
+	for fault in channel:sawyer_ps hold:correlator; do f=$${fault%%:*}; \
+	  FAULT=$$f openroad -exit -no_init tests/cases/area_faults.tcl > build/areachk/cases/$$f.make.log 2>&1 || exit 1; \
+	  if LEVEL=$${fault#*:} ODB=build/areachk/cases/$$f.odb REPORT=build/areachk/cases/$$f.txt $(AREA) > build/areachk/cases/$$f.log 2>&1; then echo "fault $$f passed"; exit 1; fi; \
+	done
+	grep -q "^FAIL channel u_correlator0 to the west core edge: 30.00 um, plain" build/areachk/cases/channel.txt
+	grep -q "^FAIL hold buffers" build/areachk/cases/hold.txt
+
+# Scan shift through every chain of the final netlists, and the four-state
+# simulation of the synthesized ones
+scan-shift: layout-top
+	python3 scripts/scan_shift.py
+
+four-state: synth-correlator synth-top
+	scripts/four_state.sh

@@ -364,8 +364,11 @@ edge far from the band. It is two rows of two strips: the outer row R0 with
 pins facing inward, the inner row MX with pins facing outward, and a logic
 channel of about 100 um between them, where the read-modify-write and profile
 read logic sits next to the pins. Beam 0 banks are on one half and beam 1 banks
-on the other. Gaps at both ends of the inner row carry the dump and profile
-buses. The lane array fills the space between the SRAM block and the pin edge
+on the other. The strips sit flush with the partition's side edges, so that
+the spare width forms one gap of about 120 um at the centre, beside the pin
+group, where the dump and profile buses enter the channel. (With 20 um gaps at
+the centre and both ends, the dump path into the east banks detoured round the
+inner row and missed setup by 1.55 ns at global route.) The lane array fills the space between the SRAM block and the pin edge
 as lane columns side by side, with the code window and the sample fan-out along
 the pin edge and the dump bus along the far end of the columns.
 
@@ -375,7 +378,23 @@ along the band to the x of each partition's clock pin, and short TopMetal1
 stubs to the four partition clock pins, with buffers in the spine and band rows
 at symmetric positions. Tap arrivals must lie within 100 ps of each other at
 the slow and fast corners. The top's own registers hang on a tree from the
-H-tree centre, balanced to the partitions' latency. Insertion delay is at most
+H-tree centre, balanced to the partitions' latency.
+
+The script (``flow/htree_build.tcl``, ``flow/htree_balance.tcl`` and
+``flow/htree_route.tcl``) works in three steps. After placement it puts a
+``sg13g2_buf_16`` in each site that the floorplan kept free (the trunk's top,
+the band centre and the bar's two ends, the east one mirrored), moves every
+top sink of ``clk`` to a second buffer at the centre (``htree_core``), and
+leaves the four partition clock pins as the only loads of the stubs. The
+stock tree builder then builds the top's own trees below ``htree_core``, the
+clock gates and ``cpu_clk``. Next, delay cells go ahead of ``htree_core`` or
+ahead of the centre buffer until the mean arrival at the top's registers is
+within 60 ps of the tap arrival plus the partition's own mean latency, which
+the partition's views give for each corner. After global routing, the
+floorplan's reservations on TopMetal1 and Metal5 are removed and the four tree
+nets get route guides of our own on those layers, with every layer open
+around their pins for the via stacks, so the detailed router draws the tree
+where it was planned. Insertion delay is at most
 5.1 ns to any flop or SRAM clock pin, and skew within 0.6 ns over the whole
 core domain, both levels together. SRAM clock pins are balanced with, and
 never later than, their capture registers.

@@ -13,7 +13,11 @@ foreach {layer value} $layer_adjustment($level) {
 }
 
 # Route
-global_route -congestion_iterations 30 -congestion_report_file $build_dir/grt_congestion.rpt -verbose
+# A few hundred gcell edges still overflow by one to three tracks among the
+# lanes beside the SRAM channel's mouth; the detailed router, which also has
+# the Metal4 tracks that global routing leaves empty there, is left to clear
+# them.
+global_route -congestion_iterations 30 -congestion_report_file $build_dir/grt_congestion.rpt -verbose -allow_congestion
 estimate_parasitics -global_routing
 report_checks -path_delay max -scenes slow -digits 3 -format end -group_path_count 5
 report_checks -path_delay min -scenes fast -digits 3 -format end -group_path_count 5
@@ -22,7 +26,7 @@ report_checks -path_delay min -scenes fast -digits 3 -format end -group_path_cou
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_design.rpt
+global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_design.rpt -allow_congestion
 
 # Timing repair
 estimate_parasitics -global_routing
@@ -30,10 +34,10 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $hold_margin_tree -max_buffer_percent 10
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_timing.rpt
+global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_timing.rpt -allow_congestion
 
 # Antennas
-repair_antennas $antenna_diode -iterations 5 -ratio_margin 20
+repair_antennas $antenna_diode -iterations 5 -ratio_margin 20 -allow_congestion
 check_placement -verbose
 check_antennas -report_file $build_dir/grt_antennas.rpt
 global_connect

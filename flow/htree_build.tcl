@@ -16,12 +16,15 @@ set row_height [um 3.78]
 
 # Tree sites
 # They are the placement blockages of exactly a site's size, with no macro.
+# The blockages go once the buffers stand there, since the legalizer counts a
+# fixed cell on a blocked site as out of its row.
 set sites {}
 foreach blockage [[block] getBlockages] {
   if {[$blockage getInstance] ne "NULL"} continue
   set box [$blockage getBBox]
   if {[$box getDX] == $site_width && [$box getDY] == $site_height} {
     lappend sites [list [$box xMin] [$box yMin]]
+    odb::dbBlockage_destroy $blockage
   }
 }
 if {[llength $sites] != 4} {

@@ -11,7 +11,7 @@ detailed_route {*}$route_args
 # Antennas
 # Each round of repair reroutes the changed nets.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas $antenna_diode -iterations 1 -ratio_margin 20
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin 20 -allow_congestion
   detailed_route {*}$route_args
 }
 check_antennas -report_file $build_dir/route_antennas.rpt

@@ -3,8 +3,11 @@
 source flow/common.tcl
 
 # Clock tree
-set clock_root_buffer sg13g2_buf_16
-set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The builder roots every gated net's tree in the root buffer, and with
+# buf_16 in the list it used it throughout: 2,600 of them in the partition
+# added 13% to its cell area.
+set clock_root_buffer sg13g2_buf_8
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set clock_cluster_diameter 60
 set clock_buffer_distance 100
 set hold_margin_tree 0.05

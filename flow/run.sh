@@ -12,7 +12,7 @@ export LEVEL=$level BUILD_ROOT=${BUILD_ROOT:-build}
 export TMPDIR=/tmp
 # Yosys's abc hangs when TERM is unset or dumb.
 export TERM=xterm
-threads=8
+threads=${FLOW_THREADS:-8}
 
 script() {
   if [ -f "flow/$1_$level.tcl" ]; then echo "flow/$1_$level.tcl"; else echo "flow/$1.tcl"; fi
