@@ -543,8 +543,9 @@ Where the documents leave room, the testbench reads them as follows:
   searcher idle does.
 * Samples less than 16 cycles apart are still counted by the timebase.
 
-Not checked: an error in the same cycle as its clearing write (which the
-ports cannot place), and scan.
+Not checked by the testbench: an error in the same cycle as its clearing
+write (which the ports cannot place). Scan is checked on the netlists (see
+Scan shift and four-state simulation).
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~

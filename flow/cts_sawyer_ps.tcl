@@ -20,6 +20,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+source flow/test_controls_sawyer_ps.tcl
 
 # The default clock wire is as resistive as Metal2, which makes the H-tree's
 # Metal5 bar look several times slower than it is. Metal4 comes closer for

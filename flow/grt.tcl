@@ -2,12 +2,15 @@
 
 source flow/routing_common.tcl
 load_routed_stage cts
+if {$level eq "sawyer_ps"} {
+  source flow/test_controls_sawyer_ps.tcl
+}
 
 # Layer adjustments
 # Metal2 carries the cells' pin access, so it gets the largest reduction. At
-# 0.65 the partition, which has only Metal2 to Metal4, overflowed.
+# 0.65, and 0.5 on Metal3, both levels overflowed.
 set layer_adjustment(correlator) {Metal2 0.3 Metal3 0.15 Metal4 0.15}
-set layer_adjustment(sawyer_ps) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set layer_adjustment(sawyer_ps) {Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 foreach {layer value} $layer_adjustment($level) {
   set_global_routing_layer_adjustment $layer $value
 }
