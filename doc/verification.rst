@@ -853,3 +853,190 @@ Limits of these checks
   never load. ``TOP_SYNTH=build/scansim/sawyer_ps_place.v
   CORRELATOR_SYNTH=build/scansim/correlator_place.v scripts/four_state.sh
   netlist`` shows it.
+
+Flat timing and clock targets
+-----------------------------
+
+Sign-off times each level on its own, and the top sees the partition only
+through its Liberty view. ``scripts/flat_timing.tcl`` and
+``scripts/clock_targets.tcl`` time both levels together in OpenSTA. Both load
+the design with ``scripts/flat_load.tcl``: the top's netlist with the
+partition's netlist linked under ``u_correlator0`` to ``u_correlator3``, the
+top's SPEF, and the partition's SPEF read once for each instance with
+``read_spef -path``. A session reads the standard-cell and SRAM libraries of
+one corner and the top's SDC of one mode. The inputs are set by environment
+variables, whose defaults are the files that a full sign-off run of each level
+leaves behind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``TOP_NETLIST``
+     - ``build/signoff/sawyer_ps/layout/final.v``
+   * - ``PARTITION_NETLIST``
+     - ``build/signoff/correlator/layout/final.v``
+   * - ``TOP_SPEF``
+     - ``build/signoff/sawyer_ps/parasitics/CORNER.spef``
+   * - ``PARTITION_SPEF``
+     - ``build/signoff/correlator/parasitics/CORNER.spef``
+   * - ``MODE``
+     - ``func`` (or ``shift``)
+   * - ``CORNER``
+     - ``slow`` (or ``fast``)
+   * - ``FLAT_OUT``
+     - ``build/flat``, where the summaries and reports go
+
+The loader stops with an error when an input is missing or empty, when the
+top does not hold exactly the four partition instances, each linked to the
+partition's netlist, and when reading the SDC on the flat design gives any
+message. It then records three verdicts that head both summaries:
+
+* Parasitics read. Empty ``TOP_SPEF`` and ``PARTITION_SPEF`` time the
+  netlists without wires, which serves development only and fails here.
+* Clock trees built. A level has its tree when its ``clk`` input drives at
+  most eight cells, the kit's fanout limit. The clocks are then propagated,
+  and ``clock_tree_built`` is set before the SDC is read, so that the port
+  budgets count from the propagated mean arrival as in sign-off. Without the
+  trees the clocks stay ideal and the line fails.
+* Parasitic annotation. ``report_parasitic_annotation`` must find no partly
+  annotated driver and no driver with a load but without parasitics.
+
+Each SPEF is read exactly once, before the SDC. In development a second read
+of the top's SPEF dropped the parasitics of the 341 nets that cross into the
+partitions, and a second read of the partition's SPEF changed its delays.
+
+Flat timing
+~~~~~~~~~~~
+
+``flat_timing.tcl`` writes ``timing_MODE_CORNER.txt`` with one line per
+figure and ``timing_MODE_CORNER_paths.rpt`` with the 20 worst endpoints and
+the worst path of every group, for setup and for hold. The groups show each
+partition in its own placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Paths
+   * - ``overall``
+     - All
+   * - ``u_correlatorN into``
+     - Through an input pin of the partition other than ``clk``
+   * - ``u_correlatorN out of``
+     - Through an output pin of the partition
+   * - ``u_correlatorN inside``
+     - From and to cells of the partition
+
+Every group gives its worst slack and its total negative slack, for setup
+(with recovery) and for hold (with removal). The total counts each endpoint
+once, at its worst path in the group. A figure passes at zero or above, and a
+group without paths fails, as does an empty section of the paths report.
+Setup and hold are judged at both corners, and the four sessions are run
+one after another:
+
+.. code-block:: sh
+
+   for mode in func shift; do
+     for corner in slow fast; do
+       MODE=$mode CORNER=$corner sta -no_init -no_splash -threads 3 -exit scripts/flat_timing.tcl
+     done
+   done
+
+With three threads a session took about 5 minutes on placed netlists with
+clock trees and 2 minutes on placed netlists without them.
+
+The port budgets of the flat run count from the mean arrival over the ``clk``
+registers of both levels and the SRAMs, because the helper that the SDC
+sources leaves out only macros of an OpenROAD database. The top's sign-off
+takes its own registers only, so the top's sign-off stays the reference for
+the port paths.
+
+Clock targets
+~~~~~~~~~~~~~
+
+``clock_targets.tcl`` measures the clock targets of the specification at one
+corner and writes ``clock_MODE_CORNER.txt``, with ``MODE`` at ``func`` unless
+set. An arrival is the late arrival of the rising ``clk`` edge at a pin,
+counted from the ``clk`` port with the SDC's derates. The sinks are the clock
+pins of every flop and SRAM on ``clk`` at both levels. Clock gates are no
+sinks, and ``cpu_clk`` registers are not in the core domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured as
+     - Limit (variable)
+   * - Tap arrival spread
+     - Latest minus earliest of the four taps. A tap is the earliest arrival
+       at the cells that a partition's ``clk`` pin drives.
+     - 0.100 ns (``TAP_SPREAD_LIMIT``)
+   * - Insertion delay
+     - Latest arrival at a sink, with its pin
+     - 5.1 ns (``INSERTION_LIMIT``)
+   * - Core domain skew
+     - Latest minus earliest arrival over all sinks
+     - 0.6 ns (``SKEW_LIMIT``)
+   * - Boundary skew, per partition
+     - Latest minus earliest arrival over the top's registers one hop from
+       the partition's ports and the partition's registers one hop from the
+       same ports
+     - 0.15 ns (``BOUNDARY_SKEW_LIMIT``)
+
+One hop means through buffers and inverters only. A port counts only when a
+top register drives or captures it, so the scan and test ports, which come
+straight from the top's pins and reach every flop of a partition, drop out.
+The summary lists, per partition, the ports without a register one hop away
+on either side. A port whose register sits behind logic counts on the other
+side only. In the placed partition this is the case for ``beam_sample``,
+whose registers load through their enable logic.
+
+On a netlist without a tree the script still measures the arrivals along the
+bare clock net and fails at the tree line. A corner took about 2 minutes:
+
+.. code-block:: sh
+
+   CORNER=slow sta -no_init -no_splash -threads 3 -exit scripts/clock_targets.tcl
+
+Bad inputs
+~~~~~~~~~~
+
+``python3 tests/cases/flat_bad_inputs.py`` writes two bad inputs into
+``build/flat/cases`` from the files that ``TOP_NETLIST`` and
+``PARTITION_SPEF`` name: the top's netlist without ``u_correlator3``, and the
+partition's SPEF without its first net that has a driver and a load. They
+were made from netlists and placement-estimated SPEF that OpenROAD wrote from
+the partition's clock tree stage and from the placed top with a plain
+``clock_tree_synthesis`` tree. Each script was seen to fail with exit
+status 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Script
+     - Failure
+   * - Top netlist without ``u_correlator3``
+     - Both
+     - ``the top holds correlator instances {u_correlator0 u_correlator1
+       u_correlator2}, not {...}``
+   * - ``TOP_SPEF`` naming a file that does not exist
+     - Both
+     - ``missing or empty input``
+   * - Partition SPEF without one net
+     - ``flat_timing.tcl``
+     - ``FAIL parasitic annotation``, with one loaded driver without
+       parasitics in each of the four partitions
+   * - The placed netlists, which have no clock tree
+     - Both
+     - ``FAIL clock trees built, none in sawyer_ps, u_correlator0, ...``
+   * - ``INSERTION_LIMIT=12.0``, below the 12.057 ns measured, with the other
+       limits at 10 ns
+     - ``clock_targets.tcl``
+     - ``FAIL insertion delay``. With ``INSERTION_LIMIT=20`` the same run
+       passed with exit status 0.
+
+Not covered: the rule that SRAM clock pins are never later than their capture
+registers, and the ``cpu_clk`` tree.
