@@ -113,7 +113,7 @@ check-top: place-top
 # Sign-off: every level from the checkout to GDS, the command at each level,
 # then the project's own checks. A failing step does not stop the others;
 # the list of failures ends the run.
-SIGNOFF_STEPS = signoff-correlator signoff-top area-correlator area-top scan-shift four-state
+SIGNOFF_STEPS = signoff-correlator signoff-top flat-timing clock-targets area-correlator area-top scan-shift four-state
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 signoff:
@@ -156,3 +156,29 @@ scan-shift: layout-top
 
 four-state: synth-correlator synth-top
 	scripts/four_state.sh
+
+# Flat timing across both levels and the clock targets, on the netlists and
+# parasitics of both sign-off runs
+FLAT_STA = sta -no_init -no_splash -threads 3 -exit
+
+.PHONY: flat-timing clock-targets flat-check-faults
+flat-timing:
+	mkdir -p build/flat
+	status=0; for mode in func shift; do for corner in slow fast; do \
+	  MODE=$$mode CORNER=$$corner $(FLAT_STA) scripts/flat_timing.tcl > build/flat/timing_$${mode}_$$corner.log 2>&1 || status=1; \
+	done; done; exit $$status
+
+clock-targets:
+	mkdir -p build/flat
+	status=0; for corner in slow fast; do \
+	  CORNER=$$corner $(FLAT_STA) scripts/clock_targets.tcl > build/flat/clock_func_$$corner.log 2>&1 || status=1; \
+	done; exit $$status
+
+flat-check-faults:
+	python3 tests/cases/flat_bad_inputs.py
+	! TOP_NETLIST=build/flat/cases/top_without_u_correlator3.v FLAT_OUT=build/flat/cases $(FLAT_STA) scripts/flat_timing.tcl > build/flat/cases/missing_partition.log 2>&1
+	grep -q "the top holds correlator instances {u_correlator0 u_correlator1 u_correlator2}" build/flat/cases/missing_partition.log
+	! PARTITION_SPEF=build/flat/cases/partition_without_net.spef FLAT_OUT=build/flat/cases $(FLAT_STA) scripts/flat_timing.tcl > build/flat/cases/missing_net.log 2>&1
+	grep -q "^FAIL parasitic annotation" build/flat/cases/missing_net.log
+	! INSERTION_LIMIT=0.001 FLAT_OUT=build/flat/cases $(FLAT_STA) scripts/clock_targets.tcl > build/flat/cases/tight_insertion.log 2>&1
+	grep -q "^FAIL insertion delay" build/flat/cases/tight_insertion.log
