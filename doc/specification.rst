@@ -402,7 +402,10 @@ never later than, their capture registers.
 Partitions route signals on Metal2 to Metal4, with their grid on Metal5 and
 TopMetal1 (supply pins on TopMetal1) and Metal5 straps across each SRAM's
 Metal4 supply pins. The top routes signals to TopMetal1 and carries power on
-TopMetal2, joined to the partitions' TopMetal1 pins by a macro grid. The 3%
+TopMetal2, joined to the partitions' TopMetal1 pins by a macro grid. The
+partition's abstract blocks Metal1 to Metal4 over its whole outline but keeps
+only its grid's own shapes on Metal5 and TopMetal1, so the top routes over the
+partitions on those two layers, between the partition's straps. The 3%
 static IR drop limit is shared out as 1.5% within a partition and 1.5% in the
 top.
 

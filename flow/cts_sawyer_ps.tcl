@@ -7,7 +7,10 @@ source flow/htree_build.tcl
 
 # Top's own trees
 # The builder gets every net below the H-tree by name, or it buffers the
-# H-tree again. Each clock gate's output is a net of its own.
+# H-tree again. Each clock gate's output is a net of its own. The top's tree
+# spans the die, and with a buffer every 100 um its registers sat 3.7 ns
+# behind the clk pin.
+set clock_buffer_distance 200
 set tree_nets [list clk_core [[[[block] findBTerm cpu_clk] getNet] getName]]
 foreach gate [insts_of_master sg13g2_slgcp*] {
   lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
@@ -36,11 +39,14 @@ estimate_parasitics -placement
 source flow/htree_balance.tcl
 
 # Repair
+set parasitics_source -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
+source flow/rebuffer_chains.tcl
 repair_timing -hold -hold_margin $hold_margin_tree -max_buffer_percent 10
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
+source flow/rebuffer_chains.tcl
 detailed_placement
 optimize_mirroring
 global_connect

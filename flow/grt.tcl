@@ -34,6 +34,10 @@ global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_
 # Timing repair
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
+if {$level eq "sawyer_ps"} {
+  set parasitics_source -global_routing
+  source flow/rebuffer_chains.tcl
+}
 repair_timing -hold -hold_margin $hold_margin_tree -max_buffer_percent 10
 global_route -start_incremental
 detailed_placement

@@ -25,7 +25,7 @@ inputs() {
     views) echo "flow/common.tcl flow/settings.tcl flow/routing_common.tcl flow/views.tcl constraints/${level}_func.sdc" ;;
     cts|grt|route|final)
       echo "flow/common.tcl flow/settings.tcl flow/routing_common.tcl $(script "$1") constraints/${level}_func.sdc"
-      if [ "$level" = sawyer_ps ]; then echo "flow/htree_build.tcl flow/htree_balance.tcl flow/htree_route.tcl flow/test_controls_sawyer_ps.tcl"; fi
+      if [ "$level" = sawyer_ps ]; then echo "flow/htree_build.tcl flow/htree_balance.tcl flow/htree_route.tcl flow/test_controls_sawyer_ps.tcl flow/rebuffer_chains.tcl"; fi
       ;;
     gds) echo "flow/gds.sh" ;;
     global_place) echo "flow/common.tcl flow/settings.tcl $(script global_place) flow/ties.tcl flow/scan_stitch.tcl flow/checks.tcl constraints/${level}_func.sdc" ;;

@@ -37,23 +37,67 @@ close $latency
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $build_dir/views/${level}_$corner.lib
 
-# The abstract blocks every layer that the partition uses. The bloated
+# The abstract blocks every layer that the partition's signals use. Metal5 and
+# TopMetal1 hold only its grid, so there the abstract keeps the grid's own
+# shapes and the top can route over the partition between them. Blocked
+# whole, the four partitions left the top only the band and the spine, and
+# its global routing overflowed on 24,000 gcell edges. The bloated
 # obstructions can reach past the outline, so we clip them to it.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/views/$level.lef.tmp
   set die [[block] getDieArea]
   set width [ord::dbu_to_microns [$die xMax]]
   set height [ord::dbu_to_microns [$die yMax]]
+
+  # Grid shapes on Metal5, wires and via pads; TopMetal1 holds the supply pins.
+  set grid_shapes {}
+  foreach net [[block] getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        set boxes {}
+        set origin {0 0}
+        if {[$sbox isVia]} {
+          set via [$sbox getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getTechVia]
+          }
+          set boxes [$via getBoxes]
+          set origin [$sbox getViaXY]
+        } else {
+          set boxes [list $sbox]
+        }
+        lassign $origin origin_x origin_y
+        foreach box $boxes {
+          set box_layer [$box getTechLayer]
+          if {$box_layer eq "NULL" || [$box_layer getName] ne "Metal5"} continue
+          lappend grid_shapes [format "     RECT %.3f %.3f %.3f %.3f ;" \
+            [ord::dbu_to_microns [expr {[$box xMin] + $origin_x}]] [ord::dbu_to_microns [expr {[$box yMin] + $origin_y}]] \
+            [ord::dbu_to_microns [expr {[$box xMax] + $origin_x}]] [ord::dbu_to_microns [expr {[$box yMax] + $origin_y}]]]
+        }
+      }
+    }
+  }
+
   set source [open $build_dir/views/$level.lef.tmp]
   set lef [open $build_dir/views/$level.lef w]
   set in_obstruction 0
+  set layer ""
   while {[gets $source line] >= 0} {
     if {[regexp {^\s*OBS\s*$} $line]} { set in_obstruction 1 }
+    if {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      if {$layer in {Metal5 TopMetal1}} continue
+    }
     if {$in_obstruction && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+      if {$layer in {Metal5 TopMetal1}} continue
       set line [format "%sRECT %.3f %.3f %.3f %.3f ;" $indent [expr {max(0.0, $x0)}] [expr {max(0.0, $y0)}] \
         [expr {min($width, $x1)}] [expr {min($height, $y1)}]]
     }
-    if {[regexp {^\s*END\s*$} $line]} { set in_obstruction 0 }
+    if {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+      puts $lef "    LAYER Metal5 ;"
+      puts $lef [join $grid_shapes "\n"]
+      set in_obstruction 0
+    }
     puts $lef $line
   }
   close $source
