@@ -1,0 +1,93 @@
+First clock trees and routing
+=============================
+
+These runs took both levels from placement through the clock trees and
+routing for the first time. Figures are from the stage reports
+(``build/LEVEL/STAGE.txt`` and the logs); slack at the clock-tree stage is
+from placement parasitics, at global route from the global routes.
+
+Partition clock tree (R09 to R11)
+---------------------------------
+
+The first tree (R09, commit 7dc43e5) met setup and hold, but the partition's
+cell area rose from 907,105 to 1,033,054 um2 at the tree. The builder had used
+``sg13g2_buf_16`` throughout, 117,675 um2 of them, because it roots every
+gated net's tree in the root buffer and the list allowed the largest buffer.
+Global routing with the tree's double-spacing rule then ran out of tracks
+among the lanes and gave up the rule one net at a time, thirty extra
+iterations each::
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_lanes\[9\].u_lane.slot\[0\].cell_clock
+
+We stopped that run. Without the rule (R10) global routing finished with 904
+overflowing gcell edges. With ``sg13g2_buf_4`` and ``sg13g2_buf_8`` in the list
+and ``sg13g2_buf_8`` at the roots (R11), the area after the tree fell to
+986,694 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree buffers
+     - Cell area after the tree (um2)
+     - Global route overflow
+   * - R09
+     - buf_4, 8, 16, double spacing
+     - 1,033,054
+     - stopped, rule dropped net by net
+   * - R10
+     - buf_4, 8, 16, no rule
+     - 1,018,007
+     - 784 to 904
+   * - R11
+     - buf_4, 8, root buf_8, no rule
+     - 986,694
+     - 837
+
+Partition global and detailed routing (R11)
+-------------------------------------------
+
+The overflow sits beside the mouth of the SRAM channel and over the inner
+SRAM row, where Metal2 and Metal3 are blocked::
+
+   Metal2          239550        118647           49.53%             1 /  2 / 578
+   Metal3          371894        169277           45.52%             3 /  1 / 220
+   Metal4          293563         11784            4.01%             0 /  1 / 39
+
+Global routing leaves Metal4 almost empty, so we let the stage finish with the
+overflow (``-allow_congestion``) and gave the rest to the detailed router.
+Setup read -1.115 ns at global route (the dump path into ``u_rmw0``'s
+squares) and -0.108 ns after repair; hold was met with 27 more hold buffers.
+The detailed router went from 19,632 violations after its first pass to 577
+after the fourth, and then settled between 200 and 350.
+
+Top clock tree and global routing (R12 to R15)
+----------------------------------------------
+
+The first top runs were development runs against partition views written
+from the partition's clock-tree database, since its routed views did not yet
+exist.
+
+* R12: with views from the placed partition (ideal clocks, no latency in the
+  arcs), balancing the top's tree to the partition's latency made every
+  boundary path miss hold; repair inserted 1,494 hold buffers and detailed
+  placement failed (DPL-0036).
+* R13: the H-tree buffers stood on the sites that the floorplan had blocked,
+  and the legalizer counted them out of their rows (DPL-0033). The blockages
+  now go once the buffers are placed.
+* R14: the H-tree came out with its four taps within 2 ps at both corners
+  (1.027 and 1.025 ns slow, 0.512 and 0.510 ns fast). Global routing
+  overflowed on 24,345 gcell edges, 19,348 of them over the partitions, where
+  the abstract had blocked every layer. The spine's rows were full to 95%.
+* R15: placement spread to 0.68 with routability driving did not cure it, and
+  setup fell to -1.441 ns: repair had strung 40 ``sg13g2_buf_1`` rebuffers
+  along the peak picker's merge path.
+
+The fix for both: the partition's abstract now keeps only its grid's own
+shapes on Metal5 and TopMetal1, so the top routes over the partitions on those
+layers, and every rebuffer driven by another rebuffer is removed after setup
+repair, which then runs again without new buffers. The top's own tree buffers
+every 200 um instead of 100. With these (R16), the tree stage reads -0.166 ns
+(func ``scan_out`` paths and one clock-gate enable in the peak picker), hold
+is met, and the H-tree taps lie within 2 ps (0.790 and 0.788 ns slow, 0.421
+and 0.420 ns fast).

@@ -36,16 +36,22 @@ items are listed in `signoff/pending`.
 The test command is `make test` (CI runs it through `.ci/run`). It runs:
 
 - `signoff lock`, the reference model's own checks (`make model`),
-- the testbench at both levels (`signoff run ... --only lock,design,bench`)
-  and the mutants,
+- the testbench at both levels (`signoff run ... --only lock,design,bench`),
+  coverage and the mutants,
 - the flow of the correlator partition through global placement, which fails
   on an unconstrained endpoint, a constraint that matches nothing, an illegal
   macro or an unconnected supply,
 - `signoff run --early` on both levels and our floorplan and scan check.
 
-`make place-correlator` and `make place-top` run the flow through placement.
-Every stage saves a database under `build/` and is redone only when the
-content of its inputs changes.
+`make layout-correlator` and `make layout-top` run the flow from synthesis
+through the clock trees, routing, extraction and GDS (`make place-correlator`
+and `make place-top` stop after placement). Every stage saves a database
+under `build/` and is redone only when the content of its inputs changes.
+`make signoff` rebuilds both levels, runs `signoff run` on each, then our own
+checks: flat timing across both levels, the clock targets, the area and
+channel targets, the scan shift through every chain and the four-state
+simulation. A failing step does not stop the others, and the list of failures
+ends the run. It takes hours and runs outside CI.
 
 Required tools: the `signoff` command installed on the machine (the project's
 sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus
@@ -62,7 +68,7 @@ and pytest (`.ci/run` installs the Python packages).
 | `tests/cases/` | Stimulus and expected results written by the model |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Synthesis settings and our own OpenROAD stages |
-| `scripts/` | Our floorplan and scan check |
+| `scripts/` | Our own checks: floorplan and scan, area and channels, flat timing, clock targets, scan shift, four-state simulation |
 | `signoff/` | Sign-off configurations, the locked limits and the pending list |
 | `doc/` | Specification, interface, review table, verification and integration notes |
 | `runs/` | The table of runs and a record of each run that decided something |
