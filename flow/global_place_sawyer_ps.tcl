@@ -5,42 +5,63 @@ load_stage pdn
 
 # Pass-through stations
 # Station 1 sits in the spine below the north pins, station 2 at the band's
-# centre and station 3 in the spine above the south pins, each in a fence of
-# its own. Left free, the placer pulled stations 2 and 3 into the north spine,
-# and the 130-bit bus ran the length of the spine twice.
+# centre and station 3 in the spine above the south pins. Left free, the
+# placer pulled stations 2 and 3 into the north spine, and the 130-bit bus ran
+# the length of the spine twice. Fences made the placer diverge (GPL-0305), so
+# we place each station's cells in rows ourselves and hold them while the
+# others are placed.
 set die [[block] getDieArea]
 set core [[block] getCoreArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set band_bottom [[[[block] findInst u_correlator2] getBBox] yMax]
-proc station_fence {station x0 y0 x1 y1} {
-  set region [odb::dbRegion_create [block] station$station]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region $x0 $y0 $x1 $y1
-  set group [odb::dbGroup_create $region station$station]
-  set count 0
-  foreach inst [[block] getInsts] {
-    if {[string match station${station}_* [$inst getName]]} {
-      $group addInst $inst
-      incr count
+set row_height [um 3.78]
+set site_width [um 0.48]
+proc station_place {station x0 y0 x1 y1} {
+  global core row_height site_width
+  set cells [lsort -dictionary [lmap inst [[block] getInsts] {
+    expr {[string match station${station}_* [$inst getName]] ? [$inst getName] : [continue]}
+  }]]
+  if {[llength $cells] == 0} {
+    fail "no cells of station $station"
+  }
+  set x0 [expr {[$core xMin] + ($x0 - [$core xMin] + $site_width - 1) / $site_width * $site_width}]
+  set y [expr {[$core yMin] + ($y0 - [$core yMin] + $row_height - 1) / $row_height * $row_height}]
+  set x $x0
+  foreach name $cells {
+    set inst [[block] findInst $name]
+    set width [[$inst getMaster] getWidth]
+    if {$x + $width > $x1} {
+      set x $x0
+      set y [expr {$y + $row_height}]
     }
+    if {$y + $row_height > $y1} {
+      fail "station $station does not fit its area"
+    }
+    set flipped [expr {(($y - [$core yMin]) / $row_height) % 2}]
+    $inst setOrient [expr {$flipped ? "MX" : "R0"}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + $width}]
   }
-  if {$count == 0} {
-    fail "no registers of station $station"
-  }
-  puts "station $station: $count cells in a fence"
+  puts "station $station: [llength $cells] cells placed up to y [ord::dbu_to_microns $y]"
+  return $cells
 }
-station_fence 1 [expr {$centre_x - [um 40]}] [expr {[$core yMax] - [um 240]}] \
-  [expr {$centre_x + [um 40]}] [expr {[$core yMax] - [um 40]}]
-station_fence 2 [expr {$centre_x + [um 20]}] [expr {$band_bottom + [um 4]}] \
-  [expr {$centre_x + [um 170]}] [expr {$band_bottom + [um 94]}]
-station_fence 3 [expr {$centre_x - [um 40]}] [expr {[$core yMin] + [um 20]}] \
-  [expr {$centre_x + [um 40]}] [expr {[$core yMin] + [um 220]}]
+set stations [concat \
+  [station_place 1 [expr {$centre_x - [um 40]}] [expr {[$core yMax] - [um 340]}] \
+    [expr {$centre_x + [um 40]}] [expr {[$core yMax] - [um 40]}]] \
+  [station_place 2 [expr {$centre_x + [um 20]}] [expr {$band_bottom + [um 4]}] \
+    [expr {$centre_x + [um 240]}] [expr {$band_bottom + [um 124]}]] \
+  [station_place 3 [expr {$centre_x - [um 40]}] [expr {[$core yMin] + [um 20]}] \
+    [expr {$centre_x + [um 40]}] [expr {[$core yMin] + [um 320]}]]]
 
 # The band and the spine are long, narrow channels that carry the buses as
 # well as the logic. Packed to 0.8, the spine's rows filled to 95% and global
 # routing overflowed on 24,000 gcell edges. The placer now spreads the cells
 # close to the level's utilization and inflates those in crowded places.
 global_placement -timing_driven -routability_driven -density 0.68 -pad_left 1 -pad_right 1
+foreach name $stations {
+  [[block] findInst $name] setPlacementStatus PLACED
+}
 source flow/ties.tcl
 global_connect
 

@@ -15,12 +15,23 @@ foreach {layer value} $layer_adjustment($level) {
   set_global_routing_layer_adjustment $layer $value
 }
 
+# Legalization
+# At the top, repair buffers long nets that now cross the partitions, and the
+# rows nearest such a buffer can lie 700 um away.
+set legalize_args(correlator) {}
+set legalize_args(sawyer_ps) {-max_displacement {1700 350}}
+
 # Route
 # A few hundred gcell edges still overflow by one to three tracks among the
 # lanes beside the SRAM channel's mouth; the detailed router, which also has
 # the Metal4 tracks that global routing leaves empty there, is left to clear
 # them.
-global_route -congestion_iterations 30 -congestion_report_file $build_dir/grt_congestion.rpt -verbose -allow_congestion
+# At the top the overflow left sits at the partitions' pin groups, and thirty
+# extra iterations cost 25 minutes without clearing it, so it gets five.
+set congestion_iterations(correlator) 30
+set congestion_iterations(sawyer_ps) 5
+global_route -congestion_iterations $congestion_iterations($level) -congestion_report_file $build_dir/grt_congestion.rpt \
+  -verbose -allow_congestion
 estimate_parasitics -global_routing
 report_checks -path_delay max -scenes slow -digits 3 -format end -group_path_count 5
 report_checks -path_delay min -scenes fast -digits 3 -format end -group_path_count 5
@@ -28,7 +39,7 @@ report_checks -path_delay min -scenes fast -digits 3 -format end -group_path_cou
 # Electrical repair
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$legalize_args($level)
 global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_design.rpt -allow_congestion
 
 # Timing repair
@@ -40,7 +51,7 @@ if {$level eq "sawyer_ps"} {
 }
 repair_timing -hold -hold_margin $hold_margin_tree -max_buffer_percent 10
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$legalize_args($level)
 global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_timing.rpt -allow_congestion
 
 # Antennas
