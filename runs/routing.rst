@@ -61,12 +61,12 @@ squares) and -0.108 ns after repair; hold was met with 27 more hold buffers.
 The detailed router went from 19,632 violations after its first pass to 577
 after the fourth, and then settled between 200 and 350.
 
-Top clock tree and global routing (R12 to R15)
+Top clock tree and global routing (R12 to R18)
 ----------------------------------------------
 
-The first top runs were development runs against partition views written
-from the partition's clock-tree database, since its routed views did not yet
-exist.
+The top runs were made against partition views written from the partition's
+clock-tree database (``build/flow/views_dev.tcl``, not part of the flow),
+since its routed views did not yet exist. Their figures are estimates.
 
 * R12: with views from the placed partition (ideal clocks, no latency in the
   arcs), balancing the top's tree to the partition's latency made every
@@ -80,14 +80,25 @@ exist.
   overflowed on 24,345 gcell edges, 19,348 of them over the partitions, where
   the abstract had blocked every layer. The spine's rows were full to 95%.
 * R15: placement spread to 0.68 with routability driving did not cure it, and
-  setup fell to -1.441 ns: repair had strung 40 ``sg13g2_buf_1`` rebuffers
-  along the peak picker's merge path.
-
-The fix for both: the partition's abstract now keeps only its grid's own
-shapes on Metal5 and TopMetal1, so the top routes over the partitions on those
-layers, and every rebuffer driven by another rebuffer is removed after setup
-repair, which then runs again without new buffers. The top's own tree buffers
-every 200 um instead of 100. With these (R16), the tree stage reads -0.166 ns
-(func ``scan_out`` paths and one clock-gate enable in the peak picker), hold
-is met, and the H-tree taps lie within 2 ps (0.790 and 0.788 ns slow, 0.421
-and 0.420 ns fast).
+  setup fell to -1.441 ns at the tree: repair had strung 40 ``sg13g2_buf_1``
+  rebuffers along the peak picker's merge path.
+* R16: the partition's abstract now keeps only its grid's own shapes on Metal5
+  and TopMetal1, so the top routes over the partitions on those layers; every
+  rebuffer driven by another rebuffer is removed after setup repair, which
+  then runs again without new buffers; the top's own tree buffers every
+  200 um. The tree stage read -0.166 ns and global routing overflowed on
+  4,931 edges. The overflow followed the pass-through bus: the placer had
+  pulled stations 2 and 3 into the north spine (their registers' mean y was
+  2,360 and 1,715 um, against the band centre at 1,272 um), so the bus ran the
+  spine twice.
+* R17: fences for the stations made the placer diverge (GPL-0305). The
+  stations are now placed in rows by our script and held during global
+  placement. Placement met setup and hold; the tree stage read -0.333 ns
+  (clock-gate enables in the peak picker). Global routing overflowed on 2,419
+  edges, mostly at the partitions' pin groups, and the legalizer could not
+  place 121 repair buffers on nets that now cross the partitions (DPL-0036).
+* R18: legalization may now move a buffer up to 1,700 sites and 350 rows, and
+  the top gets five congestion iterations instead of thirty, which had cost
+  25 minutes without clearing the overflow. Global routing finished with 4,945
+  overflowing edges after repair, setup -1.845 ns (beamformer
+  ``turned_diff`` to ``scaled_diff``) and hold -0.118 ns.
