@@ -8,12 +8,18 @@ protocols are specified in the interface document (Sawyer-PS interface).
 Hand-off views
 --------------
 
-The hand-off is the following set of views for each level. So far the flow
-builds the partition's abstract LEF and its Liberty views for the slow,
-typical and fast corners from the placed partition (``make views-correlator``),
-which the top's floorplan and placement use. The routed GDS, netlists, SPEF,
-the clock H-tree script and the flat timing reports come with the first full
-pass through routing, and the README lists what has been built.
+The hand-off is the following set of views for each level. ``make
+layout-correlator`` builds the partition's routed database, GDS, netlist and
+SPEF under ``build/correlator/`` (``final.odb``, ``final.gds``, ``final.v``,
+``final.spef``) and, from them, its abstract LEF, its Liberty views for the
+slow, typical and fast corners, each written in a session of its own, and its
+mean clock latency for each corner (``build/correlator/views/``). ``make
+layout-top`` builds the same files of the top under ``build/sawyer_ps/``. The
+SPEF comes from the kit's single extraction rule set. The H-tree script is
+``flow/htree_build.tcl``, ``flow/htree_balance.tcl`` and
+``flow/htree_route.tcl``; the flat timing reports come from ``make
+flat-timing`` into ``build/flat/``. The README lists what has been built and
+signed off.
 
 .. list-table::
    :header-rows: 1
@@ -34,8 +40,8 @@ pass through routing, and the README lists what has been built.
      - Verilog with the partition as a cell
      - Verilog
    * - Parasitics
-     - SPEF, minimum and maximum RC
-     - SPEF, minimum and maximum RC
+     - SPEF, one extraction corner
+     - SPEF, one extraction corner
    * - Constraints
      - SDC for ``func`` and ``shift``
      - SDC for ``func`` and ``shift``
@@ -50,8 +56,8 @@ edge, the south bus and the scan pins at the middle of the south edge, the
 report port on the east edge and the register port on the west edge. The top
 level routes signals up to TopMetal1 and its supply grid is on TopMetal2, so
 the chip grid joins it on TopMetal2. At 26 lanes the outline is
-3,179.52 x 2,543.94 um. It is fixed at RTL freeze, which has not been declared
-yet.
+3,179.52 x 2,543.94 um, and the partition's 1,536.00 x 1,171.80 um. Both are
+fixed by the RTL freeze.
 
 Clocks and resets
 -----------------

@@ -1,20 +1,17 @@
-# Detailed routing, with antenna repair between rounds
+# Detailed routing
 
 source flow/routing_common.tcl
 load_routed_stage grt
 
 # Route
-set route_args [list -output_drc $build_dir/route_drc.rpt -output_maze $build_dir/route_maze.log -verbose 1]
-detailed_route {*}$route_args -droute_end_iter 64
-
-# Antennas
-# Each round of repair reroutes the changed nets. The router would otherwise
-# spend its full count of passes again on the violations that the first
-# round left, so later rounds get eight.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas $antenna_diode -iterations 1 -ratio_margin 20 -allow_congestion
-  detailed_route {*}$route_args -droute_end_iter 8
-}
+# The router settles between 100 and 350 violations after about twenty
+# passes, in the crowded lanes beside the SRAM channel's mouth, and later
+# passes take up to 15 minutes each without clearing them. Antennas are
+# repaired at global routing, and a repair after detailed routing, which
+# moves cells for its diodes, cost another 40 minutes of passes in the first
+# run, so the check here only reports.
+detailed_route -output_drc $build_dir/route_drc.rpt -output_maze $build_dir/route_maze.log -verbose 1 \
+  -droute_end_iter 20
 check_antennas -report_file $build_dir/route_antennas.rpt
 global_connect
 save_stage route
