@@ -61,6 +61,28 @@ squares) and -0.108 ns after repair; hold was met with 27 more hold buffers.
 The detailed router went from 19,632 violations after its first pass to 577
 after the fourth, and then settled between 200 and 350.
 
+Partition to GDS (R19)
+----------------------
+
+R11's detailed route had come down to 104 violations after its 64 passes, the
+last ones taking up to 15 minutes each. Its antenna round then found 42 nets
+over the ratio, inserted 57 diodes and started the router's passes again from
+1,414 violations; we stopped it. R19 reran detailed routing from the same
+global route with 20 passes and no repair after it::
+
+   [INFO DRT-0199]   Number of violations = 19632.    (first pass)
+   [INFO DRT-0199]   Number of violations = 327.      (twentieth pass)
+   [INFO ANT-0002] Found 43 net violations.
+
+After fill, extraction with the kit's rules and the views of each corner, our
+own report reads setup +0.263 ns at the slow corner (broadcast select into a
+lane's sum) and hold -0.131 ns at the fast corner (a scan connection between
+two sums of lane 9). Wire length is 2,256,278 um, on Metal2 (886,018 um),
+Metal3 (1,258,571 um) and Metal4 (111,689 um). Utilization is 74.6% routed
+against 53.7% at the start, and hold buffers are 0.56% of the cell area. The
+partition's mean clock latency is 2.268 ns slow, 0.997 ns fast and 1.453 ns
+typical.
+
 Top clock tree and global routing (R12 to R18)
 ----------------------------------------------
 

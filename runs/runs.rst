@@ -97,6 +97,127 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
      - not run
      - not recorded
      - placement.rst
+   * - R09
+     - correlator
+     - 7dc43e5
+     - global route, stopped
+     - 0 (tree)
+     - 0
+     - 0 (tree)
+     - stopped, rule dropped net by net
+     - not run
+     - 1,044,037
+     - routing.rst
+   * - R10
+     - correlator
+     - 7dc43e5 to 2dde0a1
+     - global route
+     - 0 (tree)
+     - 0
+     - 0 (tree)
+     - 784 to 904
+     - not run
+     - 1,018,007
+     - routing.rst
+   * - R11
+     - correlator
+     - 2dde0a1
+     - detailed route, stopped in its antenna round
+     - -0.108 (global route)
+     - not recorded
+     - 0 (global route)
+     - 837
+     - 104 after 64 passes
+     - 986,694 (tree)
+     - routing.rst
+   * - R12
+     - sawyer_ps, development views
+     - 7dc43e5
+     - clock tree, failed (DPL-0036)
+     - -3.966 (tree)
+     - not recorded
+     - 1,494 hold buffers
+     - not run
+     - not run
+     - not recorded
+     - routing.rst
+   * - R13
+     - sawyer_ps, development views
+     - 2dde0a1
+     - clock tree, failed (DPL-0033)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - routing.rst
+   * - R14
+     - sawyer_ps, development views
+     - 085090d
+     - global route
+     - -0.730 (tree)
+     - -4.370 (tree)
+     - 0 (tree)
+     - 24,345
+     - not run
+     - 426,048 (tree)
+     - routing.rst
+   * - R15
+     - sawyer_ps, development views
+     - 085090d with density 0.68
+     - global route, stopped
+     - -1.441 (tree)
+     - -141.101 (tree)
+     - -0.174 (tree)
+     - stopped
+     - not run
+     - 442,556 (tree)
+     - routing.rst
+   * - R16
+     - sawyer_ps, development views
+     - a47876c
+     - global route
+     - -0.166 (tree)
+     - -0.576 (tree)
+     - 0 (tree)
+     - 4,931
+     - not run
+     - 424,682 (tree)
+     - routing.rst
+   * - R17
+     - sawyer_ps, development views
+     - a542bb7 to 93c191a
+     - global route, failed (DPL-0036)
+     - -0.333 (tree)
+     - -0.669 (tree)
+     - 0 (tree)
+     - 2,419
+     - not run
+     - 421,198 (tree)
+     - routing.rst
+   * - R18
+     - sawyer_ps, development views
+     - 93c191a
+     - detailed route, stopped after its first pass
+     - -1.845 (global route)
+     - -46.468
+     - -0.118
+     - 4,945
+     - 25,995 after the first pass
+     - 424,851
+     - routing.rst
+   * - R19
+     - correlator
+     - a9e0a65
+     - GDS and views
+     - +0.263 (own extraction)
+     - 0
+     - -0.131 (own extraction)
+     - 837
+     - 327
+     - 990,534
+     - routing.rst
    * - R05
      - sawyer_ps testbench
      - c4704ed

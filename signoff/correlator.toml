@@ -51,3 +51,11 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# The partition's reset arrives synchronized from the top, whose own bypass
+# serves test mode, so nothing inside reads test_mode. The port stays so that
+# every level carries the same scan interface.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the reset arrives synchronized from the top, whose bypass serves test mode; the port keeps the scan interface uniform"

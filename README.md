@@ -8,28 +8,50 @@ It is built on IHP SG13G2 for 137.5 MHz at the slow corner: a top level
 `sawyer_ps` with two SRAMs and four copies of the hardened partition
 `correlator`, each with 26 correlator lanes and four SRAMs.
 
-![Placed partition](runs/correlator_place.png)
+![Routed partition](runs/correlator_routed.png)
 
-The design is **not signed off**. It has reached placement at both levels;
-clock trees, routing, GDS and the full sign-off run are the next work. Open
-items are listed in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen (see below). The
+partition `correlator` is routed, with GDS and its views for both levels'
+use, and has had a full `signoff run`; it still has 327 routing violations
+and misses hold at the fast corner. The top `sawyer_ps` has its own clock
+H-tree and has reached global routing, against partition views written from
+the partition's clock-tree database; its first detailed route was stopped
+after one pass. Open items, each with its figure, are listed in
+`signoff/pending`.
+
+## RTL freeze and outline
+
+The RTL is frozen at commit c4704ed (the last change to `rtl/`). The runs of
+the first full pass called for no RTL change: the dump path that missed setup
+at global route (R08) was cured by the floorplan. The top's misses at global
+route (R18: the beamformer's `turned_diff` to `scaled_diff` paths, met at
+placement, and the peak picker's clock-gate enables) are not yet traced to a
+cause. Any later RTL change needs a reason from a report, a review or a
+failing test. The outline that the
+utilization gives at 26 lanes is 3,179.52 x 2,543.94 um for `sawyer_ps` and
+1,536.00 x 1,171.80 um for each `correlator`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Hypothesis updates per cycle, workload run | at least 24 | 24.98 | bench, runs/testbench.rst |
-| Testbench runs passing | 9 of 9 | 9 of 9 | bench, runs/testbench.rst |
-| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | mutants at b3d05cd, runs/testbench.rst |
-| RTL line and branch coverage | 90%, 90% | 100%, 100% | coverage at b3d05cd, runs/testbench.rst |
+| Hypothesis updates per cycle, workload run | at least 24 | 24.98 | bench in CI at a9e0a65, runs/testbench.rst |
+| Testbench runs passing | 9 of 9 | 9 of 9 | bench in CI at a9e0a65 |
+| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | top 28 of 30, 19 of 20; partition 30 of 30, 19 of 20 | mutants at 26e7f2e, doc/verification.rst |
+| RTL line and branch coverage (in CI) | 90%, 90% | 100%, 100% at both levels | coverage at 26e7f2e and in CI |
 | Partition cells (estimate 18,000, ceiling 36,000) | nearest the estimate, 24 to 32 lanes | 20,626 at 26 lanes | runs/first-synthesis.rst, R02 |
 | Top cells of its own (estimate 12,000, ceiling 24,000) | at most 24,000 | 18,802 | runs/first-synthesis.rst |
-| Partition placed worst setup slack, slow corner | -0.36 ns or better | +0.088 ns | runs/placement.rst, R06 |
-| Top placed worst setup slack, slow corner | -0.36 ns or better | +0.313 ns | runs/placement.rst, R07 |
-| Clock 137.5 MHz (7.272 ns) at the slow corner, both levels signed off | SIGNOFF PASS | not run yet | |
-| H-tree tap spread, insertion delay, skew | 100 ps, 5.1 ns, 0.6 ns | not built yet | |
-| Hold buffers | under 10% of cell area | not built yet | |
-| Static IR drop | 1.5% per level | not run yet | |
+| Partition worst setup slack, slow corner | 0 or better | +0.263 ns, own extraction | R19, runs/routing.rst |
+| Partition worst hold slack, fast corner | 0 or better | -0.131 ns, own extraction | R19 |
+| Partition routing violations | none | 327 after 20 passes, 43 antenna nets | R19 |
+| Top worst setup and hold slack | 0 or better | -1.845 ns and -0.118 ns at global route | R18, estimate |
+| Clock 137.5 MHz (7.272 ns), both levels signed off | SIGNOFF PASS | not signed off; see signoff/pending | |
+| H-tree tap arrival spread, slow and fast | at most 100 ps | 2 ps and 1 ps at the tree stage | R18, estimate |
+| Insertion delay, skew over the core domain | 5.1 ns, 0.6 ns | not measured on routed layouts yet | |
+| Hold buffers | under 10% of cell area | partition 0.56%, top 3.49% | R19, R18, scripts/area_targets.tcl |
+| Utilization (start, as routed) | partition 54%, top 50% at the start | partition 53.7% at the start, 74.6% routed; top 50% at the start, 70.1% at global route | R19, R18 |
+| Plain channels between partitions | at most 25 um | none (the band and spine hold logic) | R18, scripts/area_targets.tcl |
+| Static IR drop | 1.5% per level | partition: see signoff/pending; top not run | R19 |
 
 ## Using it
 
