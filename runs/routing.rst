@@ -83,6 +83,22 @@ against 53.7% at the start, and hold buffers are 0.56% of the cell area. The
 partition's mean clock latency is 2.268 ns slow, 0.997 ns fast and 1.453 ns
 typical.
 
+Sign-off's routing check reads the same picture: 313 shorts and 14 spacing
+errors on Metal4, nearly all between signal nets and the SRAMs' upright
+Metal4 supply pins, over the west half of the inner SRAM row (x below 707 um,
+y 790 to 927 um)::
+
+   fail rules/Short/Metal4: 313 ... VDD and _0099_ at 321.558 794.220 um,
+   VDD and captured_b1_k1[12] at 339.360 813.590 um and 310 more
+
+Metal2 and Metal3 are blocked over the SRAMs, so every net that crosses the
+inner row there has only the Metal4 tracks between the SRAM's supply pins.
+The centre gap alone does not carry the traffic between the lanes and the
+channel: the pin group and the profile reader lie west of the centre, and the
+read data of the east banks (``captured_b1_k1``) crosses the west row. The
+next floorplan should open the ends of the inner row again beside the centre
+gap, and keep the reader's capture registers beside their own banks.
+
 Top clock tree and global routing (R12 to R18)
 ----------------------------------------------
 
