@@ -11,9 +11,10 @@ It is built on IHP SG13G2 for 137.5 MHz at the slow corner: a top level
 ![Routed partition](runs/correlator_routed.png)
 
 The design is **not signed off**. The RTL is frozen (see below). The
-partition `correlator` is routed, with GDS and its views for both levels'
-use, and has had a full `signoff run`; it still has 327 routing violations
-and misses hold at the fast corner. The top `sawyer_ps` has its own clock
+partition `correlator` is routed, with GDS and its views, and has had a
+full `signoff run` (R19): its logic, function, power, IR drop and timing
+constraints pass, while 313 Metal4 shorts over one SRAM row, 43 antenna nets,
+a few slew and capacitance limits and small setup and hold misses remain. The top `sawyer_ps` has its own clock
 H-tree and has reached global routing, against partition views written from
 the partition's clock-tree database; its first detailed route was stopped
 after one pass. Open items, each with its figure, are listed in
@@ -41,9 +42,9 @@ utilization gives at 26 lanes is 3,179.52 x 2,543.94 um for `sawyer_ps` and
 | RTL line and branch coverage (in CI) | 90%, 90% | 100%, 100% at both levels | coverage at 26e7f2e and in CI |
 | Partition cells (estimate 18,000, ceiling 36,000) | nearest the estimate, 24 to 32 lanes | 20,626 at 26 lanes | runs/first-synthesis.rst, R02 |
 | Top cells of its own (estimate 12,000, ceiling 24,000) | at most 24,000 | 18,802 | runs/first-synthesis.rst |
-| Partition worst setup slack, slow corner | 0 or better | +0.263 ns, own extraction | R19, runs/routing.rst |
-| Partition worst hold slack, fast corner | 0 or better | -0.131 ns, own extraction | R19 |
-| Partition routing violations | none | 327 after 20 passes, 43 antenna nets | R19 |
+| Partition worst setup slack, slow corner | 0 or better | -0.026 ns at 1 endpoint (sign-off); +0.263 ns in our own extraction | R19, runs/routing.rst |
+| Partition worst hold slack, fast corner | 0 or better | -0.098 ns at 5 endpoints (sign-off); -0.131 ns in our own extraction | R19 |
+| Partition routing violations | none | 327 markers after 20 passes; sign-off: 313 shorts and 14 spacing errors on Metal4, 43 antenna nets | R19 |
 | Top worst setup and hold slack | 0 or better | -1.845 ns and -0.118 ns at global route | R18, estimate |
 | Clock 137.5 MHz (7.272 ns), both levels signed off | SIGNOFF PASS | not signed off; see signoff/pending | |
 | H-tree tap arrival spread, slow and fast | at most 100 ps | 2 ps and 1 ps at the tree stage | R18, estimate |
@@ -51,7 +52,7 @@ utilization gives at 26 lanes is 3,179.52 x 2,543.94 um for `sawyer_ps` and
 | Hold buffers | under 10% of cell area | partition 0.56%, top 3.49% | R19, R18, scripts/area_targets.tcl |
 | Utilization (start, as routed) | partition 54%, top 50% at the start | partition 53.7% at the start, 74.6% routed; top 50% at the start, 70.1% at global route | R19, R18 |
 | Plain channels between partitions | at most 25 um | none (the band and spine hold logic) | R18, scripts/area_targets.tcl |
-| Static IR drop | 1.5% per level | partition: see signoff/pending; top not run | R19 |
+| Static IR drop | 1.5% per level | partition 0.05% on VDD and VSS (sign-off, fed at its TopMetal1 pins); top not run | R19 |
 
 ## Using it
 
