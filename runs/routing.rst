@@ -99,6 +99,34 @@ read data of the east banks (``captured_b1_k1``) crosses the west row. The
 next floorplan should open the ends of the inner row again beside the centre
 gap, and keep the reader's capture registers beside their own banks.
 
+The full ``signoff run`` of the partition on R19 (``build/signoff/correlator``)
+passed lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+crossings, placement, macros, grid, power, ir (0.05% on each rail), corners,
+parasitics, sdc, constrained and exceptions. It failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - routing
+     - 313 shorts and 14 spacing errors on Metal4, 44 traced shorts
+   * - lvs
+     - 1 short, from the routing shorts
+   * - antenna
+     - 43 nets, ratio up to 335.6 against 200
+   * - slack
+     - setup -0.026 ns (1 endpoint), hold -0.098 ns at the fast corner (5
+       endpoints, a scan connection in lane 9)
+   * - electrical
+     - slew at 18 pins, capacitance at 2 pins, SRAM address slew at the
+       typical corner
+   * - clocks
+     - clock slew 499 ps at 8 clock pins in lane 9
+   * - structure
+     - ``test_mode`` unread; now listed under ``[[allow]]`` with its reason,
+       and a run of structure alone passes
+
 Top clock tree and global routing (R12 to R18)
 ----------------------------------------------
 
