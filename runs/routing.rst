@@ -126,6 +126,9 @@ parasitics, sdc, constrained and exceptions. It failed:
    * - structure
      - ``test_mode`` unread; now listed under ``[[allow]]`` with its reason,
        and a run of structure alone passes
+   * - drc
+     - not finished after 35 minutes when this record was written; counted
+       as open
 
 Top clock tree and global routing (R12 to R18)
 ----------------------------------------------
