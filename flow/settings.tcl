@@ -60,7 +60,6 @@ set scan_flop_map {
 
 # Placement
 set place_density(correlator) 0.70
-set place_density(sawyer_ps) 0.80
 set setup_margin 0.05
 set hold_margin 0.03
 
