@@ -8,11 +8,28 @@ if {$level eq "sawyer_ps"} {
 
 # Layer adjustments
 # Metal2 carries the cells' pin access, so it gets the largest reduction. At
-# 0.65, and 0.5 on Metal3, both levels overflowed.
+# 0.65, and 0.5 on Metal3, both levels overflowed. At the top, TopMetal1 is
+# the only upright layer over the partitions, with three tracks a gcell: a
+# reduction of 0.15 took one of them, and 3,514 of the 5,312 overflowing
+# edges were on it. Neither it nor Metal5 has pins to reach, so both keep
+# their full capacity.
 set layer_adjustment(correlator) {Metal2 0.3 Metal3 0.15 Metal4 0.15}
-set layer_adjustment(sawyer_ps) {Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set layer_adjustment(sawyer_ps) {Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.0 TopMetal1 0.0}
 foreach {layer value} $layer_adjustment($level) {
   set_global_routing_layer_adjustment $layer $value
+}
+
+# Over the partition's SRAMs, Metal4 holds the macros' upright supply pins
+# (4.4 um wide every 17.7 um) and obstructions. Global routing counted the
+# tracks between them in full, and the detailed router left 313 shorts there
+# on the first routed partition; half of them count.
+if {$level eq "correlator"} {
+  foreach sram [insts_of_master RM_IHPSG13_2P_*] {
+    set box [$sram getBBox]
+    set_global_routing_region_adjustment \
+      [lmap v [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $v}] \
+      -layer Metal4 -adjustment 0.5
+  }
 }
 
 # Legalization

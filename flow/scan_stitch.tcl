@@ -52,6 +52,26 @@ proc first_sync_stage {flop clock domain_of} {
   return 0
 }
 
+# A flop with a reset holds a known value once reset has been applied with
+# the clock running. Synthesis names a synchronous reset's flop $_SDFF* (the
+# partition resets only so); a flop without an asynchronous reset has its
+# RESET_B tied high.
+proc has_reset {flop} {
+  if {[string match {*$_SDFF*} [$flop getName]]} {
+    return 1
+  }
+  set net [[$flop findITerm RESET_B] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set domain_of {}
 set sta_cell_of {}
 foreach {clock count} $scan_chains($level) {
@@ -81,6 +101,7 @@ foreach {clock count} $scan_chains($level) {
   # Slabs side by side, each walked in bands of three rows, west to east and back
   set band [um 11.34]
   set flops [lsort -integer -index 0 $flops]
+  array unset orders
   for {set slab 0} {$slab < $count} {incr slab} {
     set members [lrange $flops [expr {$slab * $per_chain}] [expr {($slab + 1) * $per_chain - 1}]]
     set keyed {}
@@ -90,18 +111,56 @@ foreach {clock count} $scan_chains($level) {
       set along [expr {$row % 2 ? -$x : $x}]
       lappend keyed [list $row $along $inst]
     }
-    set order [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+    set orders($slab) [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+  }
 
-    # End the chain on a flop that is no first synchronizer stage.
+  # End each chain on a flop that is no first synchronizer stage and that has
+  # a reset, so that scan_out is known once reset is applied. A chain's own
+  # last such flop moves to its end. A slab without one (the lanes have no
+  # reset) borrows the nearest one from another slab, which the shift path
+  # then reaches by a longer wire.
+  set ends {}
+  for {set slab 0} {$slab < $count} {incr slab} {
+    set order $orders($slab)
     set last [expr {[llength $order] - 1}]
-    while {$last > 0 && [first_sync_stage [lindex $order $last] $clock $domain_of]} {
+    while {$last >= 0 && ([first_sync_stage [lindex $order $last] $clock $domain_of] || ![has_reset [lindex $order $last]])} {
       incr last -1
     }
-    if {$last < [llength $order] - 1} {
-      set moved [lrange $order $last+1 end]
-      set order [concat [lrange $order 0 $last-1] $moved [list [lindex $order $last]]]
+    if {$last >= 0} {
+      set orders($slab) [concat [lrange $order 0 $last-1] [lrange $order $last+1 end] [list [lindex $order $last]]]
+      lappend ends [lindex $order $last]
     }
+  }
+  for {set slab 0} {$slab < $count} {incr slab} {
+    if {[lindex $orders($slab) end] in $ends} continue
+    lassign [[lindex $orders($slab) end] getLocation] x0 y0
+    set best ""
+    for {set other 0} {$other < $count} {incr other} {
+      if {$other == $slab} continue
+      foreach flop [lrange $orders($other) 0 end-1] {
+        if {![has_reset $flop]} continue
+        lassign [$flop getLocation] x y
+        set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          if {[first_sync_stage $flop $clock $domain_of]} continue
+          set best [list $distance $other $flop]
+        }
+      }
+    }
+    if {$best eq ""} {
+      fail "no flop with a reset on $clock may end chain [expr {$chain + $slab}]"
+    }
+    lassign $best distance other flop
+    set index [lsearch -exact $orders($other) $flop]
+    set orders($other) [lreplace $orders($other) $index $index]
+    lappend orders($slab) $flop
+    lappend ends $flop
+    puts [format "scan: chain %d borrows %s from chain %d, %.0f um away" [expr {$chain + $slab}] [$flop getName] \
+      [expr {$chain + $other}] [ord::dbu_to_microns $distance]]
+  }
 
+  for {set slab 0} {$slab < $count} {incr slab} {
+    set order $orders($slab)
     set previous [port_net "scan_in\[$chain\]"]
     foreach flop $order {
       [$flop findITerm SCD] connect $previous
