@@ -360,14 +360,10 @@ south edge. There are no other channels.
   beside each partition's pin group.
 
 In the partition, drawn as ``u_correlator0``, the SRAM block lies along the
-edge far from the band. It is two rows of two strips, both R0 with their pins
-facing the band: the outer row's pins face a logic channel of about 100 um
-between the rows, where the outer banks' capture and write registers sit next
-to the pins, and the inner row's pins face the lane array directly. (With the
-inner row MX, its pins facing the channel as well, every SRAM bus crossed the
-inner row's line: global routing overflowed at the centre gap's mouth, and the
-first routed partition kept 313 Metal4 shorts against the inner SRAMs' supply
-pins, where the crossing nets had been sent over the macros.) Beam 0 banks are on one half and beam 1 banks
+edge far from the band. It is two rows of two strips: the outer row R0 with
+pins facing inward, the inner row MX with pins facing outward, and a logic
+channel of about 100 um between them, where the read-modify-write and profile
+read logic sits next to the pins. Beam 0 banks are on one half and beam 1 banks
 on the other. The strips sit flush with the partition's side edges, so that
 the spare width forms one gap of about 120 um at the centre, beside the pin
 group, where the dump and profile buses enter the channel. (With 20 um gaps at

@@ -66,17 +66,13 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # SRAM block
-# Both rows face their pins down (R0): the outer row, against the far (north)
-# edge, into the channel, and the inner row straight at the lanes, so that its
-# capture registers and write data stay south of it and only the outer row's
-# buses cross the row line. Beam 0 banks on the west half, beam 1 banks on the
-# east half. The banks sit flush with the core's west and east edges, so that
-# all the spare width forms one gap at the centre, beside the pin group. With
-# 20 um gaps at the centre and the ends, the dump path into the east banks
-# detoured round the inner row and missed setup by 1.55 ns at global route.
-# With the inner row facing up into the channel as well, every SRAM bus
-# crossed the row line: global routing overflowed at the gap's mouth and the
-# detailed router left 313 Metal4 shorts against the inner SRAMs' supply pins.
+# Outer row R0 against the far (north) edge with its pins facing down into the
+# channel, inner row MX with its pins facing up. Beam 0 banks on the west half,
+# beam 1 banks on the east half. The banks sit flush with the core's west and
+# east edges, so that all the spare width forms one gap at the centre. The dump
+# and profile buses enter the channel there, beside the pin group. With 20 um
+# gaps at the centre and the ends, the dump path into the east banks detoured
+# round the inner row and missed setup by 1.55 ns at global route.
 set core_top [expr {$die_height - $margin_y}]
 set centre_x [expr {$die_width / 2.0}]
 set outer_y [expr {$core_top - $sram_height}]
@@ -84,7 +80,7 @@ set inner_y [expr {$outer_y - $sram_channel - $sram_height}]
 set row_y(0) [expr {floor(($outer_y - $margin_y) / 3.78) * 3.78 + $margin_y}]
 set row_y(1) [expr {floor(($inner_y - $margin_y) / 3.78) * 3.78 + $margin_y}]
 set orientation(0) R0
-set orientation(1) R0
+set orientation(1) MX
 set west_x $margin_x
 set east_x [expr {floor(($die_width - $margin_x - $sram_width) / 0.48) * 0.48}]
 

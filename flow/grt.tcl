@@ -19,16 +19,23 @@ foreach {layer value} $layer_adjustment($level) {
   set_global_routing_layer_adjustment $layer $value
 }
 
-# Over the partition's SRAMs, Metal4 holds the macros' upright supply pins
-# (4.4 um wide every 17.7 um) and obstructions. Global routing counted the
-# tracks between them in full, and the detailed router left 313 shorts there
-# on the first routed partition; half of them count.
+# Partition SRAMs
+# Metal2 and Metal3 are blocked over the SRAMs, and Metal4 holds their
+# upright supply pins (4.4 um wide every 17.7 um) and obstructions. Global
+# routing counted the tracks between them, sent the nets between the channel
+# and the lanes over the inner row instead of through the centre gap, and
+# the detailed router left 313 shorts against those supply pins in the first
+# routed partition. Metal4 is therefore closed over the SRAMs while global
+# routing runs; the obstructions go before the database is saved, so the
+# detailed router keeps to the guides but may still step over a macro's edge.
+# (A region adjustment of 0.5 there instead drove some gcells' capacity below
+# zero, which the router read as 28 million tracks.)
+set sram_closures {}
 if {$level eq "correlator"} {
+  set metal4 [[[ord::get_db] getTech] findLayer Metal4]
   foreach sram [insts_of_master RM_IHPSG13_2P_*] {
     set box [$sram getBBox]
-    set_global_routing_region_adjustment \
-      [lmap v [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $v}] \
-      -layer Metal4 -adjustment 0.5
+    lappend sram_closures [odb::dbObstruction_create [block] $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
 
@@ -76,6 +83,10 @@ repair_antennas $antenna_diode -iterations 5 -ratio_margin 20 -allow_congestion
 check_placement -verbose
 check_antennas -report_file $build_dir/grt_antennas.rpt
 global_connect
+
+foreach closure $sram_closures {
+  odb::dbObstruction_destroy $closure
+}
 
 # The top's H-tree takes its reserved tracks.
 if {$level eq "sawyer_ps"} {

@@ -96,7 +96,7 @@ proc centre {inst} {
 
 if {$level eq "correlator"} {
   foreach beam {0 1} side {west east} {
-    foreach bank {0 1} orientation {R0 R0} {
+    foreach bank {0 1} orientation {R0 MX} {
       set inst [macro "*profile_b${beam}_k$bank*"]
       if {$inst eq ""} continue
       lassign [centre $inst] x y

@@ -1,4 +1,4 @@
-# Bad input for scripts/check_floorplan.tcl: the placed partition with one inner-row SRAM turned to MX (its pins away from the lanes)
+# Bad input for scripts/check_floorplan.tcl: the placed partition with one inner-row SRAM turned to R0
 # Usage: openroad -exit -no_init tests/cases/rotated_sram.tcl, then
 #   LEVEL=correlator ODB=build/flow/cases/rotated_sram.odb openroad -exit -no_init scripts/check_floorplan.tcl
 # which must report FAIL for the SRAM's orientation and exit 1.
@@ -7,7 +7,7 @@ read_db build/correlator/place.odb
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match *profile_b0_k1* [$inst getName]] && [[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
-    $inst setOrient MX
+    $inst setOrient R0
     $inst setPlacementStatus FIRM
   }
 }
