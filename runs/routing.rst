@@ -171,3 +171,88 @@ since its routed views did not yet exist. Their figures are estimates.
   25 minutes without clearing the overflow. Global routing finished with 4,945
   overflowing edges after repair, setup -1.845 ns (beamformer
   ``turned_diff`` to ``scaled_diff``) and hold -0.118 ns.
+
+Partition SRAM rows again (R21 to R23)
+--------------------------------------
+
+R21 (commit 5cc5db6) turned the inner SRAM row to R0, so that its pins faced
+the lanes and only the outer row's buses would cross the row line, and
+counted Metal4 over the SRAMs at half its tracks by a region adjustment. The
+adjustment drove some gcells' capacity below zero, which the router then
+read as a huge resource::
+
+   Metal4        28077619         21185            0.08%             1 /  4 / 1676
+
+We stopped it and dropped the adjustment. R22, the same floorplan without it,
+overflowed on 3,196 gcell edges after the first global route (Metal2 1,012,
+Metal3 1,234, Metal4 950), against 837 for the MX row of R11. The overflow
+now lay along the whole inner row, in gcells over the SRAMs whose upright
+capacity is zero::
+
+   ('V', cap 0): 1,799 edges, y 780 to 930 um;  ('H', cap 0): 867 edges
+
+With the pins facing the lanes, the inner banks' write buses from the
+read-modify-write logic in the channel, and their read data into the capture
+registers there, crossed the row instead. We turned the inner row back to MX.
+
+R23 (commit 875b805) closes Metal4
+over the SRAMs with obstructions while global routing runs. The router's
+Metal4 resource did not change (293,563 tracks, as in R11): the SRAMs' own
+obstructions already closed it there, and what crossed the inner row did so
+through edges of zero capacity. Overflow after the first global route was
+765 edges (837 in R11), again over the west inner SRAM and at the centre
+gap. The nets there are lane registers and their slot clocks, capture
+registers of the east banks, and the read-modify-write squares:
+
+   clknet_0_lanes[*].u_lane.slot[*].cell_clock 78, captured_b1_k1 37,
+   captured_b1_k0 36, read_addr_q 28, lane_sum 28, lane cell_value 24
+
+The global placement puts 64,000 um2 of cells in the 100 um channel, and
+14,865 um2 of them are lane registers, whose neighbours lie south of the
+inner row. Keeping the lanes out of the channel needs a placement region for
+the lane logic; synthesis is flat, so the lanes' gates carry no name to
+group them by, and that is not done yet.
+
+Top global routing on the routed partition's views (R20, R24)
+--------------------------------------------------------------
+
+R20 reran the top from its floorplan on the views of the routed partition
+R19 (working files between commits 2829737 and 5cc5db6). Global routing
+overflowed on 5,312 edges, 3,514 of them on TopMetal1, and read setup
+-1.049 ns and hold -0.022 ns::
+
+   TopMetal1          82456         16431           19.93%             1 /  3 / 3514
+
+TopMetal1 is the only upright layer over the partitions, at three tracks a
+7.2 um gcell, and the stock reduction of 0.15 rounded each gcell down to two;
+where a partition's own TopMetal1 strap passes, to none. The overflow lay over
+the partitions beside the band's centre and beside the spine, on nets that
+left the crowded band and spine (the pass-through bus ``station2_sample``
+405 times, the peak picker's slots, the profile data pins). R24 (commit
+5cc5db6) gives TopMetal1 and Metal5, which have no pins to reach, their full
+capacity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Overflow (TopMetal1)
+     - Setup (ns)
+     - Hold (ns)
+     - Cell area (um2)
+   * - R20
+     - 5,312 (3,514)
+     - -1.049
+     - -0.022
+     - 427,667
+   * - R24
+     - 3,451 (2,877)
+     - -0.614
+     - 0.000
+     - 426,045
+
+The worst paths at R24 are the peak picker's slot clock-gate enables from
+``merge_step[4]`` (-0.614 ns) and the beamformer's multiply by 181 from
+``turned_diff`` to ``scaled_diff`` (-0.544 ns); both met at the tree stage
+(+0.122 ns for the beamformer) and lost their margin to the detours of
+global routing.
