@@ -213,6 +213,20 @@ inner row. Keeping the lanes out of the channel needs a placement region for
 the lane logic; synthesis is flat, so the lanes' gates carry no name to
 group them by, and that is not done yet.
 
+R23 went on to GDS and views with the same twenty detailed-routing passes as
+R19 (``build/correlator/route.log``)::
+
+   [INFO DRT-0199]   Number of violations = 706.     (third pass)
+   [INFO DRT-0199]   Number of violations = 314.     (twentieth pass)
+
+All 314 are on Metal4 (298 shorts, 16 spacing), against the SRAMs beside the
+centre gap: 53 against ``u_profile_b0_k0`` (outer row, x 600 to 700 um) and
+32 against ``u_profile_b0_k1`` (inner row), where the gap's traffic spills
+over the macros' edges. Our own extraction reads setup -0.168 ns at the slow
+corner (``u_rmw0.magnitude_i[0]`` to ``square_i[15]``, the read-modify-write
+square placed across the gap) and hold 0.000 ns at the fast corner. The mean
+clock latency is 2.271 ns slow, 1.002 ns fast and 1.457 ns typical.
+
 Top global routing on the routed partition's views (R20, R24)
 --------------------------------------------------------------
 

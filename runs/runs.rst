@@ -218,6 +218,61 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
      - 327
      - 990,534
      - routing.rst
+   * - R20
+     - sawyer_ps, views of R19
+     - 2829737 and scan edits before 5cc5db6
+     - global route
+     - -1.049 (global route)
+     - -32.654
+     - -0.022
+     - 5,312
+     - not run
+     - 427,667
+     - routing.rst
+   * - R21
+     - correlator, inner row R0
+     - 5cc5db6
+     - global route, stopped (Metal4 resource misread)
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - not run
+     - routing.rst
+   * - R22
+     - correlator, inner row R0
+     - 5cc5db6 less the region adjustment
+     - first global route, stopped
+     - not run
+     - not run
+     - not run
+     - 3,196
+     - not run
+     - not run
+     - routing.rst
+   * - R23
+     - correlator
+     - 875b805
+     - GDS and views
+     - -0.168 (own extraction)
+     - -0.168
+     - 0.000 (own extraction)
+     - 765
+     - 314
+     - 990,978 (global route)
+     - routing.rst
+   * - R24
+     - sawyer_ps, views of R19
+     - 5cc5db6
+     - detailed route, stopped after its first pass
+     - -0.614 (global route)
+     - -22.755
+     - 0.000
+     - 3,451
+     - 29,817 after the first pass
+     - 426,045
+     - routing.rst
    * - R05
      - sawyer_ps testbench
      - c4704ed
