@@ -53,23 +53,41 @@ proc first_sync_stage {flop clock domain_of} {
 }
 
 # A flop with a reset holds a known value once reset has been applied with
-# the clock running. Synthesis names a synchronous reset's flop $_SDFF* (the
-# partition resets only so); a flop without an asynchronous reset has its
-# RESET_B tied high.
+# the clock running. A flop without an asynchronous reset has its RESET_B
+# tied high. The partition resets synchronously: synthesis names such a flop
+# $_SDFF*, but it names any flop so whose D a constant can take over, so the
+# flop also needs the reset register (or the reset port) among the
+# startpoints of its D.
 proc has_reset {flop} {
-  if {[string match {*$_SDFF*} [$flop getName]]} {
-    return 1
-  }
   set net [[$flop findITerm RESET_B] getNet]
   if {$net eq "NULL"} {
     return 0
   }
+  set tied 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-      return 0
+      set tied 1
     }
   }
-  return 1
+  if {!$tied} {
+    return 1
+  }
+  if {![string match {*$_SDFF*} [$flop getName]]} {
+    return 0
+  }
+  foreach pin [get_pins -of_objects [dict get $::sta_cell_of [$flop getName]]] {
+    if {[get_property $pin lib_pin_name] ne "D"} continue
+    foreach start [get_fanin -to $pin -startpoints_only -flat] {
+      if {[get_property $start is_port]} {
+        if {[string match *rst* [get_name $start]]} {
+          return 1
+        }
+      } elseif {[string match *reset* [get_name [get_cells -of_objects $start]]]} {
+        return 1
+      }
+    }
+  }
+  return 0
 }
 
 set domain_of {}
