@@ -270,3 +270,26 @@ The worst paths at R24 are the peak picker's slot clock-gate enables from
 ``turned_diff`` to ``scaled_diff`` (-0.544 ns); both met at the tree stage
 (+0.122 ns for the beamformer) and lost their margin to the detours of
 global routing.
+
+Top on the routed partition R23 (R25, R26)
+-------------------------------------------
+
+R25 (commit ee8c1d8) ran the top from its floorplan on the views of R23.
+Global routing overflowed on 3,324 edges (TopMetal1 2,726), as in R24, but
+the stage ended at setup -4.292 ns, although its setup repair had finished
+at -0.706 ns::
+
+   final |  2 |  45 | 100 | 0 | 41 | +0.0% |  -0.706 | ... | u_peak_picker.list[0].slot[1].u_slot_gate.u_cell/GATE
+   setup_wns_ns -4.292   (u_peak_picker.in_energy[69] to list[2].slot[1].value_reg[19])
+
+The failing path runs through peak-picker gates that global placement had
+put in the north spine, 2,128 to 2,525 um up, and gates on it drive long
+wires (``sg13g2_a22oi_1`` 1.830 ns, ``sg13g2_nand2_1`` 1.203 ns). Between the
+tree stage and the end of global routing, the legalizations after hold
+repair (largest move 241.9 um) and the antenna diodes (up to 500 sites and
+100 rows) had moved those gates by 20 to 200 um within the crowded spine:
+``_20550_`` from y 2,487.2 to 2,286.9 um and ``_20453_`` from 2,525.0 to
+2,328.5 um. The stage now repairs setup once more on its final placement;
+in R25 that took the slack from -4.292 to -1.726 ns before the removal of the
+rebuffer chains that followed crashed the router. R26 (commit of this
+record) keeps the rebuffers.
