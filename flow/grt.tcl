@@ -84,25 +84,6 @@ check_placement -verbose
 check_antennas -report_file $build_dir/grt_antennas.rpt
 global_connect
 
-# Timing after the last legalization
-# At the top, the legalizations after hold and antenna repair moved cells of
-# the peak picker, which global placement had put in the crowded north spine,
-# by up to 240 um: setup fell from -0.706 ns after repair to -4.292 ns at the
-# end of the stage (R25). Setup is repaired once more on the final placement
-# (-1.726 ns after it). Removing the rebuffer chains after it crashed the
-# router (signal 11 in GlobalRouter::removeNet), and repair within an
-# incremental route had not finished its first pass after 12 minutes, so
-# the chains stay.
-if {$level eq "sawyer_ps"} {
-  estimate_parasitics -global_routing
-  report_worst_slack -max -digits 3
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
-  global_route -start_incremental
-  detailed_placement {*}$legalize_args($level)
-  global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_final.rpt -allow_congestion
-  check_antennas
-}
-
 foreach closure $sram_closures {
   odb::dbObstruction_destroy $closure
 }

@@ -291,5 +291,13 @@ repair (largest move 241.9 um) and the antenna diodes (up to 500 sites and
 ``_20550_`` from y 2,487.2 to 2,286.9 um and ``_20453_`` from 2,525.0 to
 2,328.5 um. The stage now repairs setup once more on its final placement;
 in R25 that took the slack from -4.292 to -1.726 ns before the removal of the
-rebuffer chains that followed crashed the router. R26 (commit of this
-record) keeps the rebuffers.
+rebuffer chains that followed crashed the router (signal 11 in
+``GlobalRouter::removeNet``). R26 (commit f958b92) kept the rebuffers; the
+legalization after it could not place the 229 new buffers in the full spine::
+
+   [ERROR DPL-0036] Detailed placement failed.
+
+Repair within an incremental route instead had not finished its first pass
+after 12 minutes. The extra repair is withdrawn (the stage is again that of
+commit ee8c1d8), and the top was routed from R25's global route. The cure is
+a placement that keeps the peak picker out of the spine, which is open.
