@@ -301,3 +301,49 @@ Repair within an incremental route instead had not finished its first pass
 after 12 minutes. The extra repair is withdrawn (the stage is again that of
 commit ee8c1d8), and the top was routed from R25's global route. The cure is
 a placement that keeps the peak picker out of the spine, which is open.
+
+Partition sign-off on R23
+-------------------------
+
+The full ``signoff run`` of R23 (``build/signoff/correlator``, 4,745 s, of
+which the kit's DRC deck took 79 minutes; excerpt in
+``runs/signoff_correlator_R23.txt``) passed 22 checks: lock, design, size,
+structure, grid, crossings, equiv, placement, parasitics, corners, macros,
+exceptions, constrained, sdc, bench, coverage, rtl, power, ir, gatesim,
+mutants and goals. Open, each listed in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R23
+     - R19
+   * - routing
+     - 298 shorts and 16 spacing errors on Metal4, 39 traced shorts
+     - 313 shorts and 14 spacing errors, 44 traced shorts
+   * - drc
+     - M4.b at 7 places, M4.e at 6
+     - not finished
+   * - lvs
+     - 1 short
+     - 1 short
+   * - antenna
+     - 37 nets, ratio up to 423.97 against 200
+     - 43 nets, up to 335.6
+   * - slack
+     - setup -0.508 ns (11 endpoints, ``u_rmw0`` square); hold met, +0.035 ns
+     - setup -0.026 ns; hold -0.098 ns
+   * - electrical
+     - slew at 27 pins, capacitance at 1 pin
+     - slew at 18 pins, capacitance at 2 pins
+   * - clocks
+     - clock slew 163 ps against 150 ps at 3 pins (typical)
+     - 499 ps at 8 pins
+   * - record
+     - no row in ``runs/signoff.csv`` yet
+     - not checked then
+
+Hold now passes and the clock slew is nearly met; setup lost 0.48 ns on the
+read-modify-write square of beam 0, which global placement put across the
+centre gap (-0.845 ns at global route, -0.168 ns in our own extraction,
+-0.508 ns at sign-off, whose slow corner uses the larger RC).
