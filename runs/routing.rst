@@ -340,7 +340,9 @@ mutants and goals. Open, each listed in ``signoff/pending``:
      - clock slew 163 ps against 150 ps at 3 pins (typical)
      - 499 ps at 8 pins
    * - record
-     - no row in ``runs/signoff.csv`` yet
+     - no row in ``runs/signoff.csv`` yet; a run of the figures' checks with
+       ``--record`` (``build/signoff/correlator_record``) has since written
+       its twelve figures
      - not checked then
 
 Hold now passes and the clock slew is nearly met; setup lost 0.48 ns on the
