@@ -349,3 +349,15 @@ Hold now passes and the clock slew is nearly met; setup lost 0.48 ns on the
 read-modify-write square of beam 0, which global placement put across the
 centre gap (-0.845 ns at global route, -0.168 ns in our own extraction,
 -0.508 ns at sign-off, whose slow corner uses the larger RC).
+
+The top was routed from R25's global route with the stage of
+``flow/route_sawyer_ps.tcl``, whose ``-droute_end_iter 3`` gives the router
+four passes (iterations 0 to 3), not three as its comment first said::
+
+   [INFO DRT-0199]   Number of violations = 41487.    (first pass, 33 minutes)
+   [INFO DRT-0199]   Number of violations = 20829.
+   [INFO DRT-0199]   Number of violations = 19979.
+
+The fourth pass was still running an hour and ten minutes after the third
+began, and its last tenth of the die (the spine and the band's centre) had
+taken over 15 minutes, when this record was written.

@@ -273,6 +273,28 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
      - 29,817 after the first pass
      - 426,045
      - routing.rst
+   * - R25
+     - sawyer_ps, views of R23
+     - ee8c1d8
+     - GDS
+     - -4.292 (global route)
+     - -511.379
+     - -0.042
+     - 3,324
+     - ROUTEVIOL after four passes
+     - 431,963
+     - routing.rst
+   * - R26
+     - sawyer_ps, views of R23
+     - f958b92
+     - global route, failed (DPL-0036)
+     - -1.726 (repair before the failure)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - routing.rst
    * - R05
      - sawyer_ps testbench
      - c4704ed

@@ -11,23 +11,27 @@ It is built on IHP SG13G2 for 137.5 MHz at the slow corner: a top level
 ![Routed partition](runs/correlator_routed.png)
 
 The design is **not signed off**. The RTL is frozen (see below). The
-partition `correlator` is routed, with GDS and its views, and has had a
-full `signoff run` (R19): its logic, function, power, IR drop and timing
-constraints pass, while 313 Metal4 shorts over one SRAM row, 43 antenna nets,
-a few slew and capacitance limits and small setup and hold misses remain. The top `sawyer_ps` has its own clock
-H-tree and has reached global routing, against partition views written from
-the partition's clock-tree database; its first detailed route was stopped
-after one pass. Open items, each with its figure, are listed in
-`signoff/pending`.
+partition `correlator` is routed, with GDS and its views, and has had a full
+`signoff run` (R23): 22 checks pass, among them its function, equivalence,
+power, IR drop, hold and the timing constraints, while 298 Metal4 shorts and
+16 spacing errors beside its SRAMs' centre gap, 37 antenna nets, a setup miss
+of 0.508 ns on one read-modify-write square, and a few slew, capacitance and
+clock-slew limits remain. The top `sawyer_ps` has its own clock H-tree and
+was in its fourth detailed-routing pass on the partition's routed views
+(R25), with 19,979 violations left after its third, when this was written;
+its GDS and sign-off run follow it. Open items, each with its figure, are
+listed in `signoff/pending`.
 
 ## RTL freeze and outline
 
 The RTL is frozen at commit c4704ed (the last change to `rtl/`). The runs of
 the first full pass called for no RTL change: the dump path that missed setup
 at global route (R08) was cured by the floorplan. The top's misses at global
-route (R18: the beamformer's `turned_diff` to `scaled_diff` paths, met at
-placement, and the peak picker's clock-gate enables) are not yet traced to a
-cause. Any later RTL change needs a reason from a report, a review or a
+route are traced to its layout, not its RTL: the beamformer's `turned_diff`
+to `scaled_diff` paths met at the tree stage and lost their margin to the
+detours of global routing (R24), and the peak picker's worst paths run
+through gates that global placement put in the crowded north spine and that
+legalization then moved by up to 200 um (R25). Any later RTL change needs a reason from a report, a review or a
 failing test. The outline that the
 utilization gives at 26 lanes is 3,179.52 x 2,543.94 um for `sawyer_ps` and
 1,536.00 x 1,171.80 um for each `correlator`.
@@ -42,17 +46,17 @@ utilization gives at 26 lanes is 3,179.52 x 2,543.94 um for `sawyer_ps` and
 | RTL line and branch coverage (in CI) | 90%, 90% | 100%, 100% at both levels | coverage at 26e7f2e and in CI |
 | Partition cells (estimate 18,000, ceiling 36,000) | nearest the estimate, 24 to 32 lanes | 20,626 at 26 lanes | runs/first-synthesis.rst, R02 |
 | Top cells of its own (estimate 12,000, ceiling 24,000) | at most 24,000 | 18,802 | runs/first-synthesis.rst |
-| Partition worst setup slack, slow corner | 0 or better | -0.026 ns at 1 endpoint (sign-off); +0.263 ns in our own extraction | R19, runs/routing.rst |
-| Partition worst hold slack, fast corner | 0 or better | -0.098 ns at 5 endpoints (sign-off); -0.131 ns in our own extraction | R19 |
-| Partition routing violations | none | 327 markers after 20 passes; sign-off: 313 shorts and 14 spacing errors on Metal4, 43 antenna nets | R19 |
-| Top worst setup and hold slack | 0 or better | -1.845 ns and -0.118 ns at global route | R18, estimate |
+| Partition worst setup slack, slow corner | 0 or better | -0.508 ns at 11 endpoints (sign-off); -0.168 ns in our own extraction | R23, runs/routing.rst |
+| Partition worst hold slack, fast corner | 0 or better | +0.035 ns (sign-off); 0.000 ns in our own extraction | R23 |
+| Partition routing violations | none | 314 markers after 20 passes; sign-off: 298 shorts and 16 spacing errors on Metal4, 37 antenna nets; DRC deck: M4.b 7, M4.e 6 | R23 |
+| Top worst setup and hold slack | 0 or better | -4.292 ns and -0.042 ns at global route (peak picker in the north spine) | R25 |
 | Clock 137.5 MHz (7.272 ns), both levels signed off | SIGNOFF PASS | not signed off; see signoff/pending | |
-| H-tree tap arrival spread, slow and fast | at most 100 ps | 2 ps and 1 ps at the tree stage | R18, estimate |
+| H-tree tap arrival spread, slow and fast | at most 100 ps | 2 ps and 1 ps at the tree stage | R18, estimate; not measured on routed layouts yet |
 | Insertion delay, skew over the core domain | 5.1 ns, 0.6 ns | not measured on routed layouts yet | |
-| Hold buffers | under 10% of cell area | partition 0.56%, top 3.49% | R19, R18, scripts/area_targets.tcl |
-| Utilization (start, as routed) | partition 54%, top 50% at the start | partition 53.7% at the start, 74.6% routed; top 50% at the start, 70.1% at global route | R19, R18 |
+| Hold buffers | under 10% of cell area | partition 0.59%, top 4.31% at global route | R23, R25, scripts/area_targets.tcl |
+| Utilization (start, as routed) | partition 54%, top 50% at the start | partition 53.7% at the start, 74.6% routed; top 48.5% at the start | R23, R25 |
 | Plain channels between partitions | at most 25 um | none (the band and spine hold logic) | R18, scripts/area_targets.tcl |
-| Static IR drop | 1.5% per level | partition 0.05% on VDD and VSS (sign-off, fed at its TopMetal1 pins); top not run | R19 |
+| Static IR drop | 1.5% per level | partition 0.05% (sign-off, fed at its TopMetal1 pins); top not run yet | R23 |
 
 ## Using it
 
