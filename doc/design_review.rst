@@ -37,7 +37,8 @@ verification document); run names are records under runs/.
        job, a refill at one chip a cycle, and the figure counted over the
        whole back-to-back run.
      - ``workload`` (FIGURE updates_per_cycle against the goal of 24): 24.98
-       in the bench of every CI run, last at a9e0a65
+       in the bench of every CI run and in the partition's sign-off run on
+       R23
    * - 3
      - On even samples delays 0 to 255 span 129 chips, so a 128-chip window
        lost the chip that delay 255 needs and that cell lost 6 dB.
@@ -80,8 +81,9 @@ verification document); run names are records under runs/.
        and each interface's registers sit on one branch within 2% of the
        period of their mean.
      - sign-off timing of the top (sdc, clocks, slack) in both modes. The
-       early runs pass sdc at both levels; the top's full run waits for its
-       routed layout (R18 reached global routing)
+       early runs pass sdc at both levels, and the partition's full run
+       passes sdc and its port skew (R23); the top's full run waits for its
+       routed layout (R25 was in detailed routing)
    * - 8
      - 32 lanes give about 22,000 cells and 1.0 mm2, so the first outline
        started near 58% rather than 54%.
@@ -98,9 +100,9 @@ verification document); run names are records under runs/.
      - Boundary skew within 0.15 ns, and partition budgets with minimum delays
        as well as maximum.
      - Flat timing at the fast corner in all four placements and the
-       hold-buffer share script. Hold buffers: 0.56% of the routed
-       partition's cell area (R19) and 3.49% of the top's at global route
-       (R18). Flat timing has run only on development inputs; on the routed
+       hold-buffer share script. Hold buffers: 0.59% of the routed
+       partition's cell area (R23) and 4.31% of the top's at global route
+       (R25). Flat timing has run only on development inputs; on the routed
        layouts it waits for the top's
    * - 10
      - A job with no cell above threshold wrote no word, so the finger
