@@ -357,7 +357,13 @@ four passes (iterations 0 to 3), not three as its comment first said::
    [INFO DRT-0199]   Number of violations = 41487.    (first pass, 33 minutes)
    [INFO DRT-0199]   Number of violations = 20829.
    [INFO DRT-0199]   Number of violations = 19979.
+   [INFO DRT-0199]   Number of violations = 11145.    (fourth pass, 44 minutes)
+   [INFO DRT-0267] cpu time = 07:34:25, elapsed time = 02:12:01
+   [INFO ANT-0002] Found 93 net violations.
 
-The fourth pass was still running an hour and ten minutes after the third
-began, and its last tenth of the die (the spine and the band's centre) had
-taken over 15 minutes, when this record was written.
+The 11,145 are on Metal2 (5,471), Metal3 (1,683), Metal4 (765), Metal5
+(2,183) and TopMetal1 (1,026), mostly shorts. The stage saved its database
+and then stopped with a Tcl error, because its script's comment had been
+edited while it ran and OpenROAD reads its main script as it goes; fill,
+extraction and GDS were run from the saved database by
+``flow/run.sh sawyer_ps final gds``.

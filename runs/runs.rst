@@ -281,7 +281,7 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
      - -511.379
      - -0.042
      - 3,324
-     - ROUTEVIOL after four passes
+     - 11,145 after four passes
      - 431,963
      - routing.rst
    * - R26
