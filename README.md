@@ -8,7 +8,7 @@ It is built on IHP SG13G2 for 137.5 MHz at the slow corner: a top level
 `sawyer_ps` with two SRAMs and four copies of the hardened partition
 `correlator`, each with 26 correlator lanes and four SRAMs.
 
-![Routed partition](runs/correlator_routed.png)
+![The top, routed (R25), with the four partitions as blocks](runs/sawyer_ps_routed.png)
 
 The design is **not signed off**. The RTL is frozen (see below). The
 partition `correlator` is routed, with GDS and its views, and has had a full
@@ -17,10 +17,12 @@ power, IR drop, hold and the timing constraints, while 298 Metal4 shorts and
 16 spacing errors beside its SRAMs' centre gap, 37 antenna nets, a setup miss
 of 0.508 ns on one read-modify-write square, and a few slew, capacitance and
 clock-slew limits remain. The top `sawyer_ps` has its own clock H-tree and
-was in its fourth detailed-routing pass on the partition's routed views
-(R25), with 19,979 violations left after its third, when this was written;
-its GDS and sign-off run follow it. Open items, each with its figure, are
-listed in `signoff/pending`.
+is routed to GDS on the partition's routed views (R25), but far from clean:
+the detailed router left 11,145 violations after four passes, and our own
+extraction reads setup -6.915 ns on the peak picker, whose gates global
+placement put in the crowded north spine, and hold -0.102 ns. Its sign-off
+run was still going when this was written. Open items, each with its
+figure, are listed in `signoff/pending`.
 
 ## RTL freeze and outline
 
@@ -48,8 +50,8 @@ utilization gives at 26 lanes is 3,179.52 x 2,543.94 um for `sawyer_ps` and
 | Top cells of its own (estimate 12,000, ceiling 24,000) | at most 24,000 | 18,802 | runs/first-synthesis.rst |
 | Partition worst setup slack, slow corner | 0 or better | -0.508 ns at 11 endpoints (sign-off); -0.168 ns in our own extraction | R23, runs/routing.rst |
 | Partition worst hold slack, fast corner | 0 or better | +0.035 ns (sign-off); 0.000 ns in our own extraction | R23 |
-| Partition routing violations | none | 314 markers after 20 passes; sign-off: 298 shorts and 16 spacing errors on Metal4, 37 antenna nets; DRC deck: M4.b 7, M4.e 6 | R23 |
-| Top worst setup and hold slack | 0 or better | -4.292 ns and -0.042 ns at global route (peak picker in the north spine) | R25 |
+| Partition and top routing violations | none | 314 markers after 20 passes; sign-off: 298 shorts and 16 spacing errors on Metal4, 37 antenna nets; DRC deck: M4.b 7, M4.e 6; top 11,145 markers after 4 passes | R23, R25 |
+| Top worst setup and hold slack | 0 or better | -6.915 ns and -0.102 ns in our own extraction (peak picker in the north spine); -4.292 ns and -0.042 ns at global route | R25 |
 | Clock 137.5 MHz (7.272 ns), both levels signed off | SIGNOFF PASS | not signed off; see signoff/pending | |
 | H-tree tap arrival spread, slow and fast | at most 100 ps | 2 ps and 1 ps at the tree stage | R18, estimate; not measured on routed layouts yet |
 | Insertion delay, skew over the core domain | 5.1 ns, 0.6 ns | not measured on routed layouts yet | |
