@@ -36,7 +36,10 @@ proc delay_ahead {target master index} {
   $cell setPlacementStatus PLACED
   $input disconnect
   [$cell findITerm A] connect $upstream
-  set net [odb::dbNet_create [block] htree_delay$index]
+  # The net needs a name of its own: a netlist with a wire and a cell both
+  # called htree_delay0 stopped Yosys in every sign-off check that reads the
+  # top's final netlist (R25).
+  set net [odb::dbNet_create [block] htree_delay${index}_out]
   $net setSigType CLOCK
   [$cell findITerm X] connect $net
   $input connect $net

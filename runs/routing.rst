@@ -367,3 +367,21 @@ and then stopped with a Tcl error, because its script's comment had been
 edited while it ran and OpenROAD reads its main script as it goes; fill,
 extraction and GDS were run from the saved database by
 ``flow/run.sh sawyer_ps final gds``.
+
+Top sign-off on R25 (first results)
+-----------------------------------
+
+The top's sign-off run (``build/signoff/sawyer_ps``; every check but drc,
+which takes hours on the whole die, and mutants and coverage, which CI runs
+on the same RTL) passed lock, design, size, placement and grid in its first
+minutes. Every check that reads the top's final netlist with Yosys (rtl,
+structure, crossings, equiv, power, ir) stopped on a name used twice::
+
+   final.v:74310: ERROR: Cannot add cell `\htree_delay0' because a signal
+   with the same name was already created at final.v:20223
+
+Our H-tree balancing script had named its delay cell and the cell's output
+net alike; the net is now ``htree_delay0_out``, for the next run. The
+antenna check found 93 nets over the ratio (worst 480.94 against 200, on
+Metal5 into ``u_beamformer.beam_q[0][4]``). The rest of the run was still
+going when this record was written.
