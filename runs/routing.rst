@@ -385,3 +385,28 @@ net alike; the net is now ``htree_delay0_out``, for the next run. The
 antenna check found 93 nets over the ratio (worst 480.94 against 200, on
 Metal5 into ``u_beamformer.beam_q[0][4]``). The rest of the run was still
 going when this record was written.
+
+The project's own scripts on R23 and R25
+----------------------------------------
+
+* Area targets (``scripts/area_targets.tcl``): hold buffers are 0.59% of the
+  partition's cell area and 4.31% of the top's (pass, under 10%); every
+  partition lies against its core edges or the band and spine, with no plain
+  channel (pass); utilization is 0.746 in the routed partition and 0.713 in
+  the top, both failing as "not routed clean" (314 and 11,145 markers).
+* Four-state simulation: the partition's stitched netlist at global
+  placement, under the top's synthesized one, passes with the new chain ends
+  (792 clk and 288 cpu_clk cycles without X or Z); on the final netlists
+  Icarus stops at the top's ``htree_delay0``, declared as both a wire and a
+  cell, so the check fails there.
+* Scan shift (``scripts/scan_shift.py``) fails on the final netlists for the
+  same name: Verilator stops (``Instance has the same name as variable``).
+* Flat timing (``scripts/flat_timing.tcl``), mode func at the slow corner,
+  on the top's final netlist with our own extraction and the partition's
+  netlist and slow SPEF from its sign-off run (excerpt in
+  ``runs/flat_timing_func_slow_R25.txt``): setup -6.915 ns over 539
+  endpoints, all in the top's peak picker; into the partitions +0.883 to
+  +1.488 ns, out of them -0.071 to -0.296 ns, inside them -0.508 ns (the
+  read-modify-write square of R23); hold met, +0.020 ns. One driver lacked
+  parasitics (``htree_delay0`` again). The other three mode and corner
+  pairs and the clock targets were not run on these layouts in this session.
