@@ -21,8 +21,13 @@ is routed to GDS on the partition's routed views (R25), but far from clean:
 the detailed router left 11,145 violations after four passes, and our own
 extraction reads setup -6.915 ns on the peak picker, whose gates global
 placement put in the crowded north spine, and hold -0.102 ns. Its sign-off
-run was still going when this was written. Open items, each with its
-figure, are listed in `signoff/pending`.
+run (every check but drc, which takes hours on the whole die) passed lock,
+design, size, placement, grid, corners, macros, bench, constrained,
+exceptions and sdc; sign-off reads setup -8.149 ns and hold -0.064 ns, and
+every check that reads its final netlist with Yosys stopped on a cell and a
+wire both named `htree_delay0`, which our H-tree script now names apart for
+the next run. Its routing and LVS checks had not finished when this was
+written. Open items, each with its figure, are listed in `signoff/pending`.
 
 ## RTL freeze and outline
 
@@ -51,10 +56,10 @@ utilization gives at 26 lanes is 3,179.52 x 2,543.94 um for `sawyer_ps` and
 | Partition worst setup slack, slow corner | 0 or better | -0.508 ns at 11 endpoints (sign-off); -0.168 ns in our own extraction | R23, runs/routing.rst |
 | Partition worst hold slack, fast corner | 0 or better | +0.035 ns (sign-off); 0.000 ns in our own extraction | R23 |
 | Partition and top routing violations | none | 314 markers after 20 passes; sign-off: 298 shorts and 16 spacing errors on Metal4, 37 antenna nets; DRC deck: M4.b 7, M4.e 6; top 11,145 markers after 4 passes | R23, R25 |
-| Top worst setup and hold slack | 0 or better | -6.915 ns and -0.102 ns in our own extraction (peak picker in the north spine); -4.292 ns and -0.042 ns at global route | R25 |
+| Top worst setup and hold slack | 0 or better | sign-off -8.149 ns and -0.064 ns; our own extraction -6.915 ns and -0.102 ns (peak picker in the north spine) | R25 |
 | Clock 137.5 MHz (7.272 ns), both levels signed off | SIGNOFF PASS | not signed off; see signoff/pending | |
 | H-tree tap arrival spread, slow and fast | at most 100 ps | 2 ps and 1 ps at the tree stage | R18, estimate; not measured on routed layouts yet |
-| Insertion delay, skew over the core domain | 5.1 ns, 0.6 ns | not measured on routed layouts yet | |
+| Insertion delay, skew over the core domain | 5.1 ns, 0.6 ns | not measured on routed layouts yet (clock targets not run); sign-off port-register skew at the top 0.969 ns against 0.5 ns | R25 |
 | Hold buffers | under 10% of cell area | partition 0.59%, top 4.31% at global route | R23, R25, scripts/area_targets.tcl |
 | Utilization (start, as routed) | partition 54%, top 50% at the start | partition 53.7% at the start, 74.6% routed; top 48.5% at the start | R23, R25 |
 | Plain channels between partitions | at most 25 um | none (the band and spine hold logic) | R18, scripts/area_targets.tcl |
