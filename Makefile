@@ -67,7 +67,7 @@ place-correlator:
 	$(FLOW) correlator $(PLACE_STAGES)
 
 # The partition's views come from its routed layout.
-ROUTE_STAGES = cts grt route final gds
+ROUTE_STAGES = cts grt route eco final gds
 
 views-correlator layout-correlator:
 	$(FLOW) correlator $(PLACE_STAGES) $(ROUTE_STAGES) views

@@ -1,7 +1,7 @@
 # Fill, the routed database and netlist, extraction and the last reports
 
 source flow/routing_common.tcl
-load_routed_stage route
+load_routed_stage eco
 
 # Fill
 filler_placement $filler_cells

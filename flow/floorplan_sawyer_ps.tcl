@@ -12,6 +12,19 @@ read_constraints
 remove_buffers
 set cell_area [std_cell_area]
 
+# Scan flops
+# Every flop is placed as its scan twin, which is larger, so the outline is
+# sized for the scan netlist. Sized for the synthesized flops alone, both
+# levels reached 83% at global placement, and the partition's lanes spilled
+# into the SRAM channel and the top's peak picker into the north spine.
+foreach inst [[block] getInsts] {
+  set plain [$inst getMaster]
+  if {![dict exists $scan_flop_map [$plain getName]]} continue
+  set twin [[ord::get_db] findMaster [dict get $scan_flop_map [$plain getName]]]
+  set cell_area [expr {$cell_area + [ord::dbu_to_microns [$plain getHeight]] \
+    * ([ord::dbu_to_microns [$twin getWidth]] - [ord::dbu_to_microns [$plain getWidth]])}]
+}
+
 # Tie cells
 # Synthesis drives every constant from one tie cell each. Each load gets its
 # own, to be placed beside it; after global placement neighbours share them.

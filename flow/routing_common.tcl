@@ -12,6 +12,11 @@ set clock_cluster_diameter 60
 set clock_buffer_distance 100
 set hold_margin_tree 0.05
 
+# Repair on the routed database
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
+set eco_route_passes 10
+
 # Antennas and fill
 set antenna_diode sg13g2_antennanp
 set filler_cells {sg13g2_fill_2 sg13g2_fill_1}

@@ -23,7 +23,7 @@ inputs() {
   case $1 in
     synth) echo "flow/$level/config.mk constraints/${level}_func.sdc $(find rtl -type f 2>/dev/null | sort)" ;;
     views) echo "flow/common.tcl flow/settings.tcl flow/routing_common.tcl flow/views.tcl constraints/${level}_func.sdc" ;;
-    cts|grt|route|final)
+    cts|grt|route|eco|final)
       echo "flow/common.tcl flow/settings.tcl flow/routing_common.tcl $(script "$1") constraints/${level}_func.sdc"
       if [ "$level" = sawyer_ps ]; then echo "flow/htree_build.tcl flow/htree_balance.tcl flow/htree_route.tcl flow/test_controls_sawyer_ps.tcl flow/rebuffer_chains.tcl"; fi
       ;;

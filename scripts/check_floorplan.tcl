@@ -28,8 +28,9 @@ set die_height [um [$die dy]]
 set centre_x [expr {$die_width / 2.0}]
 
 # Utilization
-# Cell area of the first synthesis over the core less the macros and the SRAMs'
-# halos, all clipped to the core, with overlaps counted once
+# Cell area of the first synthesis, its flops counted as scan flops, over the
+# core less the macros and the SRAMs' halos, all clipped to the core, with
+# overlaps counted once
 set synth_area ""
 set source [open $build_dir/floorplan.txt]
 foreach {key value} [read $source] {
