@@ -2,13 +2,25 @@
 # extracted parasitics, antennas, and a detailed route of what changed
 
 source flow/routing_common.tcl
+source flow/parasitics.tcl
 load_routed_stage route
 if {$level eq "sawyer_ps"} {
   source flow/test_controls_sawyer_ps.tcl
 }
 
 # Parasitics from the routed wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Extraction rewrites the wires that it reads, and the detailed router then
+# took them for unsupported non-orthogonal wires (DRT-1010) and routed the
+# partition again from 16,822 violations. A session of its own extracts.
+exec openroad -exit -no_init -threads [ord::thread_count] << "
+  source flow/routing_common.tcl
+  source flow/parasitics.tcl
+  read_libraries
+  read_db $build_dir/route.odb
+  extract_corners $build_dir/eco_route
+" > $build_dir/eco_extract.log 2>@1
+read_spef -corner slow $build_dir/eco_route_slow.spef
+read_spef -corner fast $build_dir/eco_route_fast.spef
 report_worst_slack -max
 report_worst_slack -min
 
@@ -89,10 +101,88 @@ global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.
 check_placement -verbose
 
 detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_passes
+
+# Antennas
+# Diodes placed at global routing leave some nets over the ratio once they
+# are routed in detail. Each gate pin that the check names gets a diode
+# beside it, and those nets are routed again; a long wire may need a second.
+proc antenna_violations {report} {
+  check_antennas -report_file $report
+  set violations {}
+  set net ""
+  set pin ""
+  set source [open $report]
+  foreach line [split [read $source] "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
+      dict set violations $pin $net
+    }
+  }
+  close $source
+  return $violations
+}
+
+# The report escapes brackets, which the database may or may not hold so.
+proc db_object {method name} {
+  set found [[block] $method $name]
+  if {$found eq "NULL"} {
+    set found [[block] $method [string map {\\ {}} $name]]
+  }
+  return $found
+}
+
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set diode_index 0
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [antenna_violations $build_dir/eco_antennas_$round.rpt]
+  puts "eco: antenna round $round, [dict size $violations] gate pins over the ratio"
+  if {[dict size $violations] == 0} break
+
+  global_route -start_incremental
+  set locked {}
+  foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set diode_nets {}
+  dict for {pin net_name} $violations {
+    set cut [string last / $pin]
+    set gate [db_object findInst [string range $pin 0 [expr {$cut - 1}]]]
+    set net [db_object findNet $net_name]
+    if {$gate eq "NULL" || $net eq "NULL"} {
+      fail "antenna report names $pin on $net_name, which the database lacks"
+    }
+    set diode [odb::dbInst_create [block] $diode_master eco_diode_$diode_index]
+    incr diode_index
+    $diode setLocation {*}[$gate getLocation]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    lappend diode_nets $net
+  }
+  global_connect
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach net [lsort -unique $diode_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  check_placement -verbose
+  detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_passes
+}
 check_antennas -report_file $build_dir/eco_antennas.rpt
 global_connect
 
-# Reports
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_stage eco
 save_stage eco
+
+# Reports
+extract_corners $build_dir/eco
+report_stage eco

@@ -1,6 +1,7 @@
 # Fill, the routed database and netlist, extraction and the last reports
 
 source flow/routing_common.tcl
+source flow/parasitics.tcl
 load_routed_stage eco
 
 # Fill
@@ -15,9 +16,7 @@ write_def $build_dir/final.def
 write_verilog -remove_cells $filler_cells $build_dir/final.v
 
 # Extraction
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+extract_corners $build_dir/final
 
 # Reports
 check_antennas -report_file $build_dir/final_antennas.rpt

@@ -54,11 +54,33 @@ set stations [concat \
   [station_place 3 [expr {$centre_x - [um 40]}] [expr {[$core yMin] + [um 20]}] \
     [expr {$centre_x + [um 40]}] [expr {[$core yMin] + [um 320]}]]]
 
+# Spine reservations
+# The placer spreads the band's logic up and down the spine: a peak-picker
+# list 500 to 1,200 um up the north spine, beamformer stages in the south
+# spine. Their nets to the band then filled the spine's upright tracks and
+# crossed the partitions on TopMetal1, which overflowed on 1,851 gcell edges.
+# Soft blockages keep global placement within reach of the band, and go
+# before legalization, which honours them too.
+set spine_x0 [[[block] findInst u_correlator0] getBBox]
+set spine_x1 [[[[block] findInst u_correlator1] getBBox] xMin]
+set spine_x0 [$spine_x0 xMax]
+set band_top [[[[block] findInst u_correlator0] getBBox] yMin]
+set spine_reach [um 400]
+set reservations {}
+foreach {y0 y1} [list [expr {$band_top + $spine_reach}] [$core yMax] [$core yMin] [expr {$band_bottom - $spine_reach}]] {
+  set reservation [odb::dbBlockage_create [block] $spine_x0 $y0 $spine_x1 $y1]
+  $reservation setSoft
+  lappend reservations $reservation
+}
+
 # The band and the spine are long, narrow channels that carry the buses as
 # well as the logic. Packed to 0.8, the spine's rows filled to 95% and global
 # routing overflowed on 24,000 gcell edges. The placer now spreads the cells
 # close to the level's utilization and inflates those in crowded places.
 global_placement -timing_driven -routability_driven -density 0.68 -pad_left 1 -pad_right 1
+foreach reservation $reservations {
+  odb::dbBlockage_destroy $reservation
+}
 foreach name $stations {
   [[block] findInst $name] setPlacementStatus PLACED
 }

@@ -25,6 +25,7 @@ inputs() {
     views) echo "flow/common.tcl flow/settings.tcl flow/routing_common.tcl flow/views.tcl constraints/${level}_func.sdc" ;;
     cts|grt|route|eco|final)
       echo "flow/common.tcl flow/settings.tcl flow/routing_common.tcl $(script "$1") constraints/${level}_func.sdc"
+      if [ "$1" = eco ] || [ "$1" = final ]; then echo "flow/parasitics.tcl"; fi
       if [ "$level" = sawyer_ps ]; then echo "flow/htree_build.tcl flow/htree_balance.tcl flow/htree_route.tcl flow/test_controls_sawyer_ps.tcl flow/rebuffer_chains.tcl"; fi
       ;;
     gds) echo "flow/gds.sh" ;;

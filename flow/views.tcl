@@ -27,7 +27,7 @@ set ::clock_tree_built 1
 read_sdc $build_dir/views/${level}_views.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
-read_spef $build_dir/final.spef
+read_spef $build_dir/[dict get {slow final_slow.spef fast final_fast.spef typ final.spef} $corner]
 
 # Mean latency from the clock pin to the registers, which the top's own tree
 # is balanced to
