@@ -415,7 +415,7 @@ Budgets
 Utilization is standard-cell area over core area less macros and their halos,
 measured by our own script. Partitions start at 54% and top logic at 50%. The
 outline is derived from the first synthesis once the lane count is set (see
-Lane count).
+Lane count), with each flop counted as the scan flop that replaces it.
 
 .. list-table::
    :header-rows: 1

@@ -410,3 +410,114 @@ The project's own scripts on R23 and R25
   read-modify-write square of R23); hold met, +0.020 ns. One driver lacked
   parasitics (``htree_delay0`` again). The other three mode and corner
   pairs and the clock targets were not run on these layouts in this session.
+
+Outline for the scan netlist (R27 to R31)
+-----------------------------------------
+
+Both levels had reached 83% at global placement (``GPL-1004 Minimum
+Feasible Density 0.8300``), although their outlines started at 54% and 50%.
+The floorplans had sized the outline from the synthesized cells, and the
+scan stage then swaps every flop for its twin, which is 15 um2 larger: in the
+partition 10,314 flops took the cell area from 796,507 to 946,217 um2 before
+the first cell was placed. The crowding showed as lane registers in the SRAM
+channel (R23) and as a peak-picker list in the north spine (R25). The
+floorplans now count each flop as its scan twin (commit c88d4d3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - R23
+     - R27
+   * - Cell area sizing the outline (um2)
+     - 713,545
+     - 863,255
+   * - Die (um)
+     - 1536.00 x 1171.80
+     - 1650.24 x 1262.52
+   * - Feasible density at global placement
+     - 0.83
+     - 0.69
+   * - Global-route overflow (edges)
+     - 765
+     - 0
+   * - Detailed-routing violations, last pass
+     - 314 after 20 passes
+     - 0 after 5 passes (20 minutes)
+   * - Setup at global route (ns)
+     - not recorded
+     - -0.538
+
+The top follows from the partition's size: 3415.68 x 2732.94 um, band
+185.22 um, spine 96.00 um. A trial on views written from R27's clock-tree
+database (R28) reached global routing at -0.577 ns, but still overflowed on
+2,011 gcell edges, 1,851 of them TopMetal1 edges of zero capacity over the
+partitions beside the spine. The nets there ran between the band and cells
+far up the spines, such as ``u_peak_picker.in_energy[49]`` at (1664, 1908)
+and its driver at (879, 1425): global placement had spread the band's logic
+into both spines (list 2 of the peak picker 500 to 1,200 um up the north
+spine, 18,432 um2 of the beamformer in the south spine), and their upright
+tracks ran out. Soft placement blockages over each spine beyond 300 um of
+the band (R29) kept the logic near the band, but the legalizer honoured them
+too and moved cells up to 1,338.7 um, for -1.337 ns after the clock tree.
+R30 (commit f627d04) reserves the spines beyond 400 um of the band, to the
+core edges, during global placement only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top trial, global route
+     - R25 (R23's views)
+     - R28
+     - R30
+   * - Setup (ns)
+     - -4.292
+     - -0.577
+     - -0.199
+   * - Hold (ns)
+     - -0.042
+     - -0.056
+     - 0.000
+   * - Overflow (edges, TopMetal1)
+     - 3,324 (2,726)
+     - 2,011 (1,851)
+     - 721 (495)
+
+A repair stage on the routed database (``flow/eco.tcl``) now follows
+detailed routing at both levels. It first read the partition's parasitics by
+extracting in its own session: extraction rewrites the wires that it reads,
+and the router then rejected them::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(15.87, 926.86)
+   end=(16.38, 927.36), layer Metal2 on net net10939
+
+On R27 the stage took setup from -0.253 to +0.052 ns with eleven resized
+cells, and the final stage then read -0.029 ns. Sign-off's timing on R27
+read -0.356 ns on the same path, because it takes 1.12 times the kit's
+nominal capacitance at the slow corner and 0.88 times at the fast one. Our
+extraction now does the same (``flow/parasitics.tcl``) in the repair stage,
+the final stage and the partition's views. R31 is R27 with that repair
+stage, and three rounds of antenna diodes after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition R31
+     - Figure
+   * - Setup, scaled extraction (ns)
+     - -0.640 before repair, -0.367 final (``u_rmw1.square_i[18]``, 1 endpoint)
+   * - Hold, scaled extraction (ns)
+     - 0.000
+   * - Gate pins over the antenna ratio
+     - 55, then 18, 5 and 0 after each round of diodes
+   * - Detailed-routing violations
+     - 0
+   * - Utilization, routed
+     - 0.621
+   * - Hold buffers
+     - 0.88% of cell area
+
+The remaining setup miss is a square's last gate (``_5702_``, a nand2_2)
+driving a 0.36 ns wire to its register. The repair could not buffer it
+(``RSZ-0075 makeBufferedNet failed``), since buffering needs placement
+estimates and the stage reads extracted parasitics; this is open.

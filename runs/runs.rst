@@ -295,6 +295,61 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
      - not run
      - not read
      - routing.rst
+   * - R27
+     - correlator, outline for the scan netlist
+     - c88d4d3
+     - GDS and views
+     - -0.029 (own extraction, nominal); sign-off -0.356
+     - -0.029
+     - 0.000; sign-off +0.045
+     - 0
+     - 0 after 5 passes
+     - 998,455 (repair stage)
+     - routing.rst
+   * - R28
+     - sawyer_ps trial, views from R27's tree stage
+     - c88d4d3
+     - global route
+     - -0.577 (global route)
+     - -8.464
+     - -0.056
+     - 2,011
+     - not run
+     - 428,772
+     - routing.rst
+   * - R29
+     - sawyer_ps trial, spines reserved through legalization
+     - c88d4d3 with trial blockages
+     - clock tree, stopped
+     - -1.337 (tree stage)
+     - -102.973
+     - 0.000
+     - not run
+     - not run
+     - not read
+     - routing.rst
+   * - R30
+     - sawyer_ps trial, spines reserved in global placement only
+     - f627d04
+     - global route
+     - -0.199 (global route)
+     - -0.869
+     - 0.000
+     - 721
+     - not run
+     - not read
+     - routing.rst
+   * - R31
+     - correlator, R27 with the repair stage at sign-off's capacitance
+     - f627d04
+     - GDS and views
+     - -0.367 (own extraction, scaled)
+     - -0.367
+     - 0.000
+     - 0
+     - 0
+     - 998,746
+     - routing.rst
    * - R05
      - sawyer_ps testbench
      - c4704ed

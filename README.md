@@ -40,8 +40,11 @@ detours of global routing (R24), and the peak picker's worst paths run
 through gates that global placement put in the crowded north spine and that
 legalization then moved by up to 200 um (R25). Any later RTL change needs a reason from a report, a review or a
 failing test. The outline that the
-utilization gives at 26 lanes is 3,179.52 x 2,543.94 um for `sawyer_ps` and
-1,536.00 x 1,171.80 um for each `correlator`.
+utilization gives at 26 lanes, with every flop counted as its scan twin, is
+3,415.68 x 2,732.94 um for `sawyer_ps` and 1,650.24 x 1,262.52 um for each
+`correlator` (R27 and the top's run on it). Sized from the synthesized flops
+alone it was 3,179.52 x 2,543.94 um and 1,536.00 x 1,171.80 um, and both
+levels reached 83% at global placement (runs/routing.rst).
 
 ## Targets and results
 
