@@ -54,6 +54,83 @@ foreach inst [[block] getInsts] {
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10
+
+# Long wires
+# The repair above buffers nothing on extracted wires (RSZ-0075
+# makeBufferedNet failed), so a weak gate driving a long wire kept its slew
+# and setup misses (R31: 21 slew pins, -0.367 ns on a square's last wire).
+# Each wire that still misses gets a buffer halfway between its driver and
+# the load that misses.
+proc pin_location {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} {
+    return {}
+  }
+  set box [$iterm getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+set eco_wire_delay 0.15
+set eco_wire_buffer sg13g2_buf_4
+report_check_types -max_slew -max_capacitance -violators -scenes slow > $build_dir/eco_electrical.rpt
+set long_wires {}
+set source [open $build_dir/eco_electrical.rpt]
+foreach line [split [read $source] "\n"] {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    lappend long_wires [get_pins $name]
+  }
+}
+close $source
+foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+  set previous ""
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "input" && $arrival - $previous > $eco_wire_delay} {
+      lappend long_wires $pin
+    }
+    set previous $arrival
+  }
+}
+set misses {}
+foreach pin $long_wires {
+  dict lappend misses [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set buffered 0
+dict for {net_name pins} $misses {
+  set net [get_nets $net_name]
+  set drivers [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} continue
+  set driver [lindex $drivers 0]
+
+  # A driver over its limit hands all its loads to the buffer.
+  set loads {}
+  foreach pin $pins {
+    if {[get_full_name $pin] eq [get_full_name $driver]} {
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      break
+    }
+    lappend loads $pin
+  }
+  set from [pin_location $driver]
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [pin_location $load] x y
+    if {$x ne ""} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {$from eq {} || [llength $xs] == 0} continue
+  set x [expr {([lindex $from 0] + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2.0}]
+  set y [expr {([lindex $from 1] + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2.0}]
+  insert_buffer -buffer_cell $eco_wire_buffer -net $net -load_pins $loads -location [list $x $y] \
+    -buffer_name eco_wire_$buffered -net_name eco_wire_${buffered}_net
+  incr buffered
+}
+puts "eco: $buffered long wires buffered"
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
 set locked {}
 foreach inst [[block] getInsts] {
