@@ -12,8 +12,10 @@ set corner [setting CORNER slow]
 set out_dir [setting FLAT_OUT build/flat]
 set top_netlist [setting TOP_NETLIST build/signoff/sawyer_ps/layout/final.v]
 set partition_netlist [setting PARTITION_NETLIST build/signoff/correlator/layout/final.v]
-set top_spef [setting TOP_SPEF build/signoff/sawyer_ps/parasitics/$corner.spef]
-set partition_spef [setting PARTITION_SPEF build/signoff/correlator/parasitics/$corner.spef]
+# Sign-off names each corner's parasitics after the cell library's corner.
+set spef_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set top_spef [setting TOP_SPEF build/signoff/sawyer_ps/parasitics/$spef_corner.spef]
+set partition_spef [setting PARTITION_SPEF build/signoff/correlator/parasitics/$spef_corner.spef]
 set sdc_file constraints/sawyer_ps_$mode.sdc
 
 set partitions {u_correlator0 u_correlator1 u_correlator2 u_correlator3}

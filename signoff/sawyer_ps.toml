@@ -65,3 +65,31 @@ input_ns = [0.0, 2.9]
 output_ns = [0.0, 2.9]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# Clock-domain crossings of the register port and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.ack_core", "u_register_port.pending"]
+reason = "request and acknowledge of the register port's four-phase handshake, each through a two-stage synchroniser in the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["cpu_rst_n"]
+modes = ["func"]
+reason = "processor reset, asserted asynchronously and released through two-stage synchronisers in both domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through two-stage synchronisers in both domains"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.hold_write", "u_register_port.hold_addr", "u_register_port.hold_wdata"]
+reason = "access held in the front end from the request's start; the core loads it on access_load, which follows the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.read_hold"]
+reason = "read data held in the core from access_valid until the request falls; the front end loads it on the synchronised acknowledge"
