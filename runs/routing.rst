@@ -521,3 +521,76 @@ The remaining setup miss is a square's last gate (``_5702_``, a nand2_2)
 driving a 0.36 ns wire to its register. The repair could not buffer it
 (``RSZ-0075 makeBufferedNet failed``), since buffering needs placement
 estimates and the stage reads extracted parasitics; this is open.
+
+Long wires in the repair stage (R33)
+------------------------------------
+
+On R31's routed database, the repair stage now buffers each wire that
+still misses after sizing: 21 wires (19 SRAM read-address pins over their
+0.60 ns slew limit, ``u_rmw0.energy[7]`` at 3.07 ns against 2.507 ns, and
+the square's last wire) got a buffer halfway between driver and load. R33 is
+the result (commit 93eb06c, run in a second build folder at five threads and
+copied in, with the same stage key). Its abstract is byte for byte that of
+R31, and the mean clock latencies differ by under 1 ps, so the top built on
+R31's views (R32) takes R33's layout unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition sign-off
+     - R23
+     - R33
+   * - Setup, slow corner (ns)
+     - -0.508 (11 endpoints)
+     - met
+   * - Slew pins over the limit
+     - 27
+     - 0
+   * - Capacitance pins over the limit
+     - 1
+     - 2 (341.3 and 307.1 fF against 300 fF)
+   * - Antenna nets over the ratio
+     - 37
+     - 1 (264.32 against 200)
+   * - Routing, LVS, clocks
+     - open
+     - pass
+
+Top on the new outline (R32)
+----------------------------
+
+R32 (commit 93eb06c, views of R31) ran from the floorplan to GDS: 3415.68 x
+2732.94 um, band 185.22 um, spine 96.00 um, 48.6% at the start. Setup at
+placement, after the tree and at global route failed only on the scan
+outputs' ports, which sign-off times in shift mode at 40 ns; global routing
+ended at -0.144 ns with 916 overflowing edges (TopMetal1 600). Eight
+detailed-routing passes took 56 minutes::
+
+   20955, 7713, 7438, 1673, 992, 642, 557, 480 violations
+
+The repair stage then read -1.290 ns and -0.03 ns, and left it at 113
+markers after its three antenna rounds (67, 4 and 0 gate pins). But its
+first step broke the sequencer's ``job_done``, which fans out to every slot
+of the peak picker: repair_design put buf_1 fanout buffers on it while it
+read the new wires as free, and the extracted layout then gave::
+
+   8  2.650  8.012 v fanout12499/X (sg13g2_buf_1)
+   8  3.728 13.972 ^ fanout12490/X (sg13g2_buf_1)
+   -8.553 slack (VIOLATED)
+
+Setup is therefore -8.553 ns in R32's sign-off (275 of 7,399 endpoints),
+where the routed database before the repair read -1.290 ns. Two changes
+that had repair_design work on placement estimates stopped in the next
+timing repair (``GRT-0703 No segment was found in the routing that connects
+to the pin position``) and are not committed; giving repair_design wire
+estimates without breaking the incremental global route is open.
+
+The top's sign-off run on R32 (``build/signoff/sawyer_ps``, every check but
+drc) passed lock, design, size, placement, grid, macros, corners, sdc,
+constrained, exceptions, bench, coverage and mutants, and equiv, rtl,
+structure, gatesim, power, ir, antenna and parasitics, which had stopped on
+R25's netlist. The crossings it found unlisted are now listed and pass. Open:
+11 Metal5 shorts along the band's south edge and the 4 LVS shorts they make,
+setup, port-register skew 0.813 ns against 0.5 ns (station 3), clock slew
+341.85 ps at 17 pins, and the slew and capacitance of the repair's buffers.
+Hold met at +0.033 ns.

@@ -350,6 +350,28 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
      - 0
      - 998,746
      - routing.rst
+   * - R32
+     - sawyer_ps, views of R31
+     - 93eb06c
+     - GDS, sign-off but drc
+     - -8.553 (sign-off); -1.290 before the repair stage
+     - -526.8
+     - +0.033 (sign-off)
+     - 916
+     - 113 markers; sign-off 11 Metal5 shorts
+     - 426,551
+     - routing.rst
+   * - R33
+     - correlator, R31 with the repair stage's long wires
+     - 93eb06c
+     - GDS and views, full sign-off
+     - met (sign-off)
+     - 0
+     - met (sign-off)
+     - 0
+     - 0
+     - 999,012 (repair stage)
+     - routing.rst
    * - R05
      - sawyer_ps testbench
      - c4704ed
