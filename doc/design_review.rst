@@ -37,8 +37,8 @@ verification document); run names are records under runs/.
        job, a refill at one chip a cycle, and the figure counted over the
        whole back-to-back run.
      - ``workload`` (FIGURE updates_per_cycle against the goal of 24): 24.98
-       in the bench of every CI run and in the partition's sign-off run on
-       R23
+       in the bench of every CI run and in the sign-off runs of the
+       partition (R33) and the top (R32)
    * - 3
      - On even samples delays 0 to 255 span 129 chips, so a 128-chip window
        lost the chip that delay 255 needs and that cell lost 6 dB.
@@ -81,9 +81,10 @@ verification document); run names are records under runs/.
        and each interface's registers sit on one branch within 2% of the
        period of their mean.
      - sign-off timing of the top (sdc, clocks, slack) in both modes. The
-       early runs pass sdc at both levels, and the partition's full run
-       passes sdc and its port skew (R23); the top's full run waits for its
-       routed layout (R25 was in detailed routing)
+       partition's full run passes sdc, clocks and slack (R33). The top's
+       run passes sdc, but its port registers spread 0.813 ns about their
+       mean at the slow corner against 0.5 ns, station 3 being the latest
+       (R32)
    * - 8
      - 32 lanes give about 22,000 cells and 1.0 mm2, so the first outline
        started near 58% rather than 54%.
@@ -100,10 +101,13 @@ verification document); run names are records under runs/.
      - Boundary skew within 0.15 ns, and partition budgets with minimum delays
        as well as maximum.
      - Flat timing at the fast corner in all four placements and the
-       hold-buffer share script. Hold buffers: 0.59% of the routed
-       partition's cell area (R23) and 4.31% of the top's at global route
-       (R25). Flat timing has run only on development inputs; on the routed
-       layouts it waits for the top's
+       hold-buffer share script, on R32 and R33 (runs/flat_timing_R32.txt).
+       In mode func at the fast corner, hold is met by 0.267 ns or more into
+       the partitions, 0.677 ns or more out of them and 0.033 ns overall,
+       but the boundary skew
+       is 0.211 to 0.352 ns at the fast corner and 0.607 to 0.898 ns at the
+       slow one against 0.15 ns, so the fix is not yet shown. Hold buffers
+       are 0.88% of the partition's cell area and 5.05% of the top's
    * - 10
      - A job with no cell above threshold wrote no word, so the finger
        manager took the next job's words as this job's, and every later job

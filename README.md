@@ -8,26 +8,19 @@ It is built on IHP SG13G2 for 137.5 MHz at the slow corner: a top level
 `sawyer_ps` with two SRAMs and four copies of the hardened partition
 `correlator`, each with 26 correlator lanes and four SRAMs.
 
-![The top, routed (R25), with the four partitions as blocks](runs/sawyer_ps_routed.png)
+![The top, routed (R32), with the four partitions as blocks](runs/sawyer_ps_routed.png)
 
-The design is **not signed off**. The RTL is frozen (see below). The
-partition `correlator` is routed, with GDS and its views, and has had a full
-`signoff run` (R23): 22 checks pass, among them its function, equivalence,
-power, IR drop, hold and the timing constraints, while 298 Metal4 shorts and
-16 spacing errors beside its SRAMs' centre gap, 37 antenna nets, a setup miss
-of 0.508 ns on one read-modify-write square, and a few slew, capacitance and
-clock-slew limits remain. The top `sawyer_ps` has its own clock H-tree and
-is routed to GDS on the partition's routed views (R25), but far from clean:
-the detailed router left 11,145 violations after four passes, and our own
-extraction reads setup -6.915 ns on the peak picker, whose gates global
-placement put in the crowded north spine, and hold -0.102 ns. Its sign-off
-run (every check but drc, which takes hours on the whole die) passed lock,
-design, size, placement, grid, corners, macros, bench, constrained,
-exceptions and sdc; sign-off reads setup -8.149 ns and hold -0.064 ns, and
-every check that reads its final netlist with Yosys stopped on a cell and a
-wire both named `htree_delay0`, which our H-tree script now names apart for
-the next run. Its routing and LVS checks had not finished when this was
-written. Open items, each with its figure, are listed in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen (see below). Both levels
+are routed to GDS on an outline sized for the scan netlist. The partition
+`correlator` (R33) passes 27 checks of its full `signoff run`, the kit's DRC
+deck, LVS, routing, setup (+0.039 ns) and hold (+0.043 ns) among them; one
+antenna net, two pins over the capacitance limit and the record of its new
+figures remain. The top `sawyer_ps` (R32) has its own clock H-tree, taps
+within 4 ps, and a sign-off run of every check but drc: function,
+equivalence, structure, crossings, antennas, power and IR drop pass, while
+11 Metal5 shorts, setup (-8.553 ns, from buffers that the repair stage put
+on one high-fanout net; -1.290 ns before that stage), port-register skew
+and the slew and capacitance of those buffers remain. Open items, each with its figure, are listed in `signoff/pending`.
 
 ## RTL freeze and outline
 
@@ -56,17 +49,17 @@ levels reached 83% at global placement (runs/routing.rst).
 | RTL line and branch coverage (in CI) | 90%, 90% | 100%, 100% at both levels | coverage at 26e7f2e and in CI |
 | Partition cells (estimate 18,000, ceiling 36,000) | nearest the estimate, 24 to 32 lanes | 20,626 at 26 lanes | runs/first-synthesis.rst, R02 |
 | Top cells of its own (estimate 12,000, ceiling 24,000) | at most 24,000 | 18,802 | runs/first-synthesis.rst |
-| Partition worst setup slack, slow corner | 0 or better | -0.508 ns at 11 endpoints (sign-off); -0.168 ns in our own extraction | R23, runs/routing.rst |
-| Partition worst hold slack, fast corner | 0 or better | +0.035 ns (sign-off); 0.000 ns in our own extraction | R23 |
-| Partition and top routing violations | none | 314 markers after 20 passes; sign-off: 298 shorts and 16 spacing errors on Metal4, 37 antenna nets; DRC deck: M4.b 7, M4.e 6; top 11,145 markers after 4 passes | R23, R25 |
-| Top worst setup and hold slack | 0 or better | sign-off -8.149 ns and -0.064 ns; our own extraction -6.915 ns and -0.102 ns (peak picker in the north spine) | R25 |
+| Partition worst setup slack, slow corner | 0 or better | +0.039 ns (sign-off); 0.000 ns in our own extraction with sign-off's capacitance factors | R33, runs/routing.rst |
+| Partition worst hold slack, fast corner | 0 or better | +0.043 ns (sign-off); 0.000 ns in our own extraction | R33 |
+| Partition and top routing violations | none | partition: none, the kit's DRC deck and LVS pass, 1 antenna net (264.32 against 200); top: 113 router markers, 11 Metal5 shorts at sign-off, DRC deck not run | R33, R32 |
+| Top worst setup and hold slack | 0 or better | sign-off -8.553 ns (buffers of the repair stage on job_done; -1.290 ns before it) and +0.033 ns | R32 |
 | Clock 137.5 MHz (7.272 ns), both levels signed off | SIGNOFF PASS | not signed off; see signoff/pending | |
-| H-tree tap arrival spread, slow and fast | at most 100 ps | 2 ps and 1 ps at the tree stage | R18, estimate; not measured on routed layouts yet |
-| Insertion delay, skew over the core domain | 5.1 ns, 0.6 ns | not measured on routed layouts yet (clock targets not run); sign-off port-register skew at the top 0.969 ns against 0.5 ns | R25 |
-| Hold buffers | under 10% of cell area | partition 0.59%, top 4.31% at global route | R23, R25, scripts/area_targets.tcl |
-| Utilization (start, as routed) | partition 54%, top 50% at the start | partition 53.7% at the start, 74.6% routed; top 48.5% at the start | R23, R25 |
+| H-tree tap arrival spread, slow and fast | at most 100 ps | 4 ps and 4 ps | R32, scripts/clock_targets.tcl, runs/flat_timing_R32.txt |
+| Insertion delay, skew over the core domain | 5.1 ns, 0.6 ns | insertion 4.445 ns slow, 1.881 ns fast; skew 2.065 ns slow, 0.868 ns fast; boundary skew 0.211 to 0.898 ns against 0.15 ns; sign-off port-register skew 0.813 ns against 0.5 ns | R32 |
+| Hold buffers | under 10% of cell area | partition 0.88%, top 5.05% | R33 (R31's database), R32, scripts/area_targets.tcl |
+| Utilization (start, as routed) | partition 54%, top 50% at the start | partition 53.7% at the start, 62.1% routed clean; top 48.6% at the start, 60.2% routed | R31, R32 |
 | Plain channels between partitions | at most 25 um | none (the band and spine hold logic) | R18, scripts/area_targets.tcl |
-| Static IR drop | 1.5% per level | partition 0.05% (sign-off, fed at its TopMetal1 pins); top not run yet | R23 |
+| Static IR drop | 1.5% per level | partition and top pass sign-off's ir check, each fed at its own top-layer pins | R33, R32 |
 
 ## Using it
 
