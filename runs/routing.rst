@@ -594,3 +594,31 @@ R25's netlist. The crossings it found unlisted are now listed and pass. Open:
 setup, port-register skew 0.813 ns against 0.5 ns (station 3), clock slew
 341.85 ps at 17 pins, and the slew and capacitance of the repair's buffers.
 Hold met at +0.033 ns.
+
+The project's own scripts on R32 and R33
+----------------------------------------
+
+* Area targets (``scripts/area_targets.tcl``): hold buffers are 0.88% of
+  the partition's cell area and 5.05% of the top's (pass, under 10%). The
+  partition's utilization is 0.621 and routes clean, which stands as its
+  ceiling so far; the top's is 0.602 and fails as "not routed clean" (113
+  markers). No plain channel lies between the partitions (pass).
+* Scan shift (``scripts/scan_shift.py``) through all 5 chains of the
+  partition and all 23 of the top on the final netlists: pass (4,194 shift
+  cycles).
+* Four-state simulation (``scripts/four_state.sh``): pass on the RTL, on
+  the synthesized netlists and on the final ones (792 clk and 288 cpu_clk
+  cycles without X or Z on the control outputs).
+* Flat timing, both modes at both corners, on both levels' netlists and
+  sign-off parasitics (excerpt in ``runs/flat_timing_R32.txt``): setup
+  -8.553 ns in mode func at the slow corner, in the top (the repair stage's
+  buffers); out of u_correlator1 and u_correlator2 -0.010 and -0.066 ns, one
+  endpoint each; inside the partitions +0.043 ns. Mode func at the fast
+  corner and mode shift at both corners meet setup, and hold is met
+  everywhere (+0.033 ns worst).
+* Clock targets: tap spread 4 ps at both corners and insertion delay 4.445
+  ns (slow) and 1.881 ns (fast) pass; skew over the core domain is 2.065 ns
+  slow and 0.868 ns fast against 0.6 ns, and the boundary skew 0.607 to
+  0.898 ns slow and 0.211 to 0.352 ns fast against 0.15 ns. The top's own
+  tree, which spans both spines to reach stations 1 and 3, is the spread;
+  its branches need balancing to the partitions' taps.
