@@ -1,13 +1,14 @@
 name,figure,value
 correlator,bench_updates_per_cycle,24.98
-correlator,cell_area_um2,990978
-correlator,core_area_um2,1.76556e+06
-correlator,die_area_um2,1.79988e+06
+correlator,cell_area_um2,999012
+correlator,core_area_um2,2.04653e+06
+correlator,die_area_um2,2.08346e+06
 correlator,excepted_endpoints,0
 correlator,exceptions,4
-correlator,hold_slack_ns,0.03512
+correlator,hold_slack_ns,0.043224
 correlator,period_ns,7.272
-correlator,power_mw,56.8289
-correlator,setup_slack_ns,-0.508131
+correlator,power_mw,57.7699
+correlator,setup_slack_ns,0.039023
 correlator,synth_cells,20622
-correlator,wire_length_um,2.2493e+06
+correlator,timed_endpoints,42500
+correlator,wire_length_um,2.35599e+06
