@@ -14,8 +14,7 @@ The design is **not signed off**. The RTL is frozen (see below). Both levels
 are routed to GDS on an outline sized for the scan netlist. The partition
 `correlator` (R33) passes 27 checks of its full `signoff run`, the kit's DRC
 deck, LVS, routing, setup (+0.039 ns) and hold (+0.043 ns) among them; one
-antenna net, two pins over the capacitance limit and the record of its new
-figures remain. The top `sawyer_ps` (R32) has its own clock H-tree, taps
+antenna net and two pins over the capacitance limit remain. The top `sawyer_ps` (R32) has its own clock H-tree, taps
 within 4 ps, and a sign-off run of every check but drc: function,
 equivalence, structure, crossings, antennas, power and IR drop pass, while
 11 Metal5 shorts, setup (-8.553 ns, from buffers that the repair stage put
