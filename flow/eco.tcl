@@ -19,6 +19,13 @@ exec openroad -exit -no_init -threads [ord::thread_count] << "
   read_db $build_dir/route.odb
   extract_corners $build_dir/eco_route
 " > $build_dir/eco_extract.log 2>@1
+# Nets that the repair makes or changes have no extracted wires. Without an
+# estimate they counted as bare pins: in R32 the top's repair hung buf_1
+# fanout buffers on 2.6 ns of wire (-8.553 ns), and in R33 the partition's
+# left two of them over the capacitance limit. Placement estimates for every
+# net first, then the extracted wires over them, leave the estimates on the
+# changed nets alone.
+estimate_parasitics -placement
 read_spef -corner slow $build_dir/eco_route_slow.spef
 read_spef -corner fast $build_dir/eco_route_fast.spef
 report_worst_slack -max
@@ -183,6 +190,7 @@ detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1 -droute_end_iter $e
 # Diodes placed at global routing leave some nets over the ratio once they
 # are routed in detail. Each gate pin that the check names gets a diode
 # beside it, and those nets are routed again; a long wire may need a second.
+# In R33 three rounds left 61, 14, 3 and then 1 net over the ratio.
 proc antenna_violations {report} {
   check_antennas -report_file $report
   set violations {}
@@ -212,7 +220,8 @@ proc db_object {method name} {
 
 set diode_master [[ord::get_db] findMaster $antenna_diode]
 set diode_index 0
-for {set round 1} {$round <= 3} {incr round} {
+set antenna_rounds 5
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
   set violations [antenna_violations $build_dir/eco_antennas_$round.rpt]
   puts "eco: antenna round $round, [dict size $violations] gate pins over the ratio"
   if {[dict size $violations] == 0} break
