@@ -18,6 +18,50 @@ foreach gate [insts_of_master sg13g2_slgcp*] {
 clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance -repair_clock_nets -apply_ndr none
+
+# Fanout
+# Liberty's fanout limit of 8 binds the trees too, and the root of the
+# processor clock's tree drove 16 (R32, sign-off's electrical check). A tree
+# cell with more loads hands them, in groups of at most 8 by position, to
+# copies of itself at each group's centre.
+set split_cells 0
+foreach inst [[block] getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set net [$output getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] <= 8} continue
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {int(ceil([llength $loads] / 8.0))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set copy [odb::dbInst_create [block] [$inst getMaster] clkbuf_split_$split_cells]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    set branch [odb::dbNet_create [block] clknet_split_$split_cells]
+    $branch setSigType CLOCK
+    foreach load $group {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$copy findITerm A] connect $net
+    [$copy findITerm X] connect $branch
+    incr split_cells
+  }
+  puts "clock fanout: [$inst getName] drove [llength $loads], now $groups copies"
+}
+global_connect
 detailed_placement
 
 set ::clock_tree_built 1
@@ -34,8 +78,9 @@ estimate_parasitics -placement
 # Balance
 # The top's registers should see the clock when the partitions' registers
 # do: at a partition's clock pin plus its own mean latency, which its views
-# give for each corner. Delay cells go ahead of the branch that is early,
-# until the means differ by less than half a cell's delay.
+# give for each corner. Delay cells go ahead of each leaf that is early, and
+# ahead of the H-tree's centre if the partitions are.
+set balance_parasitics -placement
 source flow/htree_balance.tcl
 
 # Repair

@@ -55,10 +55,22 @@ foreach inst [[block] getInsts] {
   set cells_before([$inst getName]) [cell_state $inst]
 }
 
+# The top's clock balance on the extracted wires (flow/htree_balance.tcl)
+if {$level eq "sawyer_ps"} {
+  set balance_parasitics -extracted
+  source flow/htree_balance.tcl
+}
+
 # Repair
 # Only new and resized cells move: every other cell is locked while the
-# legalizer runs.
-global_route -start_incremental
+# legalizer runs. The partition repairs inside an incremental global route.
+# At the top the resizer stopped there with GRT-0703 (no route segment at a
+# pin) once the changed nets carried placement estimates, in two trials on
+# R32; so the top repairs first and then routes globally afresh, which gives
+# the changed nets their guides and leaves the routed wires in place.
+if {$level ne "sawyer_ps"} {
+  global_route -start_incremental
+}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10
 
@@ -181,7 +193,19 @@ foreach net [[block] getNets] {
   }
 }
 puts "eco: $changed nets to route again"
-global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt -allow_congestion
+if {$level eq "sawyer_ps"} {
+  # With the global routing stage's settings (flow/grt_settings.tcl)
+  source flow/grt_settings.tcl
+  set_layer_adjustments
+  set edge_closures [close_partition_edges]
+  global_route -congestion_iterations 5 -congestion_report_file $build_dir/eco_congestion.rpt -allow_congestion
+  check_gcell_size
+  foreach closure $edge_closures {
+    odb::dbObstruction_destroy $closure
+  }
+} else {
+  global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt -allow_congestion
+}
 check_placement -verbose
 
 detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_passes

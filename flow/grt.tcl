@@ -6,18 +6,10 @@ if {$level eq "sawyer_ps"} {
   source flow/test_controls_sawyer_ps.tcl
 }
 
-# Layer adjustments
-# Metal2 carries the cells' pin access, so it gets the largest reduction. At
-# 0.65, and 0.5 on Metal3, both levels overflowed. At the top, TopMetal1 is
-# the only upright layer over the partitions, with three tracks a gcell: a
-# reduction of 0.15 took one of them, and 3,514 of the 5,312 overflowing
-# edges were on it. Neither it nor Metal5 has pins to reach, so both keep
-# their full capacity.
-set layer_adjustment(correlator) {Metal2 0.3 Metal3 0.15 Metal4 0.15}
-set layer_adjustment(sawyer_ps) {Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.0 TopMetal1 0.0}
-foreach {layer value} $layer_adjustment($level) {
-  set_global_routing_layer_adjustment $layer $value
-}
+# Layer adjustments, and the top's partition edges (flow/grt_settings.tcl)
+source flow/grt_settings.tcl
+set_layer_adjustments
+set edge_closures [close_partition_edges]
 
 # Partition SRAMs
 # Metal2 and Metal3 are blocked over the SRAMs, and Metal4 holds their
@@ -56,6 +48,7 @@ set congestion_iterations(correlator) 30
 set congestion_iterations(sawyer_ps) 5
 global_route -congestion_iterations $congestion_iterations($level) -congestion_report_file $build_dir/grt_congestion.rpt \
   -verbose -allow_congestion
+check_gcell_size
 estimate_parasitics -global_routing
 report_checks -path_delay max -scenes slow -digits 3 -format end -group_path_count 5
 report_checks -path_delay min -scenes fast -digits 3 -format end -group_path_count 5
@@ -84,7 +77,7 @@ check_placement -verbose
 check_antennas -report_file $build_dir/grt_antennas.rpt
 global_connect
 
-foreach closure $sram_closures {
+foreach closure [concat $sram_closures $edge_closures] {
   odb::dbObstruction_destroy $closure
 }
 
