@@ -8,6 +8,13 @@ synth = "build/sawyer_ps/synth.v"
 odb = "build/sawyer_ps/final.odb"
 gds = "build/sawyer_ps/final.gds"
 
+# The kit's extra DRC rules stay out at the top, as at a release of over
+# 10,000 cells. With them, a drc run on R32 held 27 GB in four processes
+# after 20 minutes and was stopped; the main rules alone are given about 20
+# minutes on a 3 x 3 mm die. The partition's own run keeps the extra rules.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
