@@ -245,6 +245,45 @@ if {$balance_parasitics eq "-placement"} {
 } else {
   # The repair stage: the nets carry their extracted wires, new nets their
   # placement estimates, and the repair stage legalizes and routes the cells.
+
+  # Clock slew
+  # Sign-off allows 150 ps on a clock pin at the typical corner. In R32 some
+  # of the tree builder's upper buffers drove far registers directly, and the
+  # job queue's gated read-data registers hung up to 300 um from their leaf:
+  # station1_sample[127] saw 342 ps typical and 432 ps slow. The sinks of a
+  # net that see more than 0.17 ns at the slow corner (about 0.13 ns
+  # typical) go to a buf_8 at their centre, ahead of the balance.
+  set slow_sinks {}
+  foreach pin [all_registers -clock_pins] {
+    if {[string match u_correlator* [get_full_name $pin]]} continue
+    if {[get_property $pin slew_max_rise] > 0.17} {
+      dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set slew_buffers 0
+  dict for {net_name pins} $slow_sinks {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
+    set y [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] -load_pins $pins -location [list $x $y] \
+      -buffer_name htree_slew$slew_buffers -net_name htree_slew${slew_buffers}_net
+    incr slew_buffers
+  }
+  puts "clock slew: [dict size $slow_sinks] nets hand [llength [concat {*}[dict values $slow_sinks]]] sinks to a buffer"
+  if {$slew_buffers > 0} {
+    global_connect
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+      read_spef -corner $corner $build_dir/eco_route_$corner.spef
+    }
+  }
+
   for {set pass 1} {$pass <= 4} {incr pass} {
     lassign [balance_pass $pass $share] placed shifted
     if {$placed == 0} break
