@@ -595,6 +595,52 @@ setup, port-register skew 0.813 ns against 0.5 ns (station 3), clock slew
 341.85 ps at 17 pins, and the slew and capacitance of the repair's buffers.
 Hold met at +0.033 ns.
 
+Wire estimates in the repair stage (R34)
+----------------------------------------
+
+The repair stage read the extracted wires for every net, and a net that it
+made or changed then had none: repair_design counted such nets as bare pins
+(``EST-0027 no estimated parasitics. Using wire load models``). In R33 this
+left the partition two fanout buffers over the capacitance limit, and in
+R32 it hung buf_1 fanout buffers on the top's ``job_done`` (-8.553 ns). The
+stage now estimates every net from the placement first and reads the
+extracted wires over the estimates (commit b437ef4): the changed nets keep
+their estimates. It also runs up to five antenna rounds (R33: three).
+
+R34 is the partition rebuilt from R27's routed database with that stage:
+20 long wires buffered, 345 nets routed again, detailed routing clean, and
+antenna rounds of 56, 10, 5, 3 and 3 gate pins. Its full sign-off run
+(``build/signoff/correlator``, recorded in ``runs/signoff.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition sign-off
+     - R33
+     - R34
+   * - Setup, slow corner (ns)
+     - met (+0.039)
+     - -0.026 at 1 of 21,221 endpoints
+   * - Capacitance pins over the limit
+     - 2
+     - 0 (electrical passes)
+   * - Antenna nets over the ratio
+     - 1 (264.32)
+     - 2 (321.00 and 311.89 against 200)
+   * - Routing, LVS, clocks, power, IR, gatesim, mutants
+     - pass
+     - pass
+
+The setup miss is ``group[0].u_broadcast.quarter_select[6]``, an
+sdfrbpq_1 that drives 109 fF (0.806 ns) into a chain of three buffers
+towards lane 3's read multiplexers. The two antenna nets are the enables of
+slot 10 and 11's clock gates in lanes 4, 17 and 18, split by a fanout
+buffer. Each round added a diode beside lane 4's gate pins and their ratio
+stayed; where the router joined those diodes to the nets was not
+inspected. Both misses need a scripted repair on the routed partition, and
+any change to it rebuilds the top from its floorplan. The drc check (the
+kit's deck with its extra rules) took 105 minutes and passed.
+
 The project's own scripts on R32 and R33
 ----------------------------------------
 

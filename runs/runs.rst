@@ -372,6 +372,17 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
      - 0
      - 999,012 (repair stage)
      - routing.rst
+   * - R34
+     - correlator, R27's route with the repair stage's wire estimates
+     - b437ef4
+     - GDS and views, full sign-off
+     - -0.026 (sign-off, 1 endpoint)
+     - -0.026
+     - +0.045 (sign-off)
+     - 0
+     - 0
+     - 999,025 (repair stage)
+     - routing.rst
    * - R05
      - sawyer_ps testbench
      - c4704ed
