@@ -3,9 +3,14 @@
 
 source flow/routing_common.tcl
 source flow/parasitics.tcl
+source flow/grt_settings.tcl
 load_routed_stage route
 if {$level eq "sawyer_ps"} {
   source flow/test_controls_sawyer_ps.tcl
+  # The top's routing here ended at 9 Metal5 shorts along the band's south
+  # edge after ten passes a round (R38: 60, 60, 10, 9, 9 and 9 in the last
+  # round's last passes), so it gets twenty.
+  set eco_route_passes 20
 }
 
 # Parasitics from the routed wires
@@ -45,15 +50,19 @@ proc net_pins {net} {
 proc cell_state {inst} {
   return "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
 }
-array set pins_before {}
-foreach net [[block] getNets] {
-  if {[$net isSpecial]} continue
-  set pins_before([$net getName]) [net_pins $net]
+proc take_snapshot {} {
+  global pins_before cells_before
+  array unset pins_before
+  array unset cells_before
+  foreach net [[block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins_before([$net getName]) [net_pins $net]
+  }
+  foreach inst [[block] getInsts] {
+    set cells_before([$inst getName]) [cell_state $inst]
+  }
 }
-array set cells_before {}
-foreach inst [[block] getInsts] {
-  set cells_before([$inst getName]) [cell_state $inst]
-}
+take_snapshot
 
 # The top's clock balance on the extracted wires (flow/htree_balance.tcl)
 if {$level eq "sawyer_ps"} {
@@ -71,8 +80,13 @@ if {$level eq "sawyer_ps"} {
 if {$level ne "sawyer_ps"} {
   global_route -start_incremental
 }
+# At the top the resizer cloned a clock gate in the tree stage and left the
+# copy's clock pin unconnected (R38: clone_1_u_beamformer.u_stage3_gate.u_cell,
+# whose 48 registers sign-off found without a clock), so the top repairs
+# without cloning.
+set repair_flags [expr {$level eq "sawyer_ps" ? "-skip_gate_cloning" : ""}]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10 {*}$repair_flags
 
 # Long wires
 # The repair above buffers nothing on extracted wires (RSZ-0075
@@ -149,72 +163,83 @@ dict for {net_name pins} $misses {
   incr buffered
 }
 puts "eco: $buffered long wires buffered"
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10 {*}$repair_flags
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
-set locked {}
-foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  if {[info exists cells_before($name)] && $cells_before($name) eq [cell_state $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Only new and resized cells move: every other cell is locked while the
+# legalizer runs.
+proc legalize_changed_cells {} {
+  global cells_before
+  set locked {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[info exists cells_before($name)] && $cells_before($name) eq [cell_state $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-set legal [expr {![catch {detailed_placement} message]}]
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-# Where the new cells find no room between locked ones, the neighbours may move.
-if {!$legal} {
-  puts "eco: legalization with locked cells failed ($message), legalizing all"
-  detailed_placement
+  set legal [expr {![catch {detailed_placement} message]}]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  # Where the new cells find no room between locked ones, the neighbours may move.
+  if {!$legal} {
+    puts "eco: legalization with locked cells failed ($message), legalizing all"
+    detailed_placement
+  }
 }
 
 # Wires of every net whose pins or cells changed are routed again.
-set changed 0
-foreach net [[block] getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  set touched [expr {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]}]
-  if {!$touched} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![info exists cells_before([$inst getName])] || $cells_before([$inst getName]) ne [cell_state $inst]} {
-        set touched 1
-        break
+proc route_changed_nets {} {
+  global pins_before cells_before level build_dir eco_route_passes
+  set changed 0
+  foreach net [[block] getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set touched [expr {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]}]
+    if {!$touched} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![info exists cells_before([$inst getName])] || $cells_before([$inst getName]) ne [cell_state $inst]} {
+          set touched 1
+          break
+        }
       }
     }
-  }
-  if {$touched} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    if {$touched} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr changed
     }
-    incr changed
   }
-}
-puts "eco: $changed nets to route again"
-if {$level eq "sawyer_ps"} {
-  # With the global routing stage's settings (flow/grt_settings.tcl)
-  source flow/grt_settings.tcl
-  set_layer_adjustments
-  set edge_closures [close_partition_edges]
-  global_route -congestion_iterations 5 -congestion_report_file $build_dir/eco_congestion.rpt -allow_congestion
-  check_gcell_size
-  foreach closure $edge_closures {
-    odb::dbObstruction_destroy $closure
+  puts "eco: $changed nets to route again"
+  if {$level eq "sawyer_ps"} {
+    # With the global routing stage's settings (flow/grt_settings.tcl)
+    set_layer_adjustments
+    set edge_closures [close_partition_edges]
+    global_route -congestion_iterations 5 -congestion_report_file $build_dir/eco_congestion.rpt -allow_congestion
+    check_gcell_size
+    foreach closure $edge_closures {
+      odb::dbObstruction_destroy $closure
+    }
+  } else {
+    global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt -allow_congestion
   }
-} else {
-  global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt -allow_congestion
+  check_placement -verbose
+  detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_passes
 }
-check_placement -verbose
 
-detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_passes
+legalize_changed_cells
+route_changed_nets
 
 # Antennas
 # Diodes placed at global routing leave some nets over the ratio once they
-# are routed in detail. Each gate pin that the check names gets a diode
-# beside it, and those nets are routed again; a long wire may need a second.
-# In R33 three rounds left 61, 14, 3 and then 1 net over the ratio.
+# are routed in detail. A net that the check names gets a diode beside each
+# of its gate pins that has none from these rounds, and is routed again. A
+# diode beside the named pin alone did not serve: in R34 routing the net
+# again moved the miss to another of its gates (net21957 from lane 0 to
+# lanes 18, 7 and 4 in five rounds), and two nets stayed over the ratio.
 proc antenna_violations {report} {
   check_antennas -report_file $report
   set violations {}
@@ -244,49 +269,134 @@ proc db_object {method name} {
 
 set diode_master [[ord::get_db] findMaster $antenna_diode]
 set diode_index 0
-set antenna_rounds 5
-for {set round 1} {$round <= $antenna_rounds} {incr round} {
-  set violations [antenna_violations $build_dir/eco_antennas_$round.rpt]
-  puts "eco: antenna round $round, [dict size $violations] gate pins over the ratio"
-  if {[dict size $violations] == 0} break
+set diode_pins {}
+set antenna_round 0
+set eco_antenna_buffer sg13g2_buf_8
+set antenna_buffers 0
+proc antenna_rounds {rounds} {
+  global build_dir diode_master diode_index diode_pins antenna_round eco_route_passes
+  for {set round 1} {$round <= $rounds} {incr round} {
+    incr antenna_round
+    set violations [antenna_violations $build_dir/eco_antennas_$antenna_round.rpt]
+    puts "eco: antenna round $antenna_round, [dict size $violations] gate pins over the ratio"
+    if {[dict size $violations] == 0} break
 
-  global_route -start_incremental
-  set locked {}
-  foreach inst [[block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    global_route -start_incremental
+    set locked {}
+    foreach inst [[block] getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
     }
-  }
-  set diode_nets {}
-  dict for {pin net_name} $violations {
-    set cut [string last / $pin]
-    set gate [db_object findInst [string range $pin 0 [expr {$cut - 1}]]]
-    set net [db_object findNet $net_name]
-    if {$gate eq "NULL" || $net eq "NULL"} {
-      fail "antenna report names $pin on $net_name, which the database lacks"
+    set diode_nets {}
+    set added 0
+    set buffered 0
+    # A gate pin that is over the ratio again with a diode of its own beside
+    # it gets a buffer instead: the router had joined that diode to the net
+    # above the layer that breaks the rule. The buffer drives the gate from
+    # beside it, and its input (0.7254 um2 of gate against 0.1807 for a clock
+    # gate's enable) ends the long wire.
+    dict for {pin net_name} $violations {
+      set net [db_object findNet $net_name]
+      set iterm [db_object findITerm $pin]
+      if {$net eq "NULL" || $iterm eq "NULL"} {
+        fail "antenna report names $pin on $net_name, which the database lacks"
+      }
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {![dict exists $diode_pins $name]} continue
+      set box [$iterm getBBox]
+      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      # The resizer appends a number to the names it is given.
+      set made [insert_buffer -buffer_cell $::eco_antenna_buffer -load_pins [get_pins $name] \
+        -location [list $x $y] -buffer_name eco_antenna_buffer_$::antenna_buffers -net_name eco_antenna_buffer_${::antenna_buffers}_net]
+      set buffer [sta::sta_to_db_inst $made]
+      if {$buffer eq "NULL"} {
+        fail "insert_buffer made no buffer at $pin"
+      }
+      lappend diode_nets [[$buffer findITerm A] getNet] [[$buffer findITerm X] getNet]
+      incr ::antenna_buffers
+      incr buffered
+      dict unset violations $pin
     }
-    set diode [odb::dbInst_create [block] $diode_master eco_diode_$diode_index]
-    incr diode_index
-    $diode setLocation {*}[$gate getLocation]
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect $net
-    lappend diode_nets $net
-  }
-  global_connect
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  foreach net [lsort -unique $diode_nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    foreach net_name [lsort -unique [dict values $violations]] {
+      set net [db_object findNet $net_name]
+      if {$net eq "NULL"} {
+        fail "antenna report names net $net_name, which the database lacks"
+      }
+      foreach iterm [$net getITerms] {
+        set gate [$iterm getInst]
+        set pin "[$gate getName]/[[$iterm getMTerm] getName]"
+        if {[$iterm getIoType] ne "INPUT" || [[$gate getMaster] getName] eq [$diode_master getName]} continue
+        if {[dict exists $diode_pins $pin]} continue
+        set diode [odb::dbInst_create [block] $diode_master eco_diode_$diode_index]
+        incr diode_index
+        incr added
+        set box [$iterm getBBox]
+        $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        dict set diode_pins $pin 1
+      }
+      lappend diode_nets $net
     }
+    puts "eco: $added diodes, $buffered buffers, [llength [lsort -unique $diode_nets]] nets"
+    global_connect
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    foreach net [lsort -unique $diode_nets] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental -allow_congestion
+    check_placement -verbose
+    detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_passes
   }
-  global_route -end_incremental -allow_congestion
-  check_placement -verbose
-  detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_passes
+}
+antenna_rounds 5
+
+# Closing round
+# The nets that the repair routed again, and the diodes, change the wires
+# that the repair read: in R34 a broadcast register's path missed setup by
+# 0.026 ns after this stage, where the repair had found none, and at the
+# top the scan paths between the peak picker's slots missed hold by 0.468 ns
+# once the balance's delay cells were routed. The routed database is
+# extracted afresh (in a session of its own, as above), and if setup or hold
+# misses, slew and capacitance are repaired, cells sized on the paths that
+# miss setup, hold buffers added, and what changed is routed again, with
+# antenna rounds of its own.
+write_db $build_dir/eco_check.odb
+exec openroad -exit -no_init -threads [ord::thread_count] << "
+  source flow/routing_common.tcl
+  source flow/parasitics.tcl
+  read_libraries
+  read_db $build_dir/eco_check.odb
+  extract_corners $build_dir/eco_check
+" > $build_dir/eco_check_extract.log 2>@1
+file delete $build_dir/eco_check.odb
+estimate_parasitics -placement
+read_spef -corner slow $build_dir/eco_check_slow.spef
+read_spef -corner fast $build_dir/eco_check_fast.spef
+set closing_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set closing_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco: closing check, setup %.3f ns, hold %.3f ns" $closing_setup $closing_hold]
+if {$closing_setup < 0 || $closing_hold < 0} {
+  take_snapshot
+  if {$level ne "sawyer_ps"} {
+    global_route -start_incremental
+  }
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
+  legalize_changed_cells
+  route_changed_nets
+  antenna_rounds 3
 }
 check_antennas -report_file $build_dir/eco_antennas.rpt
 global_connect

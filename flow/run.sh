@@ -35,9 +35,28 @@ inputs() {
   esac
 }
 
-previous=""
+# Each stage's key holds the key of the stage before it in the flow's order,
+# whichever stages a call names: a call that began at the repair stage once
+# keyed it without the routing stage's key, and a later call of the whole
+# flow then ran it again.
+order="synth floorplan scan pdn global_place place cts grt route eco final gds views"
+before() {
+  local last="" each
+  for each in $order; do
+    if [ "$each" = "$1" ]; then echo "$last"; return; fi
+    last=$each
+  done
+  echo "flow/run.sh: unknown stage $1" >&2
+  exit 1
+}
+
 for stage in "$@"; do
   key_file=$build/$stage.key
+  previous=$(before "$stage")
+  if [ -n "$previous" ] && [ ! -f "$build/$previous.key" ]; then
+    echo "flow/run.sh: $level $stage needs $previous first" >&2
+    exit 1
+  fi
   {
     sha256sum $(inputs "$stage")
     echo "${ORFS_ARGS:-}"
@@ -46,7 +65,6 @@ for stage in "$@"; do
     if [ "$level" = sawyer_ps ] && [ "$stage" = floorplan ]; then cat "$BUILD_ROOT/correlator/views.key"; fi
     if [ "$level" = sawyer_ps ] && [ "$stage" = gds ]; then cat "$BUILD_ROOT/correlator/gds.key"; fi
   } | sha256sum | cut -d' ' -f1 > "$key_file.new"
-  previous=$stage
 
   if [ -f "$key_file" ] && cmp -s "$key_file" "$key_file.new"; then
     echo "== $level $stage: inputs unchanged"
