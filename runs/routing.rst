@@ -641,6 +641,178 @@ inspected. Both misses need a scripted repair on the routed partition, and
 any change to it rebuilds the top from its floorplan. The drc check (the
 kit's deck with its extra rules) took 105 minutes and passed.
 
+Top: clock balance by leaves, partition edge closures and the repair order (R35, R36, R38)
+--------------------------------------------------------------------------------------------
+
+R32 left three kinds of miss at the top: its registers saw the clock edge
+from 2.381 to 4.445 ns at the slow corner, against the partitions' 3.24 to
+3.36 ns; detailed routing ended at 480 markers, all between y 1,258 and
+1,274 um along the band's south edge; and the repair stage's fanout buffers
+on ``job_done`` (-8.553 ns). Commits 3b42d75 and baa31ab change three things:
+
+* Clock balance by leaves (``flow/htree_balance.tcl``). A leaf is a cell
+  that drives only register or SRAM clock pins (and the tree builder's dummy
+  loads). Each leaf whose sinks see the edge early gets delay cells
+  (dlygate4sd3, sd2, sd1 and buf_2) ahead of its input, up to the later of
+  the partitions' mean register arrival and the 95th percentile of the
+  leaves. The tree stage runs it on placement estimates, with the
+  partitions' delay ahead of the H-tree's centre buffer; the repair stage
+  runs it again on the extracted wires, with each partition's delay behind a
+  buf_16 at its clock pin so that the taps stay equal. Before that, the
+  repair stage hands the sinks of a clock net over 0.17 ns of slew at the
+  slow corner to a buf_8 at their centre. A clock net with more than 8 loads
+  is split into copies of its driver (``clkbuf_0_cpu_clk`` into two).
+* Partition edge closures (``flow/grt_settings.tcl``). The gcell row that
+  holds the south partitions' edge lies 6.66 um inside them and 0.54 um in
+  the band; global routing counted its free Metal5 and sent band nets along
+  it, and the detailed router left their jogs crossing in the partitions'
+  edge strip. While global routing runs, Metal5 is closed over the
+  partition's part of each such row.
+* The top's repair stage repairs first and then routes globally afresh,
+  with the stage's settings, in place of an incremental route: with
+  placement estimates under the extracted wires (R34's change), the
+  incremental route stopped with ``GRT-0703 No segment was found in the
+  routing that connects to the pin position`` in a trial on R32's database.
+  The partition's repair stays inside an incremental route.
+
+R35 (commit baa31ab, on R34's views, 8 threads) read, from its logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - R32
+     - R35
+   * - Leaves after the tree stage (slow, ns)
+     - 2.381 to 4.445 (registers)
+     - 3.219 to 3.713, partitions 3.292
+   * - Global routing: overflowing edges, setup
+     - 916, -0.144 ns
+     - 991 (Metal5 269, TopMetal1 607), -0.361 ns
+   * - Detailed routing, violations after each of 8 passes
+     - 20955, 7713, 7438, 1673, 992, 642, 557, 480
+     - 22550, 8455, 7378, 662, 216, 79, 9, 8
+
+The repair stage then read -1.90 ns and -0.01 ns, moved the sinks of 22
+clock nets (76 pins) to buffers, put 8 delay cells behind the partitions'
+pins (3.114 to 3.652 ns) and 866 ahead of early leaves, which it left at
+3.459 to 4.377 ns with the taps within 1 ps, buffered 21 long wires and
+routed 2,147 nets again; its timing repair ended at -0.594 ns on
+``scan_out[13]``, a port that the flow's constraints time in the functional
+mode and sign-off only in shift. R35's build folder was lost before its final
+stage was read, so it has no sign-off.
+
+R36 was a trial of R35 without the edge closures: 815 overflowing edges and
+-0.206 ns at global routing, but 23084, 9199, 8293 and 1824 violations after
+four detailed-routing passes against R35's 22550, 8455, 7378 and 662; it was
+stopped there.
+
+R37 and R38 rebuilt both levels from the committed files at commit 73f8808
+in an empty build folder, with 8 threads. R37 repeats R34 in every figure
+that both logged (20 long wires, 345 nets routed again, antenna rounds of 56,
+10, 5, 3 and 3 gate pins, setup -0.026 ns, cell area 999,025 um2). R34's
+stage keys from the tree stage on had been recomputed by a script, not by
+running the stages again, after commit 3b42d75 left the partition's code
+path as it was; R37 shows that they stand for the committed files. R38
+repeats R35 up to its repair stage in every logged figure. On this machine
+the partition took 34 minutes from synthesis to its views, and the top's
+detailed routing 26 minutes.
+
+Top sign-off on R38
+-------------------
+
+R38's full sign-off run (``build/signoff/sawyer_ps``, 6 jobs, every check,
+the kit's DRC deck without its extra rules) passed lock, design, size,
+placement, grid, antenna, parasitics, corners, sdc, exceptions, bench,
+coverage, macros, mutants and goals; drc and clocks failed only on their
+stale pending rows: the top's GDS passes the kit's main DRC rules (52
+minutes), and the clock checks pass. Its misses:
+
+* One clock gate that the tree stage's timing repair cloned
+  (``clone_1_u_beamformer.u_stage3_gate.u_cell``), with its clock pin left
+  unconnected: structure (1 undriven pin), constrained (48 registers without
+  a clock, 167 unconstrained endpoints behind them), crossings, equiv and rtl
+  (48 registers whose clocks differ), and the workload bench on the final
+  netlist, which gatesim, power and ir run (``result word 1 (job 0):
+  expected 0x1d386400, seen 0xa4004000``). The top now repairs without
+  cloning (commit 3fa1445).
+* Setup -2.348 ns at the slow corner (186 of 7,233 endpoints, -108.9 ns in
+  all): the peak picker's insertion path from ``in_energy[79]`` to list 3's
+  slot 2, 7.71 ns of logic and wire (6.07 ns at global routing), launched
+  at 4.542 ns and captured at 3.817 ns. Two of the balance's delay cells
+  ahead of the launching leaf lie 150 um apart and drive 155 fF and 58 fF.
+  The path is 12 gates of a 24-bit compare and the select of 34 register
+  inputs; with equal clocks it would still miss by about 1 ns on the
+  extracted wires, so it needs a register stage or a shorter compare in the
+  RTL.
+* Output setup -0.346 ns at ``scan_out[14]`` (4 of 219 output endpoints):
+  5.031 ns from the partition's clock pin to its ``scan_out[4]`` in the
+  partition's slow view, and 1.2 ns of wire to the port.
+* Hold -0.468 ns at the slow corner and -0.194 ns at the fast one, on the
+  scan paths between neighbouring slots of the peak picker (32 to 40
+  endpoints): the balance's delay cells read 0.48 ns more on the capturing
+  branch once routed. The repair stage's closing round now repairs hold on
+  the fresh extraction (commit 3fa1445).
+* Capacitance 64.69 fF against 64 fF at the job queue SRAM's
+  ``A_DOUT[18]``.
+* Routing and LVS: one Metal5 short at (997.82, 1272.60) um on the band's
+  south edge, left by the repair stage's last routing (9 markers after ten
+  passes); LVS also names the partition, whose GDS no passing run of its own
+  had judged yet.
+
+Antenna rounds by net and the closing round (R39)
+-------------------------------------------------
+
+R37's five antenna rounds named 56, 10, 5, 3 and 3 gate pins, and each
+round's diode went beside the pin named. The check's own report shows why
+that did not end: routing a net again moves the miss to another of its
+gates. ``net21957``, the enable of slot 11's clock gates in eight lanes,
+was over the ratio at lane 0 in round 2, at lane 18 in round 3, at lane 7
+in rounds 4 and 5, and at lane 4 at the end (321.00 against 200 on
+Metal3); the stage's diodes sat beside lanes 0, 6, 7 and 18, and none
+beside lane 4. And a diode beside a gate does not always serve: where the
+router joins it to the net above the layer that breaks the rule, the check
+reads the gate's Metal3 piece with no diode (lane 12's enable in a trial
+round: 306.31 on Metal3, with its diode counted only from Metal4 up).
+
+The repair stage (commit 3fa1445) now
+
+* gives a diode to every gate pin of a net that the check names, once;
+* gives a pin that is over the ratio again with its own diode beside it a
+  buf_8 beside the gate instead, whose input (0.7254 um2 of gate against
+  0.1807 for a clock gate's enable) ends the long wire;
+* extracts the routed result afresh once the antenna rounds are done, and
+  if setup or hold misses, repairs slew and capacitance, sizes cells on the
+  paths that miss setup, adds hold buffers, routes what changed and runs up
+  to three more antenna rounds.
+
+At the top the same stage repairs without cloning, since the tree stage's
+repair had cloned a clock gate and left the copy's clock pin unconnected
+(R38), and routes with up to twenty passes a round.
+
+R39 is R37's routed partition through that stage (8 threads): 20 long wires
+buffered and 345 nets routed again as before, then antenna rounds of 56, 6,
+1, 1 and 0 gate pins (168 diodes on 48 nets, then 14 diodes and a buffer, 6
+diodes, and a buffer), and a closing check that read +0.052 ns of setup and
++0.048 ns of hold on the fresh extraction, so the closing repair did not
+run. Sign-off on R39: setup +0.052 ns and hold +0.044 ns, antenna and
+electrical pass. The full run (``build/signoff/correlator``, 5 jobs,
+recorded in ``runs/signoff.csv``, excerpt in
+``runs/signoff_correlator_R39.txt``) ends in SIGNOFF PASS: 28 checks pass,
+the kit's DRC deck with its extra rules (58 minutes), LVS, routing,
+antenna, slack, electrical, clocks, power, IR, gatesim and mutants among
+them. It ran in a second checkout of the same files, where the lock check
+had no lock file beside it to compare and reads N/A; in this checkout
+``signoff lock`` passes.
+
+A call of the flow that began at the repair stage keyed it without the
+routing stage's key, so a later call of the whole flow ran it again.
+``flow/run.sh`` now keys each stage with its predecessor in the flow's
+order, whichever stages a call names. R39's stages from the repair stage on
+had been keyed the old way; their keys were rewritten with the new rule by a
+one-off script that mirrors ``flow/run.sh``, since their files came from
+exactly these inputs.
+
 The project's own scripts on R32 and R33
 ----------------------------------------
 

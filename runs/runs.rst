@@ -383,6 +383,61 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
      - 0
      - 999,025 (repair stage)
      - routing.rst
+   * - R35
+     - sawyer_ps, views of R34
+     - baa31ab
+     - repair stage (build folder lost before the final stage was read)
+     - -0.361 (global route); -0.594 at the repair stage's end
+     - -2.297 (global route)
+     - 0.000 (global route)
+     - 991
+     - 8 after 8 passes; repair stage 2 after its antenna rounds
+     - 434,407 (global route)
+     - routing.rst
+   * - R36
+     - sawyer_ps trial, R35 without the edge closures
+     - baa31ab with the closures taken out
+     - detailed route, stopped after 4 passes
+     - -0.206 (global route)
+     - not recorded
+     - not recorded
+     - 815
+     - 1,824 after 4 passes
+     - not recorded
+     - routing.rst
+   * - R37
+     - correlator, rebuilt from synthesis in an empty build folder
+     - 73f8808
+     - GDS and views
+     - -0.026 (own extraction, 1 endpoint)
+     - -0.026
+     - 0.000 (own extraction)
+     - 0
+     - 0
+     - 999,025 (repair stage)
+     - routing.rst
+   * - R38
+     - sawyer_ps, views of R37, rebuilt from synthesis
+     - 73f8808
+     - GDS, full sign-off
+     - -2.348 (sign-off)
+     - -108.9 (sign-off)
+     - -0.468 (sign-off, slow corner)
+     - 991
+     - 9 markers; sign-off 1 Metal5 short
+     - 448,088 (repair stage)
+     - routing.rst
+   * - R39
+     - correlator, R37's route through the new repair stage
+     - 3fa1445
+     - GDS and views, full sign-off: SIGNOFF PASS
+     - +0.052 (sign-off)
+     - 0
+     - +0.044 (sign-off)
+     - 0
+     - 0
+     - 999,680 (sign-off)
+     - routing.rst
    * - R05
      - sawyer_ps testbench
      - c4704ed
