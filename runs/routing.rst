@@ -742,7 +742,7 @@ minutes), and the clock checks pass. Its misses:
   at 4.542 ns and captured at 3.817 ns. Two of the balance's delay cells
   ahead of the launching leaf lie 150 um apart and drive 155 fF and 58 fF.
   The path is 12 gates of a 24-bit compare and the select of 34 register
-  inputs; with equal clocks it would still miss by about 1 ns on the
+  inputs; with equal clocks it would still miss by about 1.6 ns on the
   extracted wires, so it needs a register stage or a shorter compare in the
   RTL.
 * Output setup -0.346 ns at ``scan_out[14]`` (4 of 219 output endpoints):

@@ -12,14 +12,16 @@ It is built on IHP SG13G2 for 137.5 MHz at the slow corner: a top level
 
 The design is **not signed off**. The RTL is frozen (see below). Both levels
 are routed to GDS on an outline sized for the scan netlist. The partition
-`correlator` (R33) passes 27 checks of its full `signoff run`, the kit's DRC
-deck, LVS, routing, setup (+0.039 ns) and hold (+0.043 ns) among them; one
-antenna net and two pins over the capacitance limit remain. The top `sawyer_ps` (R32) has its own clock H-tree, taps
-within 4 ps, and a sign-off run of every check but drc: function,
-equivalence, structure, crossings, antennas, power and IR drop pass, while
-11 Metal5 shorts, setup (-8.553 ns, from buffers that the repair stage put
-on one high-fanout net; -1.290 ns before that stage), port-register skew
-and the slew and capacitance of those buffers remain. Open items, each with its figure, are listed in `signoff/pending`.
+`correlator` is signed off: its full `signoff run` on R39 ends in SIGNOFF
+PASS (setup +0.052 ns, hold +0.044 ns, the kit's DRC deck with its extra
+rules, LVS, antennas). The top `sawyer_ps` has its own clock H-tree and a
+full sign-off run on R38: the kit's DRC deck (main rules), clocks, power
+grid, antennas, bench, coverage and mutants pass; open are setup (-2.348 ns
+in the peak picker's insertion path, which needs an RTL change), hold on
+scan paths between the picker's slots, one Metal5 short, and a clock gate
+that a timing repair cloned without its clock, which broke function,
+equivalence and gate-level simulation. Open items, each with its figure, are
+listed in `signoff/pending`.
 
 ## RTL freeze and outline
 
@@ -30,8 +32,14 @@ route are traced to its layout, not its RTL: the beamformer's `turned_diff`
 to `scaled_diff` paths met at the tree stage and lost their margin to the
 detours of global routing (R24), and the peak picker's worst paths run
 through gates that global placement put in the crowded north spine and that
-legalization then moved by up to 200 um (R25). Any later RTL change needs a reason from a report, a review or a
-failing test. The outline that the
+legalization then moved by up to 200 um (R25). The top's full sign-off on
+R38 is the first report that calls for an RTL change: the peak picker's
+insertion path, a 24-bit compare of the offered word with each slot and
+the select of the slot's 34 register inputs, takes 7.71 ns of logic and
+wire at the slow corner on the extracted layout (6.07 ns at global routing)
+and misses setup by about 1.6 ns even with equal clocks. It needs a register
+stage or a shorter compare; that change is not yet made. Any later RTL
+change needs a reason from a report, a review or a failing test. The outline that the
 utilization gives at 26 lanes, with every flop counted as its scan twin, is
 3,415.68 x 2,732.94 um for `sawyer_ps` and 1,650.24 x 1,262.52 um for each
 `correlator` (R27 and the top's run on it). Sized from the synthesized flops
