@@ -813,6 +813,56 @@ had been keyed the old way; their keys were rewritten with the new rule by a
 one-off script that mirrors ``flow/run.sh``, since their files came from
 exactly these inputs.
 
+R40: the top on R39's views, stopped
+------------------------------------
+
+R40 ran the top from its floorplan on R39's views with commit 3fa1445's
+flow, in the second checkout. The tree stage now repairs without cloning.
+Global routing ended at -0.264 ns (R38: -0.361 ns), and detailed routing at
+78 violations after 8 passes (R38: 8). In the repair stage, 10 long wires
+were buffered and 2,112 nets routed again, and detailed routing reached 0
+violations after 16 passes; the first antenna round named 81 gate pins and
+gave 177 diodes to 75 nets. Its detailed routing then stopped advancing:
+the router's fifth guides-tiles iteration sat at "Completing 40% with 97
+violations" for over 30 minutes, which left no time for a sign-off run
+before this record, and R40 was stopped. The cloning fix and the closing
+round are therefore not yet shown at the top; a top run of the current flow
+is the next step.
+
+The project's own scripts on R38 and R37
+----------------------------------------
+
+Run on R38 with R37's partition (the top was built on R37's views), in the
+main checkout; excerpt in ``runs/flat_timing_R38.txt``. Flat timing and the
+clock targets read both levels' sign-off parasitics; the partition's
+sign-off run was ``--only parasitics``, so its netlist is the flow's
+``build/correlator/final.v``.
+
+* Flat timing, mode func, slow corner: setup -2.348 ns (193 endpoints,
+  -109.44 ns), the peak picker's path as in sign-off; out of u_correlator2
+  and u_correlator3 -0.311 and -0.224 ns (scan outputs); inside the
+  partitions -0.002 to -0.007 ns at one endpoint each (R37 alone: -0.026
+  ns); hold -0.468 ns (32 endpoints). Fast corner: setup met (+1.815 ns),
+  hold -0.194 ns (41 endpoints) and -0.002 ns into u_correlator2. Mode
+  shift meets setup at both corners (+15.071 and +17.197 ns) and misses
+  hold as func does.
+* Clock targets, slow corner: tap spread 0.158 ns against 0.100 (fail),
+  insertion delay 5.020 ns against 5.1 (pass), skew over the core domain
+  1.825 ns against 0.6 (fail), boundary skew 0.474 to 1.194 ns against
+  0.15 (fail). Fast corner: tap spread 0.062 ns (pass), insertion 1.971 ns
+  (pass), core skew 0.664 ns (fail), boundary skew 0.137 ns at
+  u_correlator0 (pass) and 0.155 to 0.414 ns at the others (fail).
+* Area targets: hold buffers 0.88% of the partition's cell area and 6.24%
+  of the top's (pass); the partition's 0.621 routes clean; the top's 0.632
+  fails as "not routed clean" (9 markers); no plain channel lies between
+  the partitions (pass).
+* Scan shift through every chain: the partition's 5 chains and the top's
+  chains 0 to 20 and 22 pass; chain 21 fails (890 of 1,780 bits differ,
+  from shift cycle 1,715), the chain that holds the 48 registers behind
+  the cloned clock gate.
+* Four-state simulation: pass on the RTL and on both synthesized netlists
+  (792 clk and 288 cpu_clk cycles without X or Z on the control outputs).
+
 The project's own scripts on R32 and R33
 ----------------------------------------
 

@@ -438,6 +438,17 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
      - 0
      - 999,680 (sign-off)
      - routing.rst
+   * - R40
+     - sawyer_ps, views of R39
+     - 3fa1445
+     - repair stage, stopped in its first antenna round's routing
+     - -0.264 (global route)
+     - -0.558 (global route)
+     - 0.000 (global route)
+     - 1,144
+     - 78 after 8 passes; repair stage 0 after 16 passes
+     - 436,360 (global route)
+     - routing.rst
    * - R05
      - sawyer_ps testbench
      - c4704ed

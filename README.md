@@ -8,7 +8,7 @@ It is built on IHP SG13G2 for 137.5 MHz at the slow corner: a top level
 `sawyer_ps` with two SRAMs and four copies of the hardened partition
 `correlator`, each with 26 correlator lanes and four SRAMs.
 
-![The top, routed (R32), with the four partitions as blocks](runs/sawyer_ps_routed.png)
+![The top, routed (R38), with the four partitions as blocks](runs/sawyer_ps_routed.png)
 
 The design is **not signed off**. The RTL is frozen (see below). Both levels
 are routed to GDS on an outline sized for the scan netlist. The partition
@@ -56,17 +56,17 @@ levels reached 83% at global placement (runs/routing.rst).
 | RTL line and branch coverage (in CI) | 90%, 90% | 100%, 100% at both levels | coverage at 26e7f2e and in CI |
 | Partition cells (estimate 18,000, ceiling 36,000) | nearest the estimate, 24 to 32 lanes | 20,626 at 26 lanes | runs/first-synthesis.rst, R02 |
 | Top cells of its own (estimate 12,000, ceiling 24,000) | at most 24,000 | 18,802 | runs/first-synthesis.rst |
-| Partition worst setup slack, slow corner | 0 or better | +0.039 ns (sign-off); 0.000 ns in our own extraction with sign-off's capacitance factors | R33, runs/routing.rst |
-| Partition worst hold slack, fast corner | 0 or better | +0.043 ns (sign-off); 0.000 ns in our own extraction | R33 |
-| Partition and top routing violations | none | partition: none, the kit's DRC deck and LVS pass, 1 antenna net (264.32 against 200); top: 113 router markers, 11 Metal5 shorts at sign-off, DRC deck not run | R33, R32 |
-| Top worst setup and hold slack | 0 or better | sign-off -8.553 ns (buffers of the repair stage on job_done; -1.290 ns before it) and +0.033 ns | R32 |
-| Clock 137.5 MHz (7.272 ns), both levels signed off | SIGNOFF PASS | not signed off; see signoff/pending | |
-| H-tree tap arrival spread, slow and fast | at most 100 ps | 4 ps and 4 ps | R32, scripts/clock_targets.tcl, runs/flat_timing_R32.txt |
-| Insertion delay, skew over the core domain | 5.1 ns, 0.6 ns | insertion 4.445 ns slow, 1.881 ns fast; skew 2.065 ns slow, 0.868 ns fast; boundary skew 0.211 to 0.898 ns against 0.15 ns; sign-off port-register skew 0.813 ns against 0.5 ns | R32 |
-| Hold buffers | under 10% of cell area | partition 0.88%, top 5.05% | R33 (R31's database), R32, scripts/area_targets.tcl |
-| Utilization (start, as routed) | partition 54%, top 50% at the start | partition 53.7% at the start, 62.1% routed clean; top 48.6% at the start, 60.2% routed | R31, R32 |
+| Partition worst setup slack, slow corner | 0 or better | +0.052 ns (sign-off and our own extraction with sign-off's capacitance factors) | R39, runs/routing.rst |
+| Partition worst hold slack, fast corner | 0 or better | +0.044 ns (sign-off); +0.048 ns in our own extraction | R39 |
+| Partition and top routing violations | none | partition: none; the kit's DRC deck with its extra rules, LVS and the antenna check pass; top: 1 Metal5 short at sign-off, the kit's DRC deck (main rules) passes | R39, R38 |
+| Top worst setup and hold slack | 0 or better | sign-off -2.348 ns (the peak picker's insertion path) and -0.468 ns (scan paths between its slots, slow corner) | R38 |
+| Clock 137.5 MHz (7.272 ns), both levels signed off | SIGNOFF PASS | partition: SIGNOFF PASS; top: not signed off, see signoff/pending | R39, R38 |
+| H-tree tap arrival spread, slow and fast | at most 100 ps | 158 ps and 62 ps | R38, scripts/clock_targets.tcl, runs/flat_timing_R38.txt |
+| Insertion delay, skew over the core domain | 5.1 ns, 0.6 ns | insertion 5.020 ns slow, 1.971 ns fast; skew 1.825 ns slow, 0.664 ns fast; boundary skew 0.137 to 1.194 ns against 0.15 ns; sign-off's port-register skew passes | R38 |
+| Hold buffers | under 10% of cell area | partition 0.88%, top 6.24% | R37, R38, scripts/area_targets.tcl |
+| Utilization (start, as routed) | partition 54%, top 50% at the start | partition 53.7% at the start, 62.1% routed clean; top 48.6% at the start, 63.2% routed with 9 markers | R31, R37, R38 |
 | Plain channels between partitions | at most 25 um | none (the band and spine hold logic) | R18, scripts/area_targets.tcl |
-| Static IR drop | 1.5% per level | partition and top pass sign-off's ir check, each fed at its own top-layer pins | R33, R32 |
+| Static IR drop | 1.5% per level | the partition passes sign-off's ir check (R39); the top's check could not run on R38, whose final netlist fails the workload bench | R39, R38 |
 
 ## Using it
 
