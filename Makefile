@@ -11,11 +11,15 @@ SIGNOFF_OUT := build/signoff
 test ci: lock model
 	$(MAKE) -j 2 verify physical
 
-.PHONY: verify physical coverage coverage-correlator
+.PHONY: verify physical coverage coverage-correlator picker-unit
 verify:
+	$(MAKE) picker-unit
 	$(MAKE) bench bench-correlator
 	$(MAKE) -j 2 coverage coverage-correlator
 	$(MAKE) -j 2 mutants mutants-correlator
+
+picker-unit:
+	scripts/picker_unit.sh
 
 coverage:
 	signoff run signoff/sawyer_ps.toml -j 4 --only coverage --out $(SIGNOFF_OUT)/sawyer_ps.coverage

@@ -213,6 +213,16 @@ written together, and the job then counts in ``JOBS_DONE``. The sequencer
 promises eight words to each job it starts and will not start a job unless the
 buffer has room for eight more, so the picker never waits for room.
 
+Each word goes into its list in two cycles. In the first it is compared with
+every slot of the list and with the word that is being inserted meanwhile.
+In the second, those registered results are steered by the place that the
+earlier word took, which gives the word's place in the list as that insertion
+left it, and the slots shift. We split it this way because a 24-bit compare
+followed by the select of 34 slot inputs took 7.71 ns at the slow corner on
+the routed top (R38), against a 7.272 ns cycle. The merge of the four lists
+starts two cycles after the last word is read, and the readout in the cycle
+after the last drained word is inserted.
+
 Pipeline and latency
 --------------------
 

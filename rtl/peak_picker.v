@@ -4,6 +4,13 @@
 // inserted into list 0 one cell a cycle, which leaves the job's eight best
 // cells there, and those that reach the threshold leave as result words in
 // rank order, the last one flagged.
+//
+// Insertion takes two stages. In the compare stage an offered word is
+// compared with every slot of its list and with the word that the insert
+// stage holds; in the insert stage, a cycle later, those registered results
+// are steered by where the held word went, which gives the word's place in
+// the list as that insertion leaves it. No compare and no slot select share
+// a cycle.
 module peak_picker #(
     parameter READ_LATENCY = 7
 ) (
@@ -96,10 +103,16 @@ module peak_picker #(
         in_energy <= {profile_data3, profile_data2, profile_data1, profile_data0};
     end
 
-    // Merge control. Steps 0 to 23 drain lists 1 to 3 into list 0, worst
-    // cell first, and steps 24 to 31 read list 0 out, best cell first.
+    // Merge control. The merge starts once the insert stage has taken the
+    // last scanned word. Steps 0 to 23 offer the bottom slots of lists 1 to
+    // 3 to list 0, worst cell first, in the compare stage, and steps 24 to
+    // 31, a cycle later, read list 0 out, best cell first.
+    reg        in_last_d;
     reg        merge_active;
     reg  [4:0] merge_step;
+    reg        readout_d;
+    reg  [2:0] read_index;
+    reg        read_final;
     reg        cand_valid;
     reg        cand_final;
 
@@ -109,28 +122,37 @@ module peak_picker #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            in_last_d <= 1'b0;
             merge_active <= 1'b0;
+            readout_d <= 1'b0;
             cand_valid <= 1'b0;
         end else if (finish) begin
+            in_last_d <= 1'b0;
             merge_active <= 1'b0;
+            readout_d <= 1'b0;
             cand_valid <= 1'b0;
         end else begin
-            if (in_last)
+            in_last_d <= in_last;
+
+            if (in_last_d)
                 merge_active <= 1'b1;
             else if (merge_step == 5'd31)
                 merge_active <= 1'b0;
 
-            cand_valid <= readout;
+            readout_d <= readout;
+            cand_valid <= readout_d;
         end
     end
 
     always @(posedge clk) begin
-        if (in_last)
+        if (in_last_d)
             merge_step <= 5'd0;
         else if (merge_active)
             merge_step <= merge_step + 5'd1;
 
-        cand_final <= merge_step == 5'd31;
+        read_index <= merge_step[2:0];
+        read_final <= merge_step == 5'd31;
+        cand_final <= read_final;
     end
 
     // Sorted lists, eight slots per partition with slot 0 the best. A slot
@@ -146,6 +168,13 @@ module peak_picker #(
     reg  [23:0] drain_energy;
     reg  [8:0]  drain_cell;
     wire [1:0]  offer_part = drain ? drain_part : 2'd0;
+
+    // Partition of the word that list 0's insert stage holds
+    reg  [1:0]  held_part;
+
+    always @(posedge clk) begin
+        held_part <= offer_part;
+    end
 
     always @(*) begin
         case (drain_part)
@@ -168,11 +197,24 @@ module peak_picker #(
     genvar i;
     generate
         for (p = 0; p < 4; p = p + 1) begin : list
+            // Compare stage
             wire        offer;
             wire [23:0] offer_energy;
             wire [8:0]  offer_cell;
-            wire [7:0]  above;
+            wire [7:0]  cmp;
+            wire        cmp_held;
             wire        shift_all = drain & (drain_part == p);
+
+            // Insert stage: the held word, the registered compares, and
+            // the slots that took the word before it
+            reg         ins_valid;
+            reg  [23:0] ins_energy;
+            reg  [8:0]  ins_cell;
+            reg  [7:0]  ins_cmp;
+            reg         ins_cmp_held;
+            reg  [7:0]  took;
+            wire [7:0]  above;
+            wire [7:0]  take_word = {8{ins_valid}} & above;
 
             // List 0 takes the drained cells after its own scan
             if (p == 0) begin : merged
@@ -185,26 +227,61 @@ module peak_picker #(
                 assign offer_cell = in_cell;
             end
 
+            // The held word is always filled. A drained cell ranks above an
+            // equal one of its own partition, which came out of the list
+            // before it and so has the higher delay or beam. That is the
+            // extra low bit.
+            if (p == 0) begin : held_ranked
+                wire tie_wins = drain & (held_part == drain_part);
+
+                assign cmp_held = {offer_energy, tie_wins} > {ins_energy, 1'b0};
+            end else begin : held_plain
+                assign cmp_held = offer_energy > ins_energy;
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    ins_valid <= 1'b0;
+                    took <= 8'd0;
+                end else begin
+                    ins_valid <= offer;
+                    took <= take_word;
+                end
+            end
+
+            always @(posedge clk) begin
+                ins_energy <= offer_energy;
+                ins_cell <= offer_cell;
+                ins_cmp <= cmp;
+                ins_cmp_held <= cmp_held;
+            end
+
             for (i = 0; i < 8; i = i + 1) begin : slot
                 wire [24:0] value = list_value[25 * (8 * p + i) +: 25];
-                wire        take = (offer & above[i]) | shift_all;
+                wire        take = take_word[i] | shift_all;
                 wire        slot_clk;
                 wire [24:0] value_in;
                 wire [8:0]  cell_in;
                 reg  [24:0] value_reg;
                 reg  [8:0]  cell_reg;
 
-                // An empty slot is below any word. A drained cell ranks
-                // above an equal one of its own partition, which came out
-                // of the list before it and so has the higher delay or beam.
-                // That is the extra low bit.
+                // An empty slot is below any word
                 if (p == 0) begin : ranked
                     wire [1:0] part = list_part[2 * i +: 2];
                     wire       tie_wins = drain & (part == drain_part);
 
-                    assign above[i] = !value[24] || ({offer_energy, tie_wins} > {value[23:0], 1'b0});
+                    assign cmp[i] = !value[24] || ({offer_energy, tie_wins} > {value[23:0], 1'b0});
                 end else begin : plain
-                    assign above[i] = !value[24] || (offer_energy > value[23:0]);
+                    assign cmp[i] = !value[24] || (offer_energy > value[23:0]);
+                end
+
+                // Where the previous word went, slot i now holds what slot
+                // i - 1 held (below it), that word (at its place) or its
+                // own content (above it)
+                if (i == 0) begin : top_rank
+                    assign above[i] = took[i] ? ins_cmp_held : ins_cmp[i];
+                end else begin : lower_rank
+                    assign above[i] = took[i - 1] ? ins_cmp[i - 1] : took[i] ? ins_cmp_held : ins_cmp[i];
                 end
 
                 // The slot is clocked only to take a word or to be emptied
@@ -215,17 +292,17 @@ module peak_picker #(
                     .gated_clk(slot_clk)
                 );
 
-                // Slot i takes the offered word, or the content of slot
-                // i - 1 when the offered word goes higher up
+                // Slot i takes the held word, or the content of slot i - 1
+                // when the held word goes higher up
                 if (i == 0) begin : top
-                    assign value_in = {1'b1, offer_energy};
-                    assign cell_in = offer_cell;
+                    assign value_in = {1'b1, ins_energy};
+                    assign cell_in = ins_cell;
 
                     if (p == 0) begin : top_part
                         reg [1:0] part_reg;
 
                         always @(posedge slot_clk) begin
-                            part_reg <= offer_part;
+                            part_reg <= held_part;
                         end
 
                         assign list_part[1:0] = part_reg;
@@ -233,14 +310,14 @@ module peak_picker #(
                 end else begin : shifted
                     wire from_above = above[i - 1] | shift_all;
 
-                    assign value_in = from_above ? list_value[25 * (8 * p + i - 1) +: 25] : {1'b1, offer_energy};
-                    assign cell_in = from_above ? list_cell[9 * (8 * p + i - 1) +: 9] : offer_cell;
+                    assign value_in = from_above ? list_value[25 * (8 * p + i - 1) +: 25] : {1'b1, ins_energy};
+                    assign cell_in = from_above ? list_cell[9 * (8 * p + i - 1) +: 9] : ins_cell;
 
                     if (p == 0) begin : shifted_part
                         reg [1:0] part_reg;
 
                         always @(posedge slot_clk) begin
-                            part_reg <= from_above ? list_part[2 * (i - 1) +: 2] : offer_part;
+                            part_reg <= from_above ? list_part[2 * (i - 1) +: 2] : held_part;
                         end
 
                         assign list_part[2 * i +: 2] = part_reg;
@@ -269,7 +346,7 @@ module peak_picker #(
         out_cell = list_cell[8:0];
         out_part = list_part[1:0];
         for (k = 1; k < 8; k = k + 1) begin
-            if (merge_step[2:0] == k[2:0]) begin
+            if (read_index == k[2:0]) begin
                 out_energy = list_value[25 * k + 5 +: 19];
                 out_cell = list_cell[9 * k +: 9];
                 out_part = list_part[2 * k +: 2];
@@ -282,7 +359,7 @@ module peak_picker #(
     reg [7:0]  cand_delay;
 
     always @(posedge clk) begin
-        if (readout) begin
+        if (readout_d) begin
             cand_energy <= out_energy;
             cand_beam <= {out_part, out_cell[8]};
             cand_delay <= out_cell[7:0];
