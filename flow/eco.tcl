@@ -329,6 +329,10 @@ proc antenna_rounds {rounds} {
         set gate [$iterm getInst]
         set pin "[$gate getName]/[[$iterm getMTerm] getName]"
         if {[$iterm getIoType] ne "INPUT" || [[$gate getMaster] getName] eq [$diode_master getName]} continue
+        # At the top a macro's pin gets no diode. In R40 such diodes were
+        # legalized up to 90 um from their pins, and the detailed router
+        # then stalled for over 30 minutes in one iteration.
+        if {$::level eq "sawyer_ps" && [[$gate getMaster] isBlock]} continue
         if {[dict exists $diode_pins $pin]} continue
         set diode [odb::dbInst_create [block] $diode_master eco_diode_$diode_index]
         incr diode_index
@@ -353,7 +357,7 @@ proc antenna_rounds {rounds} {
         odb::dbWire_destroy $wire
       }
     }
-    global_route -end_incremental -allow_congestion
+    global_route -end_incremental -congestion_report_file $build_dir/eco_congestion_antenna.rpt -allow_congestion
     check_placement -verbose
     detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_passes
   }

@@ -61,7 +61,10 @@ global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_
 
 # Timing repair
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
+# The top clones no gate: a clock gate cloned by the tree stage's repair in
+# R38 lost its clock.
+set repair_flags [expr {$level eq "sawyer_ps" ? "-skip_gate_cloning" : ""}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 {*}$repair_flags
 if {$level eq "sawyer_ps"} {
   set parasitics_source -global_routing
   source flow/rebuffer_chains.tcl
