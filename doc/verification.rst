@@ -547,6 +547,32 @@ Not checked by the testbench: an error in the same cycle as its clearing
 write (which the ports cannot place). Scan is checked on the netlists (see
 Scan shift and four-state simulation).
 
+Peak picker unit testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top-level cases hold few equal profile words, so the picker's tie rules
+are checked on their own by ``tb/peak_picker_tb.v``, which drives the module
+alone (``make picker-unit``, the first step of ``make test``). Its 40 jobs come
+from ``tests/cases/picker_cases.py`` with a fixed seed, and the expected words
+from a plain sort by the rule in the specification (Ranking and result words).
+Most jobs draw their words from three to six values, 0 and ``2^24 - 1`` among
+them, so that equal words meet within a partition, across partitions and at
+the eighth rank. Others have all words equal or all distinct, and the
+thresholds pass none, some, exactly eight or every word, often with equality.
+The bench models the profile banks with the picker's read latency of seven
+cycles and returns ``0xFFFFFF`` for every word that no read of the job's bank
+asks for, so a read of the wrong bank or cell wins the ranking. Half the jobs
+start as soon as ``picker_busy`` falls. The script also checks that the
+generator still writes the committed files. The run takes about 4 s.
+
+The check was seen to fail on an altered expected word (``FAIL 1``), on
+``>=`` in place of ``>`` in a scanned list's compare (74 mismatches), on ``>``
+in place of ``>=`` in the threshold (127), and on three faults of the
+two-stage insertion, each made in a scratch copy of the RTL: the insert
+stage's steering removed, the tie bit against the held word and the tie bit
+against list 0's slots each held at 0. The committed picker before the
+two-stage insertion (commit 3fa1445) also passes it.
+
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -554,7 +580,11 @@ Both checks run from the sources with the sign-off command of each level,
 ``signoff run signoff/LEVEL.toml -j 4 --only coverage`` and ``--only
 mutants``. The partition's check simulates its mutants in all four partitions
 through the top-level testbench. The figures below are from commit 26e7f2e,
-and those before the change of the sparse case from commit 798f092.
+and those before the change of the sparse case from commit 798f092. After the
+peak picker's two-stage insertion (commit e551310) the top's check gave 100%
+of lines (831 of 831) and branches (333 of 333) in 62 s, and 29 of 30 mutants
+caught (one set aside by rule) and 19 of 20 in control logic in 414 s. Its
+survivors are the first two below.
 
 .. list-table::
    :header-rows: 1

@@ -449,6 +449,17 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
      - 78 after 8 passes; repair stage 0 after 16 passes
      - 436,360 (global route)
      - routing.rst
+   * - R41
+     - correlator, rebuilt from synthesis
+     - 3a379af
+     - GDS and views, full sign-off: SIGNOFF PASS (29 checks, lock included)
+     - +0.052 (sign-off)
+     - 0
+     - +0.044 (sign-off)
+     - 0
+     - 0
+     - 999,680 (sign-off)
+     - routing.rst
    * - R05
      - sawyer_ps testbench
      - c4704ed

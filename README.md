@@ -25,20 +25,19 @@ listed in `signoff/pending`.
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit c4704ed (the last change to `rtl/`). The runs of
-the first full pass called for no RTL change: the dump path that missed setup
-at global route (R08) was cured by the floorplan. The top's misses at global
-route are traced to its layout, not its RTL: the beamformer's `turned_diff`
-to `scaled_diff` paths met at the tree stage and lost their margin to the
-detours of global routing (R24), and the peak picker's worst paths run
-through gates that global placement put in the crowded north spine and that
-legalization then moved by up to 200 um (R25). The top's full sign-off on
-R38 is the first report that calls for an RTL change: the peak picker's
-insertion path, a 24-bit compare of the offered word with each slot and
-the select of the slot's 34 register inputs, takes 7.71 ns of logic and
-wire at the slow corner on the extracted layout (6.07 ns at global routing)
-and misses setup by about 1.6 ns even with equal clocks. It needs a register
-stage or a shorter compare; that change is not yet made. Any later RTL
+The RTL was frozen at commit c4704ed. The runs of the first full pass called
+for no RTL change until the top's full sign-off on R38: the dump path that
+missed setup at global route (R08) was cured by the floorplan, and the top's
+misses at global route were traced to its layout (R24, R25). R38's report
+called for one change. The peak picker's insertion path, a 24-bit compare of
+the offered word with each slot and the select of the slot's 34 register
+inputs, took 7.71 ns of logic and wire at the slow corner on the extracted
+layout and missed setup by 2.348 ns, and by about 1.6 ns with equal clocks.
+Commit e551310 therefore splits the insertion into a compare stage and an
+insert stage (Sawyer-PS specification, section Peak picker), which adds two cycles to
+the picker's run of about 460 cycles; every result word is unchanged. The
+testbench, coverage, the mutants and a new unit testbench of the picker pass
+on it. The RTL is frozen again at e551310. Any later RTL
 change needs a reason from a report, a review or a failing test. The outline that the
 utilization gives at 26 lanes, with every flop counted as its scan twin, is
 3,415.68 x 2,732.94 um for `sawyer_ps` and 1,650.24 x 1,262.52 um for each
