@@ -281,7 +281,14 @@ proc antenna_rounds {rounds} {
     puts "eco: antenna round $antenna_round, [dict size $violations] gate pins over the ratio"
     if {[dict size $violations] == 0} break
 
-    global_route -start_incremental
+    # The top edits outside an incremental global route, as in its repair
+    # above: in R42 insert_buffer stopped there with EST-0104 (inconsistent
+    # parasitics state) in the second round.
+    if {$::level eq "sawyer_ps"} {
+      take_snapshot
+    } else {
+      global_route -start_incremental
+    }
     set locked {}
     foreach inst [[block] getInsts] {
       if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -350,6 +357,10 @@ proc antenna_rounds {rounds} {
     detailed_placement
     foreach inst $locked {
       $inst setPlacementStatus PLACED
+    }
+    if {$::level eq "sawyer_ps"} {
+      route_changed_nets
+      continue
     }
     foreach net [lsort -unique $diode_nets] {
       set wire [$net getWire]
