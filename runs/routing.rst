@@ -829,6 +829,79 @@ before this record, and R40 was stopped. The cloning fix and the closing
 round are therefore not yet shown at the top; a top run of the current flow
 is the next step.
 
+The peak picker in two stages: R41 to R43
+-----------------------------------------
+
+R38's worst path ran from ``u_peak_picker.in_energy[79]`` through the 24-bit
+compare with a slot of list 3 and the select of its 34 register inputs to
+``list[3].slot[2].cell_reg[0]``:
+
+.. code-block:: text
+
+   4.5424 ^ u_peak_picker.in_energy[79]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+   5.2240 v u_peak_picker.in_energy[79]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+   ...      ten levels of compare, slews of 0.4 to 0.7 ns
+  10.5399 ^ _22019_/Y (sg13g2_nand2b_2)
+  12.2221 ^ place8634/X (sg13g2_buf_1)      fanout of the slot's select
+  12.9349 ^ u_peak_picker.list[3].slot[2].cell_reg[0]$_DFF_P_/D
+  -2.3480   slack (VIOLATED)
+
+Commit e551310 splits the insertion (the specification, section Peak picker).
+The compare stage registers each slot's compare and the compare with the word
+being inserted, and the insert stage steers them by where that word went. The
+change is in the top alone, but the synthesis key holds every RTL file, so
+the partition was rebuilt from synthesis (R41, commit 3a379af, 8 threads, 36
+minutes alongside other runs). Its DEF and netlist are byte-identical to
+R39's, and its full sign-off passes again, now with the lock check
+(runs/signoff_correlator_R41.txt).
+
+R42 ran the top from its floorplan on R41's views (commit 3a379af, 8
+threads). The picker's insertion paths left the list of worst paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R38
+     - R42
+   * - Setup at global routing (ns)
+     - -0.361
+     - -0.163 (beamformer), picker compare stage +0.101
+   * - Overflowing gcell edges
+     - 991
+     - 1,131
+   * - Detailed routing, violations after each of 8 passes
+     - 22550, 8455, 7378, 662, 216, 79, 9, 8
+     - 24770, 9455, 8597, 1555, 684, 462, 169, 148
+   * - Repair stage, extracted, before repair (ns)
+     - -1.90
+     - -1.04 (``list[0].ins_cmp[2]``, the drain select and compare)
+   * - Repair stage, after repair (ns)
+     - -0.594
+     - -0.602 at ``scan_out[18]``, 4 endpoints, all scan outputs
+
+The repair buffered 18 long wires, and routing of its 2,168 changed nets
+reached 0 violations after 10 passes. The first antenna round named 88 gate
+pins and, now without diodes at macro pins, gave 211 diodes to 81 nets;
+routing reached 0 after 17 passes. The second round named 14 pins and stopped
+at once with ``[ERROR EST-0104] inconsistent parasitics state``. At the top
+the stage repairs outside an incremental global route, and the antenna
+rounds had opened one: in R42, after the first round's incremental route,
+the second round's edits found the estimator's state out of step with it.
+Commit ebd5922 makes the top's antenna rounds work as its repair does, with
+the edits outside an incremental global route and the changed nets then
+routed by the top's own global routing (edge closures and layer
+adjustments).
+
+R43 reruns the top's repair stage on R42's route with that commit. The
+partition's keys and the top's keys up to routing were written for the new
+flow files without rerunning those stages, because the edit changes only
+the top's path through the repair stage (the partition's path is guarded by
+level and unchanged, and R41 showed that a rebuild repeats R39 byte for
+byte). A clean rebuild from the checkout (``make signoff``) has not been run
+with it. R43 had not finished when this record was written, so the top has
+no sign-off run on the two-stage picker yet.
+
 The project's own scripts on R38 and R37
 ----------------------------------------
 

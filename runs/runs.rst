@@ -460,6 +460,28 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
      - 0
      - 999,680 (sign-off)
      - routing.rst
+   * - R42
+     - sawyer_ps, views of R41, the picker in two stages
+     - 3a379af
+     - repair stage, stopped by EST-0104 in its second antenna round
+     - -0.602 (repair stage, extracted; 4 scan outputs)
+     - -1.8 (repair stage)
+     - +0.051 (repair stage, after 197 hold buffers)
+     - 1,131
+     - 148 after 8 passes; repair stage 0 after 10 and 17 passes
+     - 455,558 (global route)
+     - routing.rst
+   * - R43
+     - sawyer_ps, R42's route through the repair stage
+     - ebd5922
+     - repair stage, running when recorded
+     - not yet
+     - not yet
+     - not yet
+     - not run
+     - not yet
+     - not yet
+     - routing.rst
    * - R05
      - sawyer_ps testbench
      - c4704ed
