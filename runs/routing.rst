@@ -893,14 +893,27 @@ the edits outside an incremental global route and the changed nets then
 routed by the top's own global routing (edge closures and layer
 adjustments).
 
-R43 reruns the top's repair stage on R42's route with that commit. The
+R43 reran the top's repair stage on R42's route with that commit. The
 partition's keys and the top's keys up to routing were written for the new
 flow files without rerunning those stages, because the edit changes only
 the top's path through the repair stage (the partition's path is guarded by
 level and unchanged, and R41 showed that a rebuild repeats R39 byte for
-byte). A clean rebuild from the checkout (``make signoff``) has not been run
-with it. R43 had not finished when this record was written, so the top has
-no sign-off run on the two-stage picker yet.
+byte). R43 repeated R42 up to the first antenna round, whose 81 nets the
+top's global routing and 17 passes of detailed routing took in 16 minutes
+(R42: about 40). The second round named 3 gate pins and stopped with the same
+EST-0104. Both second rounds were the first to buffer a gate pin that already
+had a diode, so the error comes from ``insert_buffer`` at the top, not from
+the incremental global route. Two probes on R42's route, in sessions of
+their own, did not raise it: ``insert_buffer`` after a full global route,
+with and without the extracted parasitics read first. Commit dad4f44 puts
+the top's antenna buffers in through the database (the cell, a new net for
+the gate pin, the old net to the buffer's input), which a probe on R42's
+route showed legal and timed.
+
+R44 reruns the repair stage on R42's route with dad4f44, keyed the same way.
+It had not finished when this record was written, so the top has no
+sign-off run on the two-stage picker yet, and a clean rebuild from the
+checkout (``make signoff``) has not been run with these commits.
 
 The project's own scripts on R38 and R37
 ----------------------------------------

@@ -474,6 +474,17 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
    * - R43
      - sawyer_ps, R42's route through the repair stage
      - ebd5922
+     - repair stage, stopped by EST-0104 in its second antenna round
+     - -0.602 (repair stage, as R42)
+     - -1.8 (repair stage)
+     - +0.051 (repair stage)
+     - not run
+     - 0 after the first antenna round
+     - not recorded
+     - routing.rst
+   * - R44
+     - sawyer_ps, R42's route through the repair stage
+     - dad4f44
      - repair stage, running when recorded
      - not yet
      - not yet

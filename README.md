@@ -14,14 +14,19 @@ The design is **not signed off**. The RTL is frozen (see below). Both levels
 are routed to GDS on an outline sized for the scan netlist. The partition
 `correlator` is signed off: its full `signoff run` on R39 ends in SIGNOFF
 PASS (setup +0.052 ns, hold +0.044 ns, the kit's DRC deck with its extra
-rules, LVS, antennas). The top `sawyer_ps` has its own clock H-tree and a
+rules, LVS, antennas), and again on R41, its rebuild from synthesis at
+3a379af. The top `sawyer_ps` has its own clock H-tree and a
 full sign-off run on R38: the kit's DRC deck (main rules), clocks, power
 grid, antennas, bench, coverage and mutants pass; open are setup (-2.348 ns
 in the peak picker's insertion path, which needs an RTL change), hold on
 scan paths between the picker's slots, one Metal5 short, and a clock gate
 that a timing repair cloned without its clock, which broke function,
-equivalence and gate-level simulation. Open items, each with its figure, are
-listed in `signoff/pending`.
+equivalence and gate-level simulation. Since R38 the peak picker inserts
+in two stages and the top's repairs clone no gate. The top has been routed on
+them (R42), but its repair stage has not yet run to the end (R42 and R43
+stopped in their antenna rounds, R44 is the next try), so it has no sign-off
+run on the current RTL. Open items, each with its figure, are listed in
+`signoff/pending`.
 
 ## RTL freeze and outline
 
@@ -51,8 +56,9 @@ levels reached 83% at global placement (runs/routing.rst).
 |---|---|---|---|
 | Hypothesis updates per cycle, workload run | at least 24 | 24.98 | bench in CI at a9e0a65, runs/testbench.rst |
 | Testbench runs passing | 9 of 9 | 9 of 9 | bench in CI at a9e0a65 |
-| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | top 28 of 30, 19 of 20; partition 30 of 30, 19 of 20 | mutants at 26e7f2e, doc/verification.rst |
-| RTL line and branch coverage (in CI) | 90%, 90% | 100%, 100% at both levels | coverage at 26e7f2e and in CI |
+| Peak picker unit testbench (tie-heavy jobs) | 40 of 40 jobs | 40 of 40 | picker-unit at e551310 and in CI |
+| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20 (e551310); partition 30 of 30, 19 of 20 (26e7f2e) | mutants, doc/verification.rst |
+| RTL line and branch coverage (in CI) | 90%, 90% | top 100%, 100% (e551310); partition 100%, 100% | coverage and CI |
 | Partition cells (estimate 18,000, ceiling 36,000) | nearest the estimate, 24 to 32 lanes | 20,626 at 26 lanes | runs/first-synthesis.rst, R02 |
 | Top cells of its own (estimate 12,000, ceiling 24,000) | at most 24,000 | 18,802 | runs/first-synthesis.rst |
 | Partition worst setup slack, slow corner | 0 or better | +0.052 ns (sign-off and our own extraction with sign-off's capacitance factors) | R39, runs/routing.rst |
