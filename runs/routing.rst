@@ -911,6 +911,8 @@ the gate pin, the old net to the buffer's input), which a probe on R42's
 route showed legal and timed.
 
 R44 reruns the repair stage on R42's route with dad4f44, keyed the same way.
+Its second antenna round named 3 gate pins and put in 4 diodes and 2
+buffers through the database, and routing went on. The third named 1 pin.
 It had not finished when this record was written, so the top has no
 sign-off run on the two-stage picker yet, and a clean rebuild from the
 checkout (``make signoff``) has not been run with these commits.
