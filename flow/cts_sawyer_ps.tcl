@@ -5,6 +5,66 @@ source flow/routing_common.tcl
 load_stage place
 source flow/htree_build.tcl
 
+# Clock gates over far groups
+# The tree builder copies a clock gate whose registers lie in groups far
+# apart, and leaves the copy's clock pin unconnected: the beamformer's stage-3
+# gate (registers at 555 to 776 um and at 2,302 to 2,585 um) lost 48 of its
+# registers' clock that way in R38 and R44. So such a gate gets a copy of our
+# own for each further group, with the same inputs, at the group's centre.
+set gate_group_gap [um 400]
+foreach gate [insts_of_master sg13g2_slgcp*] {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm getInst] eq $gate} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $x $y $iterm]
+  }
+  set groups {}
+  set group {}
+  foreach sink [lsort -integer -index 0 $sinks] {
+    if {[llength $group] && [lindex $sink 0] - [lindex $group end 0] > $gate_group_gap} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $sink
+  }
+  lappend groups $group
+  if {[llength $groups] < 2} continue
+
+  lassign [$gate getLocation] gate_x gate_y
+  set centres [lmap group $groups {
+    list [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}] \
+      [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+  }]
+  set distances [lmap centre $centres {expr {abs([lindex $centre 0] - $gate_x) + abs([lindex $centre 1] - $gate_y)}}]
+  set own [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+  set copies 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    if {$index == $own} continue
+    set group [lindex $groups $index]
+    set centre [lindex $centres $index]
+    incr copies
+    set copy [odb::dbInst_create [block] [$gate getMaster] "[$gate getName]_group$copies"]
+    foreach pin {GATE SCE CLK} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set branch [odb::dbNet_create [block] "[$gated_net getName]_group$copies"]
+    $branch setSigType CLOCK
+    [$copy findITerm GCLK] connect $branch
+    foreach sink $group {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    $copy setLocation {*}$centre
+    $copy setPlacementStatus PLACED
+  }
+  puts "clock gate groups: [$gate getName] drove [llength $sinks] registers in [llength $groups] groups"
+}
+global_connect
+detailed_placement
+
 # Top's own trees
 # The builder gets every net below the H-tree by name, or it buffers the
 # H-tree again. Each clock gate's output is a net of its own. The top's tree
@@ -18,6 +78,12 @@ foreach gate [insts_of_master sg13g2_slgcp*] {
 clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance -repair_clock_nets -apply_ndr none
+
+foreach gate [insts_of_master sg13g2_slgcp*] {
+  if {[[$gate findITerm CLK] getNet] eq "NULL"} {
+    fail "clock gate [$gate getName] has no clock after the tree"
+  }
+}
 
 # Fanout
 # Liberty's fanout limit of 8 binds the trees too, and the root of the
