@@ -485,13 +485,13 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
    * - R44
      - sawyer_ps, R42's route through the repair stage
      - dad4f44
-     - repair stage, running when recorded
-     - not yet
-     - not yet
-     - not yet
+     - GDS, full sign-off: SIGNOFF FAIL (16 checks pass, routing, LVS and DRC clean)
+     - -0.773 (sign-off)
+     - -11.04 (sign-off)
+     - +0.013 (sign-off)
      - not run
-     - not yet
-     - not yet
+     - 0
+     - 475,658 (sign-off)
      - routing.rst
    * - R05
      - sawyer_ps testbench

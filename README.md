@@ -8,25 +8,23 @@ It is built on IHP SG13G2 for 137.5 MHz at the slow corner: a top level
 `sawyer_ps` with two SRAMs and four copies of the hardened partition
 `correlator`, each with 26 correlator lanes and four SRAMs.
 
-![The top, routed (R38), with the four partitions as blocks](runs/sawyer_ps_routed.png)
+![The top, routed (R44), with the four partitions as blocks](runs/sawyer_ps_routed.png)
 
 The design is **not signed off**. The RTL is frozen (see below). Both levels
 are routed to GDS on an outline sized for the scan netlist. The partition
 `correlator` is signed off: its full `signoff run` on R39 ends in SIGNOFF
 PASS (setup +0.052 ns, hold +0.044 ns, the kit's DRC deck with its extra
 rules, LVS, antennas), and again on R41, its rebuild from synthesis at
-3a379af. The top `sawyer_ps` has its own clock H-tree and a
-full sign-off run on R38: the kit's DRC deck (main rules), clocks, power
-grid, antennas, bench, coverage and mutants pass; open are setup (-2.348 ns
-in the peak picker's insertion path, which needs an RTL change), hold on
-scan paths between the picker's slots, one Metal5 short, and a clock gate
-that a timing repair cloned without its clock, which broke function,
-equivalence and gate-level simulation. Since R38 the peak picker inserts
-in two stages and the top's repairs clone no gate. The top has been routed on
-them (R42), but its repair stage has not yet run to the end (R42 and R43
-stopped in their antenna rounds, R44 is the next try), so it has no sign-off
-run on the current RTL. Open items, each with its figure, are listed in
-`signoff/pending`.
+3a379af. The top `sawyer_ps` has its own clock H-tree and a full sign-off
+run on R44, with the peak picker in two stages: routing, LVS, the kit's DRC
+deck (main rules), antennas, hold, the power grid, bench, coverage and
+mutants pass. Open are setup (-0.773 ns in the picker's compare stage, and
+-0.317 ns at a scan output), the port-register skew at one result register,
+the capacitance at a repair buffer, and a copy of a clock gate that the
+tree builder left without its clock, which breaks function, equivalence and
+gate-level simulation. The tree stage now splits that gate itself before
+the tree; no top run has yet been made with it. Open items, each with its
+figure, are listed in `signoff/pending`.
 
 ## RTL freeze and outline
 
@@ -63,15 +61,15 @@ levels reached 83% at global placement (runs/routing.rst).
 | Top cells of its own (estimate 12,000, ceiling 24,000) | at most 24,000 | 18,802 | runs/first-synthesis.rst |
 | Partition worst setup slack, slow corner | 0 or better | +0.052 ns (sign-off and our own extraction with sign-off's capacitance factors) | R39, runs/routing.rst |
 | Partition worst hold slack, fast corner | 0 or better | +0.044 ns (sign-off); +0.048 ns in our own extraction | R39 |
-| Partition and top routing violations | none | partition: none; the kit's DRC deck with its extra rules, LVS and the antenna check pass; top: 1 Metal5 short at sign-off, the kit's DRC deck (main rules) passes | R39, R38 |
-| Top worst setup and hold slack | 0 or better | sign-off -2.348 ns (the peak picker's insertion path) and -0.468 ns (scan paths between its slots, slow corner) | R38 |
-| Clock 137.5 MHz (7.272 ns), both levels signed off | SIGNOFF PASS | partition: SIGNOFF PASS; top: not signed off, see signoff/pending | R39, R38 |
-| H-tree tap arrival spread, slow and fast | at most 100 ps | 158 ps and 62 ps | R38, scripts/clock_targets.tcl, runs/flat_timing_R38.txt |
-| Insertion delay, skew over the core domain | 5.1 ns, 0.6 ns | insertion 5.020 ns slow, 1.971 ns fast; skew 1.825 ns slow, 0.664 ns fast; boundary skew 0.137 to 1.194 ns against 0.15 ns; sign-off's port-register skew passes | R38 |
-| Hold buffers | under 10% of cell area | partition 0.88%, top 6.24% | R37, R38, scripts/area_targets.tcl |
-| Utilization (start, as routed) | partition 54%, top 50% at the start | partition 53.7% at the start, 62.1% routed clean; top 48.6% at the start, 63.2% routed with 9 markers | R31, R37, R38 |
+| Partition and top routing violations | none | partition: none; the kit's DRC deck with its extra rules, LVS and the antenna check pass; top: none, the kit's DRC deck (main rules), LVS and the antenna check pass | R39, R44 |
+| Top worst setup and hold slack | 0 or better | sign-off -0.773 ns (the peak picker's compare stage) and +0.013 ns | R44 |
+| Clock 137.5 MHz (7.272 ns), both levels signed off | SIGNOFF PASS | partition: SIGNOFF PASS; top: not signed off, see signoff/pending | R39, R44 |
+| H-tree tap arrival spread, slow and fast | at most 100 ps | 144 ps and 53 ps | R44, scripts/clock_targets.tcl, runs/flat_timing_R44.txt |
+| Insertion delay, skew over the core domain | 5.1 ns, 0.6 ns | insertion 5.001 ns slow, 2.059 ns fast; skew 1.906 ns slow, 0.790 ns fast; boundary skew 0.098 to 0.963 ns against 0.15 ns; sign-off's port-register skew 0.786 ns against 0.5 ns at one result register | R44 |
+| Hold buffers | under 10% of cell area | partition 0.88%, top 7.79% | R37, R44, scripts/area_targets.tcl |
+| Utilization (start, as routed) | partition 54%, top 50% at the start | partition 53.7% at the start, 62.1% routed clean; top 48.6% at the start, 64.8% routed clean | R31, R37, R44 |
 | Plain channels between partitions | at most 25 um | none (the band and spine hold logic) | R18, scripts/area_targets.tcl |
-| Static IR drop | 1.5% per level | the partition passes sign-off's ir check (R39); the top's check could not run on R38, whose final netlist fails the workload bench | R39, R38 |
+| Static IR drop | 1.5% per level | the partition passes sign-off's ir check (R39); the top's check could not run on R44, whose final netlist fails the workload bench | R39, R44 |
 
 ## Using it
 
