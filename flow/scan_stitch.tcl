@@ -90,6 +90,23 @@ proc has_reset {flop} {
   return 0
 }
 
+# Wire around a flop that ends a chain: the half perimeter of its Q net and
+# the way from Q to the chain's scan_out pin
+proc end_wire {flop port} {
+  set q [$flop findITerm Q]
+  set terms [list $q]
+  if {[$q getNet] ne "NULL"} {
+    set terms [concat [[$q getNet] getITerms] [[$q getNet] getBTerms]]
+  }
+  set xs [lmap term $terms {[$term getBBox] xMin}]
+  set ys [lmap term $terms {[$term getBBox] yMin}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set from [$q getBBox]
+  set to [$port getBBox]
+  return [expr {$width + $height + abs([$from xMin] - [$to xMin]) + abs([$from yMin] - [$to yMin])}]
+}
+
 set domain_of {}
 set sta_cell_of {}
 foreach {clock count} $scan_chains($level) {
@@ -133,48 +150,40 @@ foreach {clock count} $scan_chains($level) {
   }
 
   # End each chain on a flop that is no first synchronizer stage and that has
-  # a reset, so that scan_out is known once reset is applied. A chain's own
-  # last such flop moves to its end. A slab without one (the lanes have no
-  # reset) borrows the nearest one from another slab, which the shift path
-  # then reaches by a longer wire.
-  set ends {}
+  # a reset, so that scan_out is known once reset is applied. A chain takes,
+  # from any slab, the one with the least wire around it. Most such flops sit
+  # in the rmw blocks, far from the pins: a chain that ended there had 600 um
+  # of wire on Q and took 1.26 ns from clock to Q at the slow corner. The
+  # shift path reaches the end by a longer wire instead, inside the partition,
+  # where it has the whole cycle.
+  set candidates {}
   for {set slab 0} {$slab < $count} {incr slab} {
-    set order $orders($slab)
-    set last [expr {[llength $order] - 1}]
-    while {$last >= 0 && ([first_sync_stage [lindex $order $last] $clock $domain_of] || ![has_reset [lindex $order $last]])} {
-      incr last -1
-    }
-    if {$last >= 0} {
-      set orders($slab) [concat [lrange $order 0 $last-1] [lrange $order $last+1 end] [list [lindex $order $last]]]
-      lappend ends [lindex $order $last]
+    foreach flop $orders($slab) {
+      if {[has_reset $flop] && ![first_sync_stage $flop $clock $domain_of]} {
+        lappend candidates $flop
+      }
     }
   }
   for {set slab 0} {$slab < $count} {incr slab} {
-    if {[lindex $orders($slab) end] in $ends} continue
-    lassign [[lindex $orders($slab) end] getLocation] x0 y0
+    set port [[block] findBTerm "scan_out\[[expr {$chain + $slab}]\]"]
     set best ""
-    for {set other 0} {$other < $count} {incr other} {
-      if {$other == $slab} continue
-      foreach flop [lrange $orders($other) 0 end-1] {
-        if {![has_reset $flop]} continue
-        lassign [$flop getLocation] x y
-        set distance [expr {abs($x - $x0) + abs($y - $y0)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-          if {[first_sync_stage $flop $clock $domain_of]} continue
-          set best [list $distance $other $flop]
-        }
+    foreach flop $candidates {
+      set wire [end_wire $flop $port]
+      if {$best eq "" || $wire < [lindex $best 0]} {
+        set best [list $wire $flop]
       }
     }
     if {$best eq ""} {
       fail "no flop with a reset on $clock may end chain [expr {$chain + $slab}]"
     }
-    lassign $best distance other flop
-    set index [lsearch -exact $orders($other) $flop]
-    set orders($other) [lreplace $orders($other) $index $index]
+    lassign $best wire flop
+    set candidates [lsearch -all -inline -exact -not $candidates $flop]
+    for {set other 0} {$other < $count} {incr other} {
+      set orders($other) [lsearch -all -inline -exact -not $orders($other) $flop]
+    }
     lappend orders($slab) $flop
-    lappend ends $flop
-    puts [format "scan: chain %d borrows %s from chain %d, %.0f um away" [expr {$chain + $slab}] [$flop getName] \
-      [expr {$chain + $other}] [ord::dbu_to_microns $distance]]
+    puts [format "scan: chain %d ends on %s, %.0f um of wire around it" [expr {$chain + $slab}] [$flop getName] \
+      [ord::dbu_to_microns $wire]]
   }
 
   for {set slab 0} {$slab < $count} {incr slab} {
@@ -189,6 +198,15 @@ foreach {clock count} $scan_chains($level) {
         $q connect $previous
       }
     }
+
+    # A buffer beside the end flop drives the wire to scan_out, so that Q
+    # carries its own load alone.
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster sg13g2_buf_8] scan_out_buffer_$chain]
+    $buffer setLocation {*}[[lindex $order end] getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    set previous [odb::dbNet_create [block] scan_out_buffer_${chain}_net]
+    [$buffer findITerm X] connect $previous
 
     # The netlist ties the scan outputs low until the chains exist.
     set out [[block] findBTerm "scan_out\[$chain\]"]
