@@ -64,6 +64,29 @@ proc take_snapshot {} {
 }
 take_snapshot
 
+# Only new and resized cells move: every other cell is locked while the
+# legalizer runs.
+proc legalize_changed_cells {} {
+  global cells_before
+  set locked {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[info exists cells_before($name)] && $cells_before($name) eq [cell_state $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set legal [expr {![catch {detailed_placement} message]}]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  # Where the new cells find no room between locked ones, the neighbours may move.
+  if {!$legal} {
+    puts "eco: legalization with locked cells failed ($message), legalizing all"
+    detailed_placement
+  }
+}
+
 # The top's clock balance on the extracted wires (flow/htree_balance.tcl)
 if {$level eq "sawyer_ps"} {
   set balance_parasitics -extracted
@@ -165,29 +188,6 @@ dict for {net_name pins} $misses {
 puts "eco: $buffered long wires buffered"
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10 {*}$repair_flags
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
-# Only new and resized cells move: every other cell is locked while the
-# legalizer runs.
-proc legalize_changed_cells {} {
-  global cells_before
-  set locked {}
-  foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    if {[info exists cells_before($name)] && $cells_before($name) eq [cell_state $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set legal [expr {![catch {detailed_placement} message]}]
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  # Where the new cells find no room between locked ones, the neighbours may move.
-  if {!$legal} {
-    puts "eco: legalization with locked cells failed ($message), legalizing all"
-    detailed_placement
-  }
-}
-
 # Wires of every net whose pins or cells changed are routed again.
 proc route_changed_nets {} {
   global pins_before cells_before level build_dir eco_route_passes

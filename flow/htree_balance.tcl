@@ -9,16 +9,21 @@
 # balances each net's own sinks, not gated against free branches, nor far
 # against near ones.
 #
-# So each leaf of the tree (the cell that drives register or SRAM clock
-# pins) whose sinks see the edge early gets delay cells ahead of its clock
-# input, up to a common target: the latest leaves' arrival, or the
-# partitions' registers' if these are later. The partitions get theirs ahead
-# of the H-tree's centre buffer, or of each partition's clock pin once the
-# tree is routed, which keeps the taps equal.
+# So the sinks that see the edge early get delay cells, up to a common
+# target: the latest leaves' arrival, or the partitions' registers' if these
+# are later. A leaf is a cell that drives register or SRAM clock pins only.
+# The delay goes ahead of the highest tree cell whose leaves all need it, and
+# the cells below get the rest. Ahead of each leaf alone it took R42's tree
+# stage 1,725 delay cells, three to five for each leaf below the clock gates,
+# whose branches needed up to 1.4 ns; the legalizer moved them up to 110 um,
+# and a chain of them gave up to twice its delay at the tree stage and up to
+# four times once routed (R38). The partitions get theirs ahead of the
+# H-tree's centre buffer, or of each partition's clock pin once the tree is
+# routed, which keeps the taps equal.
 #
 # The caller sets balance_parasitics: -placement during the tree stage, with
-# the cells legalized afterwards, or -extracted in the repair stage on the
-# routed database. The estimates of the tree stage put most clock wires on
+# the cells legalized after each pass, or -extracted in the repair stage on
+# the routed database. The estimates of the tree stage put most clock wires on
 # Metal4, while the router laid them on Metal2 and Metal3: in R32 the top's
 # registers came out 0.6 ns later against the partitions' than the tree
 # stage had them. A trial that balanced again on global routes (R34's trials)
@@ -50,10 +55,20 @@ proc partition_arrival {corner} {
   return [expr {[tcl::mathop::+ {*}$taps] / 4.0 + [dict get $partition_latency $corner]}]
 }
 
+proc clock_input {instance} {
+  foreach candidate {A CLK} {
+    set found [get_pins -quiet $instance/$candidate]
+    if {$found ne ""} {
+      return [get_full_name $found]
+    }
+  }
+  return ""
+}
+
 # Leaves: {clock input pin of the driving cell} -> mean arrival of its sinks.
 # A leaf drives register or SRAM clock pins only, and the tree builder's
-# dummy loads; a cell that also drives other clock cells is left alone, since
-# a delay there would reach the leaves below it as well.
+# dummy loads. Sinks on a cell that drives other clock cells as well come
+# apart: {driving cell} -> {sink pin, arrival} pairs.
 proc tree_leaves {corner} {
   sta::worst_slack_cmd max
   set sinks {}
@@ -61,6 +76,7 @@ proc tree_leaves {corner} {
     dict set sinks [get_full_name $pin] 1
   }
   set arrivals {}
+  set mixed {}
   set seen {}
   dict for {name unused} $sinks {
     if {[string match u_correlator* $name]} continue
@@ -78,21 +94,36 @@ proc tree_leaves {corner} {
           break
         }
       }
-      set input ""
-      foreach candidate {A CLK} {
-        set found [get_pins -quiet $instance/$candidate]
-        if {$found ne ""} {
-          set input [get_full_name $found]
-          break
-        }
-      }
-      dict set seen $instance [expr {$pure ? $input : ""}]
+      dict set seen $instance [expr {$pure ? [clock_input $instance] : ""}]
     }
     set input [dict get $seen $instance]
-    if {$input eq ""} continue
-    dict lappend arrivals $input [clock_arrival $name $corner]
+    set time [clock_arrival $name $corner]
+    if {$input eq ""} {
+      dict lappend mixed $instance [list $name $time]
+    } else {
+      dict lappend arrivals $input $time
+    }
   }
-  return [dict map {input times} $arrivals {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
+  set leaves [dict map {input times} $arrivals {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
+  return [list $leaves $mixed]
+}
+
+# The clock input of the cell that drives a tree cell's clock input, or ""
+# at the root of the top's own tree
+proc tree_parent {input} {
+  set driver [lindex [sta::net_driver_pins [get_nets -of_objects [get_pins $input]]] 0]
+  if {$driver eq "" || [$driver is_top_level_port]} {
+    return ""
+  }
+  set instance [get_full_name [$driver instance]]
+  if {$instance eq "htree_core"} {
+    return ""
+  }
+  return [clock_input $instance]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
 # A delay cell ahead of a cell's clock input; returns the cell
@@ -123,6 +154,39 @@ proc delay_ahead {target_pin master} {
   return $cell
 }
 
+# A buffer of their own for sinks that share a cell with other tree cells,
+# at their centre
+set leaf_cells 0
+foreach inst [[block] getInsts] {
+  if {[regexp {^htree_leaf([0-9]+)$} [$inst getName] -> number]} {
+    set leaf_cells [expr {max($leaf_cells, $number + 1)}]
+  }
+}
+proc leaf_ahead {pins} {
+  global leaf_cells
+  set iterms [lmap pin $pins {sta::sta_to_db_pin [get_pins $pin]}]
+  set upstream [[lindex $iterms 0] getNet]
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set cell [odb::dbInst_create [block] [[ord::get_db] findMaster sg13g2_buf_8] htree_leaf$leaf_cells]
+  $cell setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $cell setPlacementStatus PLACED
+  set net [odb::dbNet_create [block] htree_leaf${leaf_cells}_out]
+  $net setSigType CLOCK
+  [$cell findITerm A] connect $upstream
+  [$cell findITerm X] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  incr leaf_cells
+}
+
 # Delay cells for a need, from the slow corner's delays at a light load
 set delay_steps {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd2_1 0.31 sg13g2_dlygate4sd1_1 0.23 sg13g2_buf_2 0.13}
 proc delay_cells {need} {
@@ -143,6 +207,15 @@ proc delay_cells {need} {
   return $cells
 }
 
+proc cells_delay {cells} {
+  global delay_steps
+  set delay 0.0
+  foreach cell $cells {
+    set delay [expr {$delay + [dict get $delay_steps $cell]}]
+  }
+  return $delay
+}
+
 proc percentile {values fraction} {
   set sorted [lsort -real $values]
   return [lindex $sorted [expr {int(floor($fraction * ([llength $sorted] - 1)))}]]
@@ -150,17 +223,19 @@ proc percentile {values fraction} {
 
 # One pass: returns the number of cells placed. The whole top's tree moves
 # first, by cells ahead of the root of its own tree or of the H-tree's
-# centre, until its latest leaves meet the partitions' registers; then each
-# early leaf gets its delay, a part of it in the first such pass, since a
+# centre, until its latest leaves meet the partitions' registers; then the
+# early leaves get their delay, a part of it in the first such pass, since a
 # delay cell's slow edge also slows the cell after it.
 proc balance_pass {pass share} {
-  set leaves [tree_leaves slow]
+  lassign [tree_leaves slow] leaves mixed
   set partitions [partition_arrival slow]
   set means [dict values $leaves]
   set latest [percentile $means 0.95]
   set target [expr {max($partitions, $latest)}]
   set placed 0
   set early 0
+  set upper 0
+  set handed 0
   set shift ""
   if {$partitions - $latest > 0.08} {
     set shift "the top's own tree"
@@ -196,28 +271,89 @@ proc balance_pass {pass share} {
       }
     }
   } else {
-    dict for {input mean} $leaves {
-      set cells [delay_cells [expr {$share * ($target - $mean)}]]
-      if {[llength $cells]} {
-        incr early
+    # Each tree cell's need is the least of the leaves' and sinks' below it.
+    set need {}
+    set parent {}
+    set groups $leaves
+    dict for {driver pairs} $mixed {
+      set input [clock_input $driver]
+      if {$input ne ""} {
+        dict set groups $input [mean [lmap pair $pairs {lindex $pair 1}]]
+      }
+    }
+    dict for {input arrival} $groups {
+      set gap [expr {$share * ($target - $arrival)}]
+      for {set node $input} {$node ne ""} {set node [dict get $parent $node]} {
+        if {![dict exists $need $node] || $gap < [dict get $need $node]} {
+          dict set need $node $gap
+        }
+        if {![dict exists $parent $node]} {
+          dict set parent $node [tree_parent $node]
+        }
+      }
+    }
+
+    # From the root down, each tree cell gets what its need leaves after the
+    # cells above it. Placed only at the highest cells, the delay took one
+    # level of the tree a pass, and in a trial the fifth pass still found
+    # leaves 0.4 ns early.
+    set depth {}
+    dict for {node unused} $need {
+      set levels 0
+      for {set above [dict get $parent $node]} {$above ne ""} {set above [dict get $parent $above]} {
+        incr levels
+      }
+      lappend depth [list $node $levels]
+    }
+    set given {}
+    foreach entry [lsort -integer -index 1 $depth] {
+      set node [lindex $entry 0]
+      set above [dict get $parent $node]
+      set before [expr {$above eq "" ? 0.0 : [dict get $given $above]}]
+      set cells [delay_cells [expr {[dict get $need $node] - $before}]]
+      dict set given $node [expr {$before + [cells_delay $cells]}]
+      if {![llength $cells]} continue
+      incr early
+      if {![dict exists $leaves $node]} {
+        incr upper
       }
       foreach master $cells {
-        delay_ahead $input $master
+        delay_ahead $node $master
+        incr placed
+      }
+    }
+
+    # Sinks beside tree cells
+    # The SRAMs hung beside the clock gates, and single registers on the
+    # builder's inner buffers, 0.3 to 1.7 ns early in R42's tree stage. A
+    # buf_8 of their own makes them a leaf for the next pass; it adds 0.1 to
+    # 0.2 ns, so only sinks earlier than that get one.
+    dict for {driver pairs} $mixed {
+      if {$target - [mean [lmap pair $pairs {lindex $pair 1}]] > 0.2} {
+        leaf_ahead [lmap pair $pairs {lindex $pair 0}]
+        incr handed
         incr placed
       }
     }
   }
-  puts [format "H-tree balance pass %d: %d leaves from %.3f to %.3f ns (95%% at %.3f), partitions at %.3f; %s" \
-    $pass [dict size $leaves] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $latest $partitions \
-    [expr {$shift ne "" ? "$placed cells ahead of $shift" : "$placed cells ahead of $early early leaves"}]]
+  set summary "$placed cells ahead of $shift"
+  if {$shift eq ""} {
+    set summary "$placed cells ahead of $early early tree cells, $upper of them above the leaves, $handed new leaves"
+  }
+  puts [format "H-tree balance pass %d: %d leaves from %.3f to %.3f ns (95%% at %.3f), %d sinks beside tree cells, partitions at %.3f; %s" \
+    $pass [dict size $leaves] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $latest \
+    [llength [concat {*}[dict values $mixed]]] $partitions $summary]
   return [list $placed [expr {$shift ne ""}]]
 }
 
 proc balance_report {label} {
-  set leaves [tree_leaves slow]
+  lassign [tree_leaves slow] leaves mixed
   set means [dict values $leaves]
-  puts [format "H-tree balance %s: leaves %.3f to %.3f ns, partitions at %.3f ns" $label \
-    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] [partition_arrival slow]]
+  set beside [lmap pair [concat {*}[dict values $mixed]] {lindex $pair 1}]
+  puts [format "H-tree balance %s: leaves %.3f to %.3f ns, %d sinks beside tree cells%s, partitions at %.3f ns" $label \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] [llength $beside] \
+    [expr {[llength $beside] ? [format " at %.3f to %.3f ns" [tcl::mathfunc::min {*}$beside] [tcl::mathfunc::max {*}$beside]] : ""}] \
+    [partition_arrival slow]]
   foreach corner {slow fast} {
     set taps [lmap index {0 1 2 3} {clock_arrival u_correlator$index/clk $corner}]
     puts [format "H-tree taps at %s: %s ns, spread %.3f ns" $corner [lmap tap $taps {format %.3f $tap}] \
@@ -229,6 +365,9 @@ proc balance_report {label} {
 # in their first pass.
 set share 0.67
 if {$balance_parasitics eq "-placement"} {
+  # Each pass reads the cells of the one before where the legalizer put
+  # them. Legalized once after all passes, R42's delay cells left the leaves
+  # at 3.238 to 3.593 ns, against 3.210 to 3.409 ns as placed.
   estimate_parasitics -placement
   for {set pass 1} {$pass <= 5} {incr pass} {
     lassign [balance_pass $pass $share] placed shifted
@@ -237,10 +376,9 @@ if {$balance_parasitics eq "-placement"} {
       set share 1.0
     }
     global_connect
+    detailed_placement
     estimate_parasitics -placement
   }
-  detailed_placement
-  estimate_parasitics -placement
   balance_report "after placement"
 } else {
   # The repair stage: the nets carry their extracted wires, new nets their
@@ -284,13 +422,20 @@ if {$balance_parasitics eq "-placement"} {
     }
   }
 
-  for {set pass 1} {$pass <= 4} {incr pass} {
+  # Five passes: on this stage's estimates the fourth still placed 94 and 111
+  # cells, on a trial route of the tree stage's new balance and on R38's.
+  for {set pass 1} {$pass <= 5} {incr pass} {
     lassign [balance_pass $pass $share] placed shifted
     if {$placed == 0} break
     if {!$shifted} {
       set share 1.0
     }
+    # The new cells where the legalizer puts them, with every other cell
+    # locked: placed at the pins they feed and legalized only after the
+    # balance, R38's delay cells of this stage ended a median 28 um and at
+    # worst 2,274 um from the cell they feed.
     global_connect
+    legalize_changed_cells
     estimate_parasitics -placement
     foreach corner {slow fast} {
       read_spef -corner $corner $build_dir/eco_route_$corner.spef
