@@ -333,7 +333,9 @@ partitions leave reset on the same edge. Full scan: every flop is a scan flop,
 chains stay within one clock domain and hold at most about 3,000 flops, no
 chain ends on a synchronizer's first stage, and clock gates are the kit's
 ``sg13g2_slgcp_1`` with their scan enable tied to ``scan_en``. In test mode the
-reset synchronizers are bypassed.
+reset synchronizers are bypassed. Each chain ends on a flop with a reset that
+lies near its ``scan_out`` pin and drives little, and a ``sg13g2_buf_8``
+beside that flop drives the wire to the pin.
 
 Port timing convention
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -397,10 +399,17 @@ the band centre and the bar's two ends, the east one mirrored), moves every
 top sink of ``clk`` to a second buffer at the centre (``htree_core``), and
 leaves the four partition clock pins as the only loads of the stubs. The
 stock tree builder then builds the top's own trees below ``htree_core``, the
-clock gates and ``cpu_clk``. Next, delay cells go ahead of ``htree_core`` or
-ahead of the centre buffer until the mean arrival at the top's registers is
-within 60 ps of the tap arrival plus the partition's own mean latency, which
-the partition's views give for each corner. After global routing, the
+clock gates and ``cpu_clk``. Before that, a clock gate whose registers lie
+in groups more than 400 um apart gets a copy for each further group, since the
+stock builder copies such a gate itself and leaves the copy without a clock.
+Next, delay cells go ahead of ``htree_core`` or ahead of the centre buffer
+until the mean arrival at the top's registers is within 60 ps of the tap
+arrival plus the partition's own mean latency, which the partition's views
+give for each corner. Then the early branches get delay cells, each ahead of
+the highest tree cell whose registers all need it, and registers or SRAMs
+that hang beside other tree cells get a buffer of their own first. The
+repair stage does the same on the extracted wires, with the partitions'
+delay ahead of each partition's clock pin. After global routing, the
 floorplan's reservations on TopMetal1 and Metal5 are removed and the four tree
 nets get route guides of our own on those layers, with every layer open
 around their pins for the via stacks, so the detailed router draws the tree
