@@ -493,6 +493,28 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
      - 0
      - 475,658 (sign-off)
      - routing.rst
+   * - R45
+     - sawyer_ps, R42's placement with the gate split and the new clock balance
+     - 6c095b1 (see routing.rst)
+     - GDS, full sign-off: slack and electrical open, the rest clean
+     - -0.322 (sign-off)
+     - -0.925 (sign-off)
+     - -0.021 (sign-off, one endpoint)
+     - 924
+     - 0
+     - 447,890 (sign-off)
+     - routing.rst
+   * - R46
+     - correlator, new chain ends, from global placement
+     - 5f03006 (see routing.rst)
+     - GDS and views, full sign-off: fails clocks on one pin's slew
+     - +0.022 (sign-off)
+     - 0
+     - +0.050 (sign-off)
+     - 0
+     - 0
+     - 1,000,490 (sign-off)
+     - routing.rst
    * - R05
      - sawyer_ps testbench
      - c4704ed
