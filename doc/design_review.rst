@@ -38,7 +38,7 @@ verification document); run names are records under runs/.
        whole back-to-back run.
      - ``workload`` (FIGURE updates_per_cycle against the goal of 24): 24.98
        in the bench of every CI run and in the full sign-off runs of the
-       partition (R39) and the top (R38)
+       partition (R39, R46) and the top (R38, R47)
    * - 3
      - On even samples delays 0 to 255 span 129 chips, so a 128-chip window
        lost the chip that delay 255 needs and that cell lost 6 dB.
@@ -81,11 +81,11 @@ verification document); run names are records under runs/.
        and each interface's registers sit on one branch within 2% of the
        period of their mean.
      - sign-off timing of the top (sdc, clocks, slack) in both modes. The
-       partition's full run passes sdc, clocks and slack (R39). The top's
-       full run on R38 passes sdc and every item of clocks, port-register
-       skew among them (R32: 0.813 ns against 0.5 ns), with its leaves
-       balanced; its slack fails in the peak picker and at one scan output
-       (signoff/pending)
+       partition's full runs pass sdc and slack (R39, R46). The top's full
+       run on R47 passes sdc and every item of clocks, port-register skew
+       among them (R32: 0.813 ns against 0.5 ns; R44: 0.786 ns before the
+       new clock balance), and every port budget; its slack fails only in
+       the peak picker's compare stage (signoff/pending)
    * - 8
      - 32 lanes give about 22,000 cells and 1.0 mm2, so the first outline
        started near 58% rather than 54%.
@@ -102,15 +102,13 @@ verification document); run names are records under runs/.
      - Boundary skew within 0.15 ns, and partition budgets with minimum delays
        as well as maximum.
      - Flat timing at the fast corner in all four placements and the
-       hold-buffer share script, on R38 with R37's partition
-       (runs/flat_timing_R38.txt). In mode func at the fast corner, hold is
-       met by 0.065 ns or more into u_correlator0, 1 and 3 and by 0.676 ns or
-       more out of all four, but misses by 0.002 ns at one endpoint into
-       u_correlator2 and by 0.194 ns inside the top's peak picker. The
-       boundary skew is 0.137 ns at u_correlator0 and 0.155 to 0.414 ns at
-       the others at the fast corner, 0.474 to 1.194 ns at the slow one,
-       against 0.15 ns, so the fix is not yet shown. Hold buffers are 0.88%
-       of the partition's cell area and 6.24% of the top's
+       hold-buffer share script, on R47 with R46's partition
+       (runs/flat_timing_R47.txt). In both modes at the fast corner, hold is
+       met everywhere (+0.038 ns at worst), into and out of every
+       partition. The boundary skew is 0.055 to 0.098 ns at the fast
+       corner, within 0.15 ns, but 0.185 to 0.356 ns at the slow one, so
+       the fix is shown at the fast corner only. Hold buffers are 0.91% of
+       the partition's cell area and 3.94% of the top's
    * - 10
      - A job with no cell above threshold wrote no word, so the finger
        manager took the next job's words as this job's, and every later job

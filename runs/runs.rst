@@ -515,6 +515,17 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
      - 0
      - 1,000,490 (sign-off)
      - routing.rst
+   * - R47
+     - sawyer_ps, views of R46, from its floorplan
+     - 6c095b1
+     - GDS, full sign-off: SIGNOFF OPEN (27 checks pass; slack, electrical and levels open)
+     - -0.418 (sign-off)
+     - -1.242 (sign-off)
+     - +0.038 (sign-off)
+     - 921
+     - 0
+     - 444,440 (sign-off)
+     - routing.rst
    * - R05
      - sawyer_ps testbench
      - c4704ed

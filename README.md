@@ -8,23 +8,22 @@ It is built on IHP SG13G2 for 137.5 MHz at the slow corner: a top level
 `sawyer_ps` with two SRAMs and four copies of the hardened partition
 `correlator`, each with 26 correlator lanes and four SRAMs.
 
-![The top, routed (R44), with the four partitions as blocks](runs/sawyer_ps_routed.png)
+![The top, routed (R47), with the four partitions as blocks](runs/sawyer_ps_routed.png)
 
 The design is **not signed off**. The RTL is frozen (see below). Both levels
 are routed to GDS on an outline sized for the scan netlist. The partition
-`correlator` is signed off: its full `signoff run` on R39 ends in SIGNOFF
-PASS (setup +0.052 ns, hold +0.044 ns, the kit's DRC deck with its extra
-rules, LVS, antennas), and again on R41, its rebuild from synthesis at
-3a379af. The top `sawyer_ps` has its own clock H-tree and a full sign-off
-run on R44, with the peak picker in two stages: routing, LVS, the kit's DRC
-deck (main rules), antennas, hold, the power grid, bench, coverage and
-mutants pass. Open are setup (-0.773 ns in the picker's compare stage, and
--0.317 ns at a scan output), the port-register skew at one result register,
-the capacitance at a repair buffer, and a copy of a clock gate that the
-tree builder left without its clock, which breaks function, equivalence and
-gate-level simulation. The tree stage now splits that gate itself before
-the tree; no top run has yet been made with it. Open items, each with its
-figure, are listed in `signoff/pending`.
+`correlator` was signed off on R39 and on R41, its rebuild from synthesis:
+both full `signoff run`s end in SIGNOFF PASS. Its current flow ends each
+scan chain near its pin (R46), which brings the scan outputs 0.6 to 1.35 ns
+earlier; that run passes 28 checks, with setup +0.022 ns and hold +0.050 ns,
+but misses the clock slew limit at one register by 3.14 ps. The top
+`sawyer_ps` has its own clock H-tree and a full sign-off run on R47, built
+on R46's views: routing, LVS, the kit's DRC deck (main rules), antennas,
+clocks, crossings, equivalence, gate-level simulation, power, IR drop, hold,
+bench, coverage and mutants pass. Open are setup (-0.418 ns at 6 endpoints
+in the peak picker's compare stage), the capacitance at one pin
+(308.4 fF against 300 fF), and the partition's clock slew. Open items, each
+with its figure, are listed in `signoff/pending`.
 
 ## RTL freeze and outline
 
@@ -59,17 +58,17 @@ levels reached 83% at global placement (runs/routing.rst).
 | RTL line and branch coverage (in CI) | 90%, 90% | top 100%, 100% (e551310); partition 100%, 100% | coverage and CI |
 | Partition cells (estimate 18,000, ceiling 36,000) | nearest the estimate, 24 to 32 lanes | 20,626 at 26 lanes | runs/first-synthesis.rst, R02 |
 | Top cells of its own (estimate 12,000, ceiling 24,000) | at most 24,000 | 18,802 | runs/first-synthesis.rst |
-| Partition worst setup slack, slow corner | 0 or better | +0.052 ns (sign-off and our own extraction with sign-off's capacitance factors) | R39, runs/routing.rst |
-| Partition worst hold slack, fast corner | 0 or better | +0.044 ns (sign-off); +0.048 ns in our own extraction | R39 |
-| Partition and top routing violations | none | partition: none; the kit's DRC deck with its extra rules, LVS and the antenna check pass; top: none, the kit's DRC deck (main rules), LVS and the antenna check pass | R39, R44 |
-| Top worst setup and hold slack | 0 or better | sign-off -0.773 ns (the peak picker's compare stage) and +0.013 ns | R44 |
-| Clock 137.5 MHz (7.272 ns), both levels signed off | SIGNOFF PASS | partition: SIGNOFF PASS; top: not signed off, see signoff/pending | R39, R44 |
-| H-tree tap arrival spread, slow and fast | at most 100 ps | 144 ps and 53 ps | R44, scripts/clock_targets.tcl, runs/flat_timing_R44.txt |
-| Insertion delay, skew over the core domain | 5.1 ns, 0.6 ns | insertion 5.001 ns slow, 2.059 ns fast; skew 1.906 ns slow, 0.790 ns fast; boundary skew 0.098 to 0.963 ns against 0.15 ns; sign-off's port-register skew 0.786 ns against 0.5 ns at one result register | R44 |
-| Hold buffers | under 10% of cell area | partition 0.88%, top 7.79% | R37, R44, scripts/area_targets.tcl |
-| Utilization (start, as routed) | partition 54%, top 50% at the start | partition 53.7% at the start, 62.1% routed clean; top 48.6% at the start, 64.8% routed clean | R31, R37, R44 |
+| Partition worst setup slack, slow corner | 0 or better | +0.052 ns on R39 (sign-off and our own extraction with sign-off's capacitance factors); +0.022 ns on R46 | R39, R46, runs/routing.rst |
+| Partition worst hold slack, fast corner | 0 or better | +0.044 ns on R39 and +0.050 ns on R46 (sign-off) | R39, R46 |
+| Partition and top routing violations | none | partition: none, the kit's DRC deck with its extra rules, LVS and the antenna check pass; top: none, the kit's DRC deck (main rules), LVS and the antenna check pass | R46, R47 |
+| Top worst setup and hold slack | 0 or better | sign-off -0.418 ns (the peak picker's compare stage, 6 endpoints) and +0.038 ns | R47 |
+| Clock 137.5 MHz (7.272 ns), both levels signed off | SIGNOFF PASS | partition: SIGNOFF PASS on R39 and R41, one clock slew miss on R46; top: not signed off, see signoff/pending | R41, R46, R47 |
+| H-tree tap arrival spread, slow and fast | at most 100 ps | 121 ps and 46 ps | R47, scripts/clock_targets.tcl, runs/flat_timing_R47.txt |
+| Insertion delay, skew over the core domain | 5.1 ns, 0.6 ns | insertion 4.206 ns slow, 1.807 ns fast; skew 0.666 ns slow, 0.310 ns fast; boundary skew 0.185 to 0.356 ns slow and 0.055 to 0.098 ns fast against 0.15 ns; sign-off's port-register skew passes | R47 |
+| Hold buffers | under 10% of cell area | partition 0.91%, top 3.94% | R46, R47, scripts/area_targets.tcl |
+| Utilization (start, as routed) | partition 54%, top 50% at the start | partition 53.7% at the start, 62.2% routed clean; top 49.0% at the start, 60.5% routed clean | R31, R46, R47 |
 | Plain channels between partitions | at most 25 um | none (the band and spine hold logic) | R18, scripts/area_targets.tcl |
-| Static IR drop | 1.5% per level | the partition passes sign-off's ir check (R39); the top's check could not run on R44, whose final netlist fails the workload bench | R39, R44 |
+| Static IR drop | 1.5% per level | both levels pass sign-off's ir check | R46, R47 |
 
 ## Using it
 
