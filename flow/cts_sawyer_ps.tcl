@@ -149,17 +149,14 @@ estimate_parasitics -placement
 set balance_parasitics -placement
 source flow/htree_balance.tcl
 
-# Repair
-# Without cloning: the resizer cloned a clock gate here and left the copy's
-# clock pin unconnected (R38: clone_1_u_beamformer.u_stage3_gate.u_cell,
-# whose 48 registers sign-off found without a clock).
+# Repair, with gate cloning (flow/repair_sawyer_ps.tcl says why it is back)
 set parasitics_source -placement
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -skip_gate_cloning
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
 source flow/rebuffer_chains.tcl
 repair_timing -hold -hold_margin $hold_margin_tree -max_buffer_percent 10
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -skip_gate_cloning
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
 source flow/rebuffer_chains.tcl
 detailed_placement
 optimize_mirroring

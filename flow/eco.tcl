@@ -5,8 +5,14 @@ source flow/routing_common.tcl
 source flow/parasitics.tcl
 source flow/grt_settings.tcl
 load_routed_stage route
+# Repair settings: none at the partition and one closing round, the top's
+# own in flow/repair_sawyer_ps.tcl
+set design_flags {}
+set repair_flags {}
+set closing_rounds 1
 if {$level eq "sawyer_ps"} {
   source flow/test_controls_sawyer_ps.tcl
+  source flow/repair_sawyer_ps.tcl
   # The top's routing here ended at 9 Metal5 shorts along the band's south
   # edge after ten passes a round (R38: 60, 60, 10, 9, 9 and 9 in the last
   # round's last passes), so it gets twenty.
@@ -103,12 +109,7 @@ if {$level eq "sawyer_ps"} {
 if {$level ne "sawyer_ps"} {
   global_route -start_incremental
 }
-# At the top the resizer cloned a clock gate in the tree stage and left the
-# copy's clock pin unconnected (R38: clone_1_u_beamformer.u_stage3_gate.u_cell,
-# whose 48 registers sign-off found without a clock), so the top repairs
-# without cloning.
-set repair_flags [expr {$level eq "sawyer_ps" ? "-skip_gate_cloning" : ""}]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 {*}$design_flags
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10 {*}$repair_flags
 
 # Long wires
@@ -399,27 +400,28 @@ antenna_rounds 5
 # misses, slew and capacitance are repaired, cells sized on the paths that
 # miss setup, hold buffers added, and what changed is routed again, with
 # antenna rounds of its own.
-write_db $build_dir/eco_check.odb
-exec openroad -exit -no_init -threads [ord::thread_count] << "
-  source flow/routing_common.tcl
-  source flow/parasitics.tcl
-  read_libraries
-  read_db $build_dir/eco_check.odb
-  extract_corners $build_dir/eco_check
-" > $build_dir/eco_check_extract.log 2>@1
-file delete $build_dir/eco_check.odb
-estimate_parasitics -placement
-read_spef -corner slow $build_dir/eco_check_slow.spef
-read_spef -corner fast $build_dir/eco_check_fast.spef
-set closing_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set closing_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "eco: closing check, setup %.3f ns, hold %.3f ns" $closing_setup $closing_hold]
-if {$closing_setup < 0 || $closing_hold < 0} {
+for {set closing_round 1} {$closing_round <= $closing_rounds} {incr closing_round} {
+  write_db $build_dir/eco_check.odb
+  exec openroad -exit -no_init -threads [ord::thread_count] << "
+    source flow/routing_common.tcl
+    source flow/parasitics.tcl
+    read_libraries
+    read_db $build_dir/eco_check.odb
+    extract_corners $build_dir/eco_check
+  " > $build_dir/eco_check_extract.log 2>@1
+  file delete $build_dir/eco_check.odb
+  estimate_parasitics -placement
+  read_spef -corner slow $build_dir/eco_check_slow.spef
+  read_spef -corner fast $build_dir/eco_check_fast.spef
+  set closing_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set closing_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "eco: closing check %d, setup %.3f ns, hold %.3f ns" $closing_round $closing_setup $closing_hold]
+  if {$closing_setup >= 0 && $closing_hold >= 0} break
   take_snapshot
   if {$level ne "sawyer_ps"} {
     global_route -start_incremental
   }
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 10 -cap_margin 10 {*}$design_flags
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10

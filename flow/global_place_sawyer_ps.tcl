@@ -84,6 +84,54 @@ foreach reservation $reservations {
 foreach name $stations {
   [[block] findInst $name] setPlacementStatus PLACED
 }
+
+# The peak picker's input words
+# Each list compares its slots with its own 24 bits of in_energy. An
+# in_energy register's D is a plain wire from a partition's pin-group
+# register, and its Q feeds the compares. The placer left bits 48 to 71
+# beside the west partitions' pin groups, 900 um from list 2, and in R47 the
+# compare stage missed setup by 0.418 ns with 2.7 ns spent on that wire and
+# its weak buffers. Each in_energy register now sits at the centre of the
+# cells that its Q drives, and the long wire moves to the D side, which has
+# no logic.
+set moved_inputs 0
+foreach inst [[block] getInsts] {
+  if {![regexp {^u_peak_picker\.in_energy\\?\[[0-9]+\\?\]} [$inst getName]]} continue
+  # Tie cells that the flow names after a register share the prefix.
+  set q [$inst findITerm Q]
+  if {$q eq "NULL"} continue
+  if {[$q getNet] eq "NULL"} {
+    fail "[$inst getName] has no Q net"
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[$q getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] == 0} continue
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $inst setLocation $x $y
+  # The register's own tie cells (its reset) go with it, ahead of the tie
+  # merge below.
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isOutputSignal] || [llength [$net getITerms]] != 2} continue
+    foreach other [$net getITerms] {
+      if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+        [$other getInst] setLocation $x $y
+      }
+    }
+  }
+  incr moved_inputs
+}
+puts "picker inputs: $moved_inputs registers placed at their loads"
+if {$moved_inputs != 96} {
+  fail "expected the 96 in_energy registers, found $moved_inputs"
+}
 source flow/ties.tcl
 global_connect
 

@@ -6,6 +6,14 @@ if {$level eq "sawyer_ps"} {
   source flow/test_controls_sawyer_ps.tcl
 }
 
+# Repair settings: none at the partition, the top's own in
+# flow/repair_sawyer_ps.tcl
+set design_flags {}
+set repair_flags {}
+if {$level eq "sawyer_ps"} {
+  source flow/repair_sawyer_ps.tcl
+}
+
 # Layer adjustments, and the top's partition edges (flow/grt_settings.tcl)
 source flow/grt_settings.tcl
 set_layer_adjustments
@@ -54,16 +62,13 @@ report_checks -path_delay max -scenes slow -digits 3 -format end -group_path_cou
 report_checks -path_delay min -scenes fast -digits 3 -format end -group_path_count 5
 
 # Electrical repair
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 {*}$design_flags
 global_route -start_incremental
 detailed_placement {*}$legalize_args($level)
 global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_design.rpt -allow_congestion
 
 # Timing repair
 estimate_parasitics -global_routing
-# The top clones no gate: a clock gate cloned by the tree stage's repair in
-# R38 lost its clock.
-set repair_flags [expr {$level eq "sawyer_ps" ? "-skip_gate_cloning" : ""}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 {*}$repair_flags
 if {$level eq "sawyer_ps"} {
   set parasitics_source -global_routing

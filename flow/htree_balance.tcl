@@ -18,7 +18,7 @@
 # whose branches needed up to 1.4 ns; the legalizer moved them up to 110 um,
 # and a chain of them gave up to twice its delay at the tree stage and up to
 # four times once routed (R38). The partitions get theirs ahead of the
-# H-tree's centre buffer, or of each partition's clock pin once the tree is
+# H-tree's centre buffer, or of the bar's two end buffers once the tree is
 # routed, which keeps the taps equal.
 #
 # The caller sets balance_parasitics: -placement during the tree stage, with
@@ -245,27 +245,21 @@ proc balance_pass {pass share} {
     }
   } elseif {$latest - $partitions > 0.08} {
     # Ahead of the H-tree's centre while the tree is unrouted; on the routed
-    # tree ahead of each partition's clock pin, which leaves the trunk and
-    # the bar as they are.
-    # A partition's clock pin is a heavy load for a delay cell: in a trial on
-    # R32 two delay cells there gave 1.3 ns for 0.83. So a buf_16 drives each
-    # pin, and the delay cells go ahead of it.
+    # tree ahead of the bar's two end buffers, which leaves the trunk and the
+    # stubs as they are. (Ahead of each partition's clock pin, with a buf_16
+    # to drive the pin, the legalizer put the north partitions' pair 80 to
+    # 113 um from their pins and the south ones' beside theirs, and in R47
+    # the north taps came 0.1 ns after the south ones: a tap spread of
+    # 121 ps against 100.) The end buffers are buf_16s and drive the stubs.
     set shift "the partitions"
     set need [expr {$latest - $partitions}]
-    if {$::balance_parasitics ne "-placement" && ![info exists ::partition_fronts]} {
-      foreach index {0 1 2 3} {
-        dict set ::partition_fronts $index [[delay_ahead u_correlator$index/clk sg13g2_buf_16] getName]
-      }
-      set need [expr {$need - 0.15}]
-      incr placed 4
-    }
     foreach master [delay_cells $need] {
       if {$::balance_parasitics eq "-placement"} {
         delay_ahead htree_centre/A $master
         incr placed
       } else {
-        foreach index {0 1 2 3} {
-          delay_ahead [dict get $::partition_fronts $index]/A $master
+        foreach end {htree_west htree_east} {
+          delay_ahead $end/A $master
           incr placed
         }
       }

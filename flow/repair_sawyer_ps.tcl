@@ -1,0 +1,25 @@
+# The top's repair settings at global routing and in the repair stage
+# (flow/grt.tcl and flow/eco.tcl; the partition keeps their defaults)
+
+# Gate cloning
+# The top repaired without cloning from R38 on, against a clock gate copy
+# whose clock pin was left unconnected. A probe on R42's tree stage found
+# that copy right after clock_tree_synthesis, so the tree builder made it,
+# not the resizer; the tree stage now splits such gates itself
+# (flow/cts_sawyer_ps.tcl) and fails on a gate without a clock. The top's
+# repairs clone gates again.
+set repair_flags {}
+
+# Long wires
+# Weak buffers from the placement stage's repair drive wires across the
+# band: in R47 a buf_1 drove 950 um to one load (308.4 fF against the
+# 300 fF limit), and a buf_2 drove 900 um on the picker's worst path
+# (0.94 ns). Electrical repair now also splits wires longer than 800 um.
+set design_flags {-max_wire_length 800}
+
+# Closing rounds
+# The repair stage's closing round met setup on its own extraction in R45
+# and R47, and routing what it changed took it back (R47: -0.195 ns before
+# the round, +0.056 ns after it, -0.418 ns on the routed result). A second
+# round extracts the routed result again and repairs what is left.
+set closing_rounds 2
