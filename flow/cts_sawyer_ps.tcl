@@ -158,6 +158,33 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
 source flow/rebuffer_chains.tcl
+
+# Antenna diodes at the partitions' clock pins
+# A partition's abstract has no antenna values, so the H-tree's stub, which
+# reaches the partition's clock root gates through its clk pin, can break
+# the antenna rule in the GDS while check_antennas passes. The kit's
+# antenna deck, changed to count a diode only where it joins the gate at
+# each metal, found on R47's GDS the root gates of u_correlator0 at ratios of
+# 204.9 to 340.1 against 200 (and one top gate at 200.17). A diode beside
+# each partition's clk pin, outside the partition and on the stub, protects
+# them; the stub's guides reach every pin of its net (flow/htree_route.tcl).
+foreach index {0 1 2 3} {
+  set partition [[block] findInst u_correlator$index]
+  set pin [$partition findITerm clk]
+  set pin_box [$pin getBBox]
+  set edge [$partition getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  if {abs([$pin_box yMin] - [$edge yMin]) < abs([$pin_box yMax] - [$edge yMax])} {
+    set y [expr {[$edge yMin] - [um 4]}]
+  } else {
+    set y [expr {[$edge yMax] + [um 1]}]
+  }
+  set diode [odb::dbInst_create [block] [[ord::get_db] findMaster $antenna_diode] clk_pin_diode_$index]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect [$pin getNet]
+}
+global_connect
 detailed_placement
 optimize_mirroring
 global_connect

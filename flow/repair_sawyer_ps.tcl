@@ -14,8 +14,16 @@ set repair_flags {}
 # Weak buffers from the placement stage's repair drive wires across the
 # band: in R47 a buf_1 drove 950 um to one load (308.4 fF against the
 # 300 fF limit), and a buf_2 drove 900 um on the picker's worst path
-# (0.94 ns). Electrical repair now also splits wires longer than 800 um.
-set design_flags {-max_wire_length 800}
+# (0.94 ns). A trial that split wires over 800 um at global routing
+# (repair_design -max_wire_length 800, trial T49) put in 614 buffers on 545
+# nets; the legalizer moved cells up to 542 um to fit them, and setup after
+# the repair fell from +0.066 to -0.353 ns on legalization (without the
+# split, trial T49 ended its global routing stage at -0.114 ns, with cells
+# moved up to 128.5 um). So the top splits no wires by length: the
+# picker's inputs now sit at their loads (flow/global_place_sawyer_ps.tcl),
+# and the second closing round below repairs capacitance on the routed
+# wires once more.
+set design_flags {}
 
 # Closing rounds
 # The repair stage's closing round met setup on its own extraction in R45
