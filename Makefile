@@ -117,7 +117,7 @@ check-top: place-top
 # Sign-off: every level from the checkout to GDS, the command at each level,
 # then the project's own checks. A failing step does not stop the others;
 # the list of failures ends the run.
-SIGNOFF_STEPS = signoff-correlator signoff-top flat-timing clock-targets area-correlator area-top scan-shift four-state
+SIGNOFF_STEPS = signoff-correlator signoff-top flat-timing clock-targets area-correlator area-top scan-shift four-state antenna-top
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 signoff:
@@ -152,6 +152,13 @@ area-faults: place-top
 	done
 	grep -q "^FAIL channel u_correlator0 to the west core edge: 30.00 um, plain" build/areachk/cases/channel.txt
 	grep -q "^FAIL hold buffers" build/areachk/cases/hold.txt
+
+# The kit's antenna deck, changed to count a diode only where it joins the
+# gate at each metal, on the top's layout with the partitions merged in:
+# nets across a partition's edge, which sign-off's antenna check does not see
+.PHONY: antenna-top
+antenna-top: layout-top
+	scripts/antenna_strict.sh build/sawyer_ps/final.gds sawyer_ps build/antenna/sawyer_ps
 
 # Scan shift through every chain of the final netlists, and the four-state
 # simulation of the synthesized ones
