@@ -369,7 +369,9 @@ south edge. There are no other channels.
   result SRAM, both R0 against the band's north edge with their pins facing
   south into logic rows. Register port and ``cpu_clk`` logic at the west end,
   report port at the east end. Beam output and profile capture registers sit
-  beside each partition's pin group.
+  beside each partition's pin group. The peak picker's input registers
+  (``in_energy``) sit at the compares of the list that reads them, so that
+  the wire from the profile capture registers carries no logic.
 
 In the partition, drawn as ``u_correlator0``, the SRAM block lies along the
 edge far from the band. It is two rows of two strips: the outer row R0 with
@@ -392,6 +394,11 @@ at symmetric positions. Tap arrivals must lie within 100 ps of each other at
 the slow and fast corners. The top's own registers hang on a tree from the
 H-tree centre, balanced to the partitions' latency.
 
+Inside a partition the stock tree builder builds the tree from the
+partition's ``clk`` pin. It hangs a few registers on inner tree nets, one
+level ahead of the leaves and up to 300 um from their driver; each group of
+them gets a buffer of its own beside the driver.
+
 The script (``flow/htree_build.tcl``, ``flow/htree_balance.tcl`` and
 ``flow/htree_route.tcl``) works in three steps. After placement it puts a
 ``sg13g2_buf_16`` in each site that the floorplan kept free (the trunk's top,
@@ -409,7 +416,10 @@ give for each corner. Then the early branches get delay cells, each ahead of
 the highest tree cell whose registers all need it, and registers or SRAMs
 that hang beside other tree cells get a buffer of their own first. The
 repair stage does the same on the extracted wires, with the partitions'
-delay ahead of each partition's clock pin. After global routing, the
+delay ahead of the bar's two end buffers, so that the stubs stay as routed
+and the four taps stay equal. Each stub carries an antenna diode beside each
+partition's clock pin, since the partition's abstract has no antenna values
+for the gates behind that pin. After global routing, the
 floorplan's reservations on TopMetal1 and Metal5 are removed and the four tree
 nets get route guides of our own on those layers, with every layer open
 around their pins for the via stacks, so the detailed router draws the tree
