@@ -93,8 +93,44 @@ foreach name $stations {
 # compare stage missed setup by 0.418 ns with 2.7 ns spent on that wire and
 # its weak buffers. Each in_energy register now sits at the centre of the
 # cells that its Q drives, and the long wire moves to the D side, which has
-# no logic.
+# no logic. The timing-driven placer has already buffered some Q nets beside
+# the register (trial T49 moved only the registers, and in_energy[3] stayed
+# beside its buffer, 1,200 um from list 0), so the buffers between the
+# register and its logic go too, each to the centre of the logic it drives.
+proc buffer_cell {inst} {
+  string match sg13g2_buf_* [[$inst getMaster] getName]
+}
+# Loads beyond the buffers of a net, and the buffers on the way
+proc logic_loads {net buffers_name} {
+  upvar $buffers_name buffers
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[buffer_cell $inst]} {
+      set out [[$inst findITerm X] getNet]
+      if {$out eq "NULL"} continue
+      set below [logic_loads $out buffers]
+      lappend buffers [list $inst $below]
+      lappend loads {*}$below
+    } else {
+      lappend loads $inst
+    }
+  }
+  return $loads
+}
+proc centre_of {insts} {
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
 set moved_inputs 0
+set moved_buffers 0
 foreach inst [[block] getInsts] {
   if {![regexp {^u_peak_picker\.in_energy\\?\[[0-9]+\\?\]} [$inst getName]]} continue
   # Tie cells that the flow names after a register share the prefix.
@@ -103,18 +139,17 @@ foreach inst [[block] getInsts] {
   if {[$q getNet] eq "NULL"} {
     fail "[$inst getName] has no Q net"
   }
-  set xs {}
-  set ys {}
-  foreach iterm [[$q getNet] getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set box [[$iterm getInst] getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  if {[llength $xs] == 0} continue
-  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set buffers {}
+  set loads [logic_loads [$q getNet] buffers]
+  if {[llength $loads] == 0} continue
+  lassign [centre_of $loads] x y
   $inst setLocation $x $y
+  foreach pair $buffers {
+    lassign $pair buffer below
+    if {[llength $below] == 0} continue
+    [lindex $pair 0] setLocation {*}[centre_of $below]
+    incr moved_buffers
+  }
   # The register's own tie cells (its reset) go with it, ahead of the tie
   # merge below.
   foreach iterm [$inst getITerms] {
@@ -128,7 +163,7 @@ foreach inst [[block] getInsts] {
   }
   incr moved_inputs
 }
-puts "picker inputs: $moved_inputs registers placed at their loads"
+puts "picker inputs: $moved_inputs registers and $moved_buffers buffers placed at their loads"
 if {$moved_inputs != 96} {
   fail "expected the 96 in_energy registers, found $moved_inputs"
 }
