@@ -316,24 +316,19 @@ proc antenna_rounds {rounds} {
       set box [$iterm getBBox]
       set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
       set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-      if {$::level eq "sawyer_ps"} {
-        # At the top insert_buffer stopped here with EST-0104 (inconsistent
-        # parasitics state) in R42 and R43, so the buffer is put in by hand.
-        set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $::eco_antenna_buffer] \
-          eco_antenna_buffer_$::antenna_buffers]
-        set load_net [odb::dbNet_create [block] eco_antenna_buffer_${::antenna_buffers}_net]
-        $iterm disconnect
-        $iterm connect $load_net
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $load_net
-        $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-        $buffer setPlacementStatus PLACED
-      } else {
-        # The resizer appends a number to the names it is given.
-        set made [insert_buffer -buffer_cell $::eco_antenna_buffer -load_pins [get_pins $name] \
-          -location [list $x $y] -buffer_name eco_antenna_buffer_$::antenna_buffers -net_name eco_antenna_buffer_${::antenna_buffers}_net]
-        set buffer [sta::sta_to_db_inst $made]
-      }
+      # insert_buffer stopped here with EST-0104 (inconsistent parasitics
+      # state) at the top in R42 and R43, and at the partition in R48 once
+      # the closing check had read its extraction, so the buffer is put in
+      # through the database.
+      set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $::eco_antenna_buffer] \
+        eco_antenna_buffer_$::antenna_buffers]
+      set load_net [odb::dbNet_create [block] eco_antenna_buffer_${::antenna_buffers}_net]
+      $iterm disconnect
+      $iterm connect $load_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $load_net
+      $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+      $buffer setPlacementStatus PLACED
       if {$buffer eq "NULL"} {
         fail "no buffer was made at $pin"
       }
