@@ -312,7 +312,12 @@ proc antenna_rounds {rounds} {
         fail "antenna report names $pin on $net_name, which the database lacks"
       }
       set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      if {![dict exists $diode_pins $name]} continue
+      # At the top a macro's pin gets no diode (below), so a macro pin over
+      # the ratio gets a buffer at once: in trial T49 two of the job queue
+      # SRAM's inputs (A_DIN[14] at 226.24 on Metal3, and A_BIST_DIN[9])
+      # stayed over the ratio through five rounds.
+      set macro_pin [expr {$::level eq "sawyer_ps" && [[[$iterm getInst] getMaster] isBlock]}]
+      if {![dict exists $diode_pins $name] && !$macro_pin} continue
       set box [$iterm getBBox]
       set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
       set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
