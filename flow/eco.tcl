@@ -433,9 +433,11 @@ for {set closing_round 1} {$closing_round <= $closing_rounds} {incr closing_roun
 # A closing check that passes leaves the last antenna round's routing
 # unchecked: in R48 the partition's fifth round put 8 diodes on a dump mux's
 # net, and its routing left the mux's A1 at a ratio of 442.75 against 200 on
-# Metal3. Up to three more rounds run until no gate is over the ratio; a pin
-# that has its own diode by then gets a buffer.
-antenna_rounds 3
+# Metal3. More rounds run until no gate is over the ratio; a pin that has
+# its own diode by then gets a buffer. With three, R48 still ended on one
+# pin (fanout25569/A, 245.10): each round's routing had moved the miss to
+# another gate of the net. So there are up to six.
+antenna_rounds 6
 check_antennas -report_file $build_dir/eco_antennas.rpt
 global_connect
 
