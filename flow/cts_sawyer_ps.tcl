@@ -169,10 +169,10 @@ source flow/rebuffer_chains.tcl
 # each partition's clk pin, outside the partition and on the stub, protects
 # them; the stub's guides reach every pin of its net (flow/htree_route.tcl).
 foreach index {0 1 2 3} {
-  set partition [[block] findInst u_correlator$index]
-  set pin [$partition findITerm clk]
+  set quadrant [[block] findInst u_correlator$index]
+  set pin [$quadrant findITerm clk]
   set pin_box [$pin getBBox]
-  set edge [$partition getBBox]
+  set edge [$quadrant getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   if {abs([$pin_box yMin] - [$edge yMin]) < abs([$pin_box yMax] - [$edge yMax])} {
     set y [expr {[$edge yMin] - [um 4]}]
