@@ -526,6 +526,28 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
      - 0
      - 444,440 (sign-off)
      - routing.rst
+   * - R48
+     - correlator, inner-net clock buffers and six last antenna rounds, from its tree stage
+     - 7bdb549 to d834f69 (see routing.rst)
+     - GDS and views, full sign-off: fails electrical on one SRAM pin's slew (28 checks pass)
+     - +0.077 (sign-off)
+     - 0
+     - +0.050 (sign-off)
+     - 0
+     - 0
+     - 1,002,579 (sign-off)
+     - routing.rst
+   * - R49
+     - sawyer_ps, from its floorplan; views of R48c to detailed routing, of R48 from the repair stage
+     - 8f768ab
+     - GDS, full sign-off: SIGNOFF FAIL (26 checks pass; ir fails; slack, electrical and levels open)
+     - -0.120 (sign-off)
+     - -0.241 (sign-off)
+     - +0.037 (sign-off)
+     - 1,223
+     - 0
+     - 453,054 (sign-off)
+     - routing.rst
    * - R05
      - sawyer_ps testbench
      - c4704ed

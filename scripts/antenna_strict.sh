@@ -11,6 +11,8 @@ top=$2
 out=$3
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 mkdir -p "$out"
+# klayout reads a relative report path from the layout's folder.
+out=$(cd "$out" && pwd)
 rm -f "$out/antenna.lyrdb"
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
   -e "s|^ *script_dir = .*|script_dir = '$deck_dir'|" "$deck_dir/antenna.drc" > "$out/strict.drc"
@@ -21,6 +23,7 @@ if [ "$changed" != 4 ]; then
   exit 1
 fi
 [ -f "$gds" ] || { echo "FAIL: no layout $gds"; exit 1; }
+gds=$(realpath "$gds")
 klayout -b -r "$out/strict.drc" -rd input="$gds" -rd topcell="$top" -rd report="$out/antenna.lyrdb" \
   -rd threads="${ANTENNA_THREADS:-4}" > "$out/antenna.log" 2>&1
 $PYTHON_EXE scripts/antenna_report.py "$out/antenna.lyrdb" | tee "$out/antenna.txt"

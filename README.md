@@ -8,22 +8,26 @@ It is built on IHP SG13G2 for 137.5 MHz at the slow corner: a top level
 `sawyer_ps` with two SRAMs and four copies of the hardened partition
 `correlator`, each with 26 correlator lanes and four SRAMs.
 
-![The top, routed (R47), with the four partitions as blocks](runs/sawyer_ps_routed.png)
+![The top, routed (R49), with the four partitions as blocks](runs/sawyer_ps_routed.png)
 
 The design is **not signed off**. The RTL is frozen (see below). Both levels
 are routed to GDS on an outline sized for the scan netlist. The partition
 `correlator` was signed off on R39 and on R41, its rebuild from synthesis:
-both full `signoff run`s end in SIGNOFF PASS. Its current flow ends each
-scan chain near its pin (R46), which brings the scan outputs 0.6 to 1.35 ns
-earlier; that run passes 28 checks, with setup +0.022 ns and hold +0.050 ns,
-but misses the clock slew limit at one register by 3.14 ps. The top
-`sawyer_ps` has its own clock H-tree and a full sign-off run on R47, built
-on R46's views: routing, LVS, the kit's DRC deck (main rules), antennas,
-clocks, crossings, equivalence, gate-level simulation, power, IR drop, hold,
-bench, coverage and mutants pass. Open are setup (-0.418 ns at 6 endpoints
-in the peak picker's compare stage), the capacitance at one pin
-(308.4 fF against 300 fF), and the partition's clock slew. Open items, each
-with its figure, are listed in `signoff/pending`.
+both full `signoff run`s end in SIGNOFF PASS. Its current flow (R48) gives
+each register that the tree builder hangs on an inner tree net a buffer of
+its own, which cured R46's clock slew miss; its full run passes 28 checks,
+clocks and the kit's DRC deck with its extra rules among them, with setup
++0.077 ns and hold +0.050 ns, and misses one SRAM address pin's slew limit
+by 15 ps (0.6099 against 0.5952 ns). The top `sawyer_ps` has its own clock
+H-tree and a full sign-off run on R49, built on R48's views: routing, LVS,
+the kit's DRC deck (main rules), antennas, clocks, crossings, equivalence,
+gate-level simulation, power, hold, bench, coverage and mutants pass (26
+checks). The peak picker's compare stage, R47's worst path, now meets
+setup. Open are setup at 3 endpoints (-0.120 ns on the scan input
+`scan_in[2]` behind a weak hold buffer, -0.060 ns in the beamformer), the
+capacitance at two pins, static IR drop (1.5149% against 1.5%), and the
+partition's slew pin. Open items, each with its figure, are listed in
+`signoff/pending`.
 
 ## RTL freeze and outline
 
@@ -58,17 +62,17 @@ levels reached 83% at global placement (runs/routing.rst).
 | RTL line and branch coverage (in CI) | 90%, 90% | top 100%, 100% (e551310); partition 100%, 100% | coverage and CI |
 | Partition cells (estimate 18,000, ceiling 36,000) | nearest the estimate, 24 to 32 lanes | 20,626 at 26 lanes | runs/first-synthesis.rst, R02 |
 | Top cells of its own (estimate 12,000, ceiling 24,000) | at most 24,000 | 18,802 | runs/first-synthesis.rst |
-| Partition worst setup slack, slow corner | 0 or better | +0.052 ns on R39 (sign-off and our own extraction with sign-off's capacitance factors); +0.022 ns on R46 | R39, R46, runs/routing.rst |
-| Partition worst hold slack, fast corner | 0 or better | +0.044 ns on R39 and +0.050 ns on R46 (sign-off) | R39, R46 |
-| Partition and top routing violations | none | partition: none, the kit's DRC deck with its extra rules, LVS and the antenna check pass; top: none, the kit's DRC deck (main rules), LVS and the antenna check pass | R46, R47 |
-| Top worst setup and hold slack | 0 or better | sign-off -0.418 ns (the peak picker's compare stage, 6 endpoints) and +0.038 ns | R47 |
-| Clock 137.5 MHz (7.272 ns), both levels signed off | SIGNOFF PASS | partition: SIGNOFF PASS on R39 and R41, one clock slew miss on R46; top: not signed off, see signoff/pending | R41, R46, R47 |
-| H-tree tap arrival spread, slow and fast | at most 100 ps | 121 ps and 46 ps | R47, scripts/clock_targets.tcl, runs/flat_timing_R47.txt |
-| Insertion delay, skew over the core domain | 5.1 ns, 0.6 ns | insertion 4.206 ns slow, 1.807 ns fast; skew 0.666 ns slow, 0.310 ns fast; boundary skew 0.185 to 0.356 ns slow and 0.055 to 0.098 ns fast against 0.15 ns; sign-off's port-register skew passes | R47 |
-| Hold buffers | under 10% of cell area | partition 0.91%, top 3.94% | R46, R47, scripts/area_targets.tcl |
-| Utilization (start, as routed) | partition 54%, top 50% at the start | partition 53.7% at the start, 62.2% routed clean; top 49.0% at the start, 60.5% routed clean | R31, R46, R47 |
+| Partition worst setup slack, slow corner | 0 or better | +0.052 ns on R39 (sign-off and our own extraction with sign-off's capacitance factors); +0.077 ns on R48 (sign-off) | R39, R48, runs/routing.rst |
+| Partition worst hold slack, fast corner | 0 or better | +0.044 ns on R39 and +0.050 ns on R48 (sign-off) | R39, R48 |
+| Partition and top routing violations | none | partition: none, the kit's DRC deck with its extra rules, LVS and the antenna check pass; top: none, the kit's DRC deck (main rules), LVS and sign-off's antenna check pass; our changed antenna deck on the top's merged GDS finds 5 gates over the ratio (200.2 to 338.4) | R48, R49, make antenna-top |
+| Top worst setup and hold slack | 0 or better | sign-off -0.120 ns (3 endpoints: `scan_in[2]` behind a weak hold buffer, and the beamformer at -0.060 ns) and +0.037 ns; flat timing -0.495 ns and -0.027 ns | R49, runs/flat_timing_R49.txt |
+| Clock 137.5 MHz (7.272 ns), both levels signed off | SIGNOFF PASS | partition: SIGNOFF PASS on R39 and R41, one SRAM pin's slew missed on R48; top: not signed off, see signoff/pending | R41, R48, R49 |
+| H-tree tap arrival spread, slow and fast | at most 100 ps | 252 ps and 174 ps (west taps later than east; R47: 121 and 46 ps) | R49, scripts/clock_targets.tcl, runs/flat_timing_R49.txt |
+| Insertion delay, skew over the core domain | 5.1 ns, 0.6 ns | insertion 4.567 ns slow, 2.035 ns fast; skew 0.867 ns slow, 0.528 ns fast; boundary skew 0.200 to 0.497 ns slow and 0.135 to 0.283 ns fast against 0.15 ns; sign-off's port-register skew passes | R49 |
+| Hold buffers | under 10% of cell area | partition 1.06%, top 5.49% | R48, R49, scripts/area_targets.tcl |
+| Utilization (start, as routed) | partition 54%, top 50% at the start | partition 53.7% at the start, 62.3% routed clean; top 49.0% at the start, 61.7% routed clean | R31, R48, R49 |
 | Plain channels between partitions | at most 25 um | none (the band and spine hold logic) | R18, scripts/area_targets.tcl |
-| Static IR drop | 1.5% per level | both levels pass sign-off's ir check | R46, R47 |
+| Static IR drop | 1.5% per level | partition passes sign-off's ir check; top 1.5149% at the band's centre | R48, R49 |
 
 ## Using it
 
@@ -88,9 +92,13 @@ and `make place-top` stop after placement). Every stage saves a database
 under `build/` and is redone only when the content of its inputs changes.
 `make signoff` rebuilds both levels, runs `signoff run` on each, then our own
 checks: flat timing across both levels, the clock targets, the area and
-channel targets, the scan shift through every chain and the four-state
-simulation. A failing step does not stop the others, and the list of failures
-ends the run. It takes hours and runs outside CI.
+channel targets, the scan shift through every chain, the four-state
+simulation, and the kit's antenna deck, changed to count a diode only where
+it joins the gate, on the top's GDS with the partitions merged in
+(`make antenna-top`), since sign-off's antenna check reads the partitions as
+abstracts without antenna values. A failing step does not stop the others,
+and the list of failures ends the run. It takes hours and runs outside CI; it
+has not yet been run from a clean checkout (each step was run by hand).
 
 Required tools: the `signoff` command installed on the machine (the project's
 sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus
@@ -107,7 +115,7 @@ and pytest (`.ci/run` installs the Python packages).
 | `tests/cases/` | Stimulus and expected results written by the model |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Synthesis settings and our own OpenROAD stages |
-| `scripts/` | Our own checks: floorplan and scan, area and channels, flat timing, clock targets, scan shift, four-state simulation |
+| `scripts/` | Our own checks: floorplan and scan, area and channels, flat timing, clock targets, scan shift, four-state simulation, the top's antenna deck |
 | `signoff/` | Sign-off configurations, the locked limits and the pending list |
 | `doc/` | Specification, interface, review table, verification and integration notes |
 | `runs/` | The table of runs and a record of each run that decided something |
