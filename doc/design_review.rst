@@ -38,7 +38,7 @@ verification document); run names are records under runs/.
        whole back-to-back run.
      - ``workload`` (FIGURE updates_per_cycle against the goal of 24): 24.98
        in the bench of every CI run and in the full sign-off runs of the
-       partition (R39, R46) and the top (R38, R47)
+       partition (R39, R46, R48) and the top (R38, R47, R49)
    * - 3
      - On even samples delays 0 to 255 span 129 chips, so a 128-chip window
        lost the chip that delay 255 needs and that cell lost 6 dB.
@@ -81,11 +81,12 @@ verification document); run names are records under runs/.
        and each interface's registers sit on one branch within 2% of the
        period of their mean.
      - sign-off timing of the top (sdc, clocks, slack) in both modes. The
-       partition's full runs pass sdc and slack (R39, R46). The top's full
-       run on R47 passes sdc and every item of clocks, port-register skew
-       among them (R32: 0.813 ns against 0.5 ns; R44: 0.786 ns before the
-       new clock balance), and every port budget; its slack fails only in
-       the peak picker's compare stage (signoff/pending)
+       partition's full runs pass sdc and slack (R39, R46, R48). The top's
+       full runs on R47 and R49 pass sdc and every item of clocks,
+       port-register skew among them (R32: 0.813 ns against 0.5 ns; R44:
+       0.786 ns before the new clock balance), and every port budget; R49's
+       slack fails at 3 endpoints, one of them the scan input ``scan_in[2]``
+       behind a weak hold buffer (signoff/pending)
    * - 8
      - 32 lanes give about 22,000 cells and 1.0 mm2, so the first outline
        started near 58% rather than 54%.
@@ -102,13 +103,16 @@ verification document); run names are records under runs/.
      - Boundary skew within 0.15 ns, and partition budgets with minimum delays
        as well as maximum.
      - Flat timing at the fast corner in all four placements and the
-       hold-buffer share script, on R47 with R46's partition
-       (runs/flat_timing_R47.txt). In both modes at the fast corner, hold is
-       met everywhere (+0.038 ns at worst), into and out of every
-       partition. The boundary skew is 0.055 to 0.098 ns at the fast
-       corner, within 0.15 ns, but 0.185 to 0.356 ns at the slow one, so
-       the fix is shown at the fast corner only. Hold buffers are 0.91% of
-       the partition's cell area and 3.94% of the top's
+       hold-buffer share script. On R47 with R46's partition
+       (runs/flat_timing_R47.txt) hold was met everywhere at the fast
+       corner (+0.038 ns at worst) and the boundary skew was 0.055 to
+       0.098 ns there, but 0.185 to 0.356 ns at the slow corner. On R49 with
+       R48's partition (runs/flat_timing_R49.txt) hold misses by 0.027 ns at
+       the fast corner (35 endpoints, into u_correlator1 and u_correlator3
+       and in the top), and the boundary skew is 0.135 to 0.283 ns fast and
+       0.200 to 0.497 ns slow, with the west taps 0.24 ns after the east
+       ones; the fix is not shown. Hold buffers are 1.06% of the
+       partition's cell area and 5.49% of the top's
    * - 10
      - A job with no cell above threshold wrote no word, so the finger
        manager took the next job's words as this job's, and every later job
