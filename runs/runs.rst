@@ -540,7 +540,7 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
    * - R49
      - sawyer_ps, from its floorplan; views of R48c to detailed routing, of R48 from the repair stage
      - 8f768ab
-     - GDS, full sign-off: SIGNOFF FAIL (26 checks pass; ir fails; slack, electrical and levels open)
+     - GDS, full sign-off: SIGNOFF OPEN (26 checks pass; ir, slack, electrical and levels open)
      - -0.120 (sign-off)
      - -0.241 (sign-off)
      - +0.037 (sign-off)
