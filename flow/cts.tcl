@@ -95,6 +95,31 @@ set left [inner_sinks]
 if {[llength $left] > 0} {
   fail "[llength $left] inner tree nets still drive sinks, first [[lindex $left 0 0] getName]"
 }
+
+# Diodes on the clock input
+# At the top, the H-tree's stub reaches the clk pin on Metal4 from Metal5
+# and TopMetal1. The kit's antenna deck, changed to count a diode only where
+# it joins the gate at the metal being checked (make antenna-top), found
+# u_correlator0's gates behind the pin at 223.6 to 338.4 against 200 in R49,
+# from Metal4 and Metal5 up: the top's diode beside the pin joins the stub
+# above those layers. Each gate on the clock input net gets a diode beside
+# it, inside the partition.
+set clock_net [[[block] findBTerm clk] getNet]
+set clock_diodes 0
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set box [$iterm getBBox]
+  set diode [odb::dbInst_create [block] [[ord::get_db] findMaster $antenna_diode] clk_gate_diode_$clock_diodes]
+  $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $clock_net
+  incr clock_diodes
+}
+if {$clock_diodes == 0} {
+  fail "no gate on the clock input net [$clock_net getName]"
+}
+global_connect
+puts "cts: $clock_diodes diodes beside the gates on the clock input"
 detailed_placement
 
 # Port budgets now count from the tree's mean arrival at the port registers,

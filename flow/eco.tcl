@@ -93,8 +93,10 @@ proc legalize_changed_cells {} {
   }
 }
 
-# The top's clock balance on the extracted wires (flow/htree_balance.tcl)
+# The top's clock balance on the extracted wires (flow/htree_balance.tcl),
+# and the H-tree's own route guides (flow/htree_guides.tcl)
 if {$level eq "sawyer_ps"} {
+  source flow/htree_guides.tcl
   set balance_parasitics -extracted
   source flow/htree_balance.tcl
 }
@@ -193,6 +195,7 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
 proc route_changed_nets {} {
   global pins_before cells_before level build_dir eco_route_passes
   set changed 0
+  set tree_nets {}
   foreach net [[block] getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
@@ -211,6 +214,9 @@ proc route_changed_nets {} {
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
+      if {[odb::dbStringProperty_find $net htree_segment] ne "NULL"} {
+        lappend tree_nets $net
+      }
       incr changed
     }
   }
@@ -221,6 +227,15 @@ proc route_changed_nets {} {
     set edge_closures [close_partition_edges]
     global_route -congestion_iterations 5 -congestion_report_file $build_dir/eco_congestion.rpt -allow_congestion
     check_gcell_size
+    # An H-tree net routed again keeps its own guides: in R49 the balance's
+    # delay cells ahead of the bar's end buffers changed the bar's pins, the
+    # global router gave it guides of its own, and the bar came back with
+    # 326 um on Metal3 and 270 um on Metal4 beside 1,536 um on Metal5. The
+    # west taps then arrived 0.24 ns after the east ones (flat timing, slow
+    # corner), where the balance had read a spread of 10 ps.
+    foreach net $tree_nets {
+      route_tree_net_again $net
+    }
     foreach closure $edge_closures {
       odb::dbObstruction_destroy $closure
     }
@@ -416,6 +431,9 @@ for {set closing_round 1} {$closing_round <= $closing_rounds} {incr closing_roun
   set closing_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set closing_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   puts [format "eco: closing check %d, setup %.3f ns, hold %.3f ns" $closing_round $closing_setup $closing_hold]
+  if {$level eq "sawyer_ps"} {
+    balance_report "at closing check $closing_round"
+  }
   if {$closing_setup >= 0 && $closing_hold >= 0} break
   take_snapshot
   if {$level ne "sawyer_ps"} {
@@ -425,6 +443,11 @@ for {set closing_round 1} {$closing_round <= $closing_rounds} {incr closing_roun
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
+  # The hold buffers come after the slew and capacitance repair: in R49 the
+  # top's closing round put a buf_1 (hold12656) at scan_in[2] that drove the
+  # whole 338.4 fF wire to the partition's pin, and sign-off read a
+  # capacitance miss there and setup -0.120 ns through it. Sizing runs again.
+  repair_design -slew_margin 10 -cap_margin 10 {*}$design_flags
   legalize_changed_cells
   route_changed_nets
   antenna_rounds 3
@@ -438,6 +461,115 @@ for {set closing_round 1} {$closing_round <= $closing_rounds} {incr closing_roun
 # pin (fanout25569/A, 245.10): each round's routing had moved the miss to
 # another gate of the net. So there are up to six.
 antenna_rounds 6
+
+# Last electrical rounds
+# The closing rounds' hold buffers and the last antenna rounds come after
+# the last slew and capacitance repair: R48's partition signed off at
+# 0.6099 ns of slew against the SRAM's 0.5952 ns at
+# u_profile_b1_k1.u_macro/B_ADDR[5], behind an o21ai_1 that drove 500 um.
+# The routed database is extracted afresh and checked at both corners. Where
+# a pin misses, the cells are sized and hold is repaired, and a driver
+# whose pins still miss hands all its loads to a buf_8 beside it (put in
+# through the database, as the antenna buffers are); what changed is routed
+# again, with antenna rounds of its own. A third check only reports.
+proc electrical_violators {report} {
+  set pins {}
+  foreach corner {slow fast} {
+    report_check_types -max_slew -max_capacitance -violators -scenes $corner > $report.$corner
+    set source [open $report.$corner]
+    foreach line [split [read $source] "\n"] {
+      if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+        lappend pins $name
+      }
+    }
+    close $source
+  }
+  return [lsort -unique $pins]
+}
+set electrical_buffers 0
+proc buffer_drivers {pins} {
+  set nets {}
+  foreach name $pins {
+    set iterm [db_object findITerm $name]
+    if {$iterm eq "NULL"} {
+      puts "eco: electrical miss at $name, which is no cell pin, left as it is"
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[$net getSigType] eq "CLOCK"} {
+      puts "eco: electrical miss at $name on clock net [$net getName], left to the tree stages"
+      continue
+    }
+    dict set nets [$net getName] $net
+  }
+  set buffered 0
+  dict for {net_name net} $nets {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      puts "eco: electrical miss on $net_name, which a port drives, left as it is"
+      continue
+    }
+    set box [$driver getBBox]
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster sg13g2_buf_8] eco_electrical_$::electrical_buffers]
+    set load_net [odb::dbNet_create [block] eco_electrical_${::electrical_buffers}_net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $load_net
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $load_net
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    puts "eco: [[$driver getInst] getName]/[[$driver getMTerm] getName] hands the loads of $net_name to eco_electrical_$::electrical_buffers"
+    incr ::electrical_buffers
+    incr buffered
+  }
+  global_connect
+  return $buffered
+}
+for {set electrical_round 1} {$electrical_round <= 3} {incr electrical_round} {
+  write_db $build_dir/eco_check.odb
+  exec openroad -exit -no_init -threads [ord::thread_count] << "
+    source flow/routing_common.tcl
+    source flow/parasitics.tcl
+    read_libraries
+    read_db $build_dir/eco_check.odb
+    extract_corners $build_dir/eco_last
+  " > $build_dir/eco_last_extract.log 2>@1
+  file delete $build_dir/eco_check.odb
+  estimate_parasitics -placement
+  read_spef -corner slow $build_dir/eco_last_slow.spef
+  read_spef -corner fast $build_dir/eco_last_fast.spef
+  set misses [electrical_violators $build_dir/eco_last_electrical_$electrical_round.rpt]
+  set last_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set last_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "eco: electrical check %d, %d pins over a slew or capacitance limit, setup %.3f ns, hold %.3f ns" \
+    $electrical_round [llength $misses] $last_setup $last_hold]
+  if {[llength $misses] == 0 && $last_hold >= 0} break
+  if {$electrical_round == 3} break
+  take_snapshot
+  if {$level ne "sawyer_ps"} {
+    global_route -start_incremental
+  }
+  repair_design -slew_margin 10 -cap_margin 10 {*}$design_flags
+  if {$last_hold < 0} {
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
+  }
+  set left [electrical_violators $build_dir/eco_last_sized_$electrical_round.rpt]
+  puts "eco: [llength $left] pins miss after sizing, [buffer_drivers $left] drivers buffered"
+  legalize_changed_cells
+  route_changed_nets
+  antenna_rounds 3
+}
+
 check_antennas -report_file $build_dir/eco_antennas.rpt
 global_connect
 

@@ -14,9 +14,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # Rails on Metal1 meet TopMetal1 straps in the band and the spine, and
-# TopMetal2 straps cross the whole die. The TopMetal1 straps sit half a pitch
-# either side of the centre line, clear of the H-tree trunk there; pdngen
-# leaves out any strap that meets the tree's reserved tracks.
+# TopMetal2 straps cross the whole die. The TopMetal1 straps continue the
+# partitions' own (a VSS and a VDD strap a pitch, half a pitch apart), and
+# pdngen leaves out any strap that meets the tree's reserved tracks.
 set pitch 37.92
 set width 2.2
 set core_x [ord::dbu_to_microns [[[block] getCoreArea] xMin]]
@@ -25,6 +25,19 @@ set offset [expr {fmod($centre_x - $pitch / 2.0 - $width / 2.0 - $core_x, $pitch
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $width -pitch $pitch -offset $offset
+# The pitch puts a VDD strap on the centre line, and pdngen cuts it where
+# the trunk runs: north of the bar the
+# band's centre then reached VDD 38 um either side, and sign-off's static
+# drop in R49 was 1.5149% against 1.5% at htree_core (VSS: 0.197%). One more
+# VDD strap runs down the spine midway between the trunk's reservation and
+# the next VSS strap east of it.
+set trunk_east [expr {$centre_x + $tree_trunk_width / 2.0}]
+set next_ground [expr {$core_x + $offset + $pitch * ceil(($trunk_east - $core_x - $offset) / $pitch)}]
+set extra_offset [expr {($trunk_east + $next_ground - $width / 2.0) / 2.0 - $core_x}]
+puts [format "pdn: core x %.2f, offset %.2f, next VSS strap at %.2f, VDD strap beside the trunk at %.2f um" \
+  $core_x $offset $next_ground [expr {$core_x + $extra_offset}]]
+add_pdn_stripe -grid core -layer TopMetal1 -width $width -pitch $pitch -offset $extra_offset \
+  -nets VDD -number_of_straps 1
 add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -pitch 60.0 -offset 20.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

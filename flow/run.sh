@@ -27,7 +27,7 @@ inputs() {
       echo "flow/common.tcl flow/settings.tcl flow/routing_common.tcl $(script "$1") constraints/${level}_func.sdc"
       if [ "$1" = eco ] || [ "$1" = final ]; then echo "flow/parasitics.tcl"; fi
       if [ "$1" = grt ] || [ "$1" = eco ]; then echo "flow/grt_settings.tcl"; fi
-      if [ "$level" = sawyer_ps ]; then echo "flow/htree_build.tcl flow/htree_balance.tcl flow/htree_route.tcl flow/test_controls_sawyer_ps.tcl flow/rebuffer_chains.tcl flow/repair_sawyer_ps.tcl"; fi
+      if [ "$level" = sawyer_ps ]; then echo "flow/htree_build.tcl flow/htree_balance.tcl flow/htree_guides.tcl flow/htree_route.tcl flow/test_controls_sawyer_ps.tcl flow/rebuffer_chains.tcl flow/repair_sawyer_ps.tcl"; fi
       ;;
     gds) echo "flow/gds.sh" ;;
     global_place) echo "flow/common.tcl flow/settings.tcl $(script global_place) flow/ties.tcl flow/scan_stitch.tcl flow/checks.tcl constraints/${level}_func.sdc" ;;
