@@ -462,7 +462,7 @@ for {set closing_round 1} {$closing_round <= $closing_rounds} {incr closing_roun
 # another gate of the net. So there are up to six.
 antenna_rounds 6
 
-# Last electrical rounds
+# Last electrical and timing rounds
 # The closing rounds' hold buffers and the last antenna rounds come after
 # the last slew and capacitance repair: R48's partition signed off at
 # 0.6099 ns of slew against the SRAM's 0.5952 ns at
@@ -472,6 +472,11 @@ antenna_rounds 6
 # whose pins still miss hands all its loads to a buf_8 beside it (put in
 # through the database, as the antenna buffers are); what changed is routed
 # again, with antenna rounds of its own. A third check only reports.
+# Setup is sized here too: in R50 the partition's closing round buffered 40
+# nets over the fanout limit (the antenna diodes count as loads) on
+# placement estimates, read +0.060 ns, and its routing then left -0.104 ns
+# behind two of those buf_1s (start_q to the broadcast's cell_select), with
+# no repair after it.
 proc electrical_violators {report} {
   set pins {}
   foreach corner {slow fast} {
@@ -551,15 +556,23 @@ for {set electrical_round 1} {$electrical_round <= 3} {incr electrical_round} {
   set misses [electrical_violators $build_dir/eco_last_electrical_$electrical_round.rpt]
   set last_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set last_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  puts [format "eco: electrical check %d, %d pins over a slew or capacitance limit, setup %.3f ns, hold %.3f ns" \
+  puts [format "eco: last check %d, %d pins over a slew or capacitance limit, setup %.3f ns, hold %.3f ns" \
     $electrical_round [llength $misses] $last_setup $last_hold]
-  if {[llength $misses] == 0 && $last_hold >= 0} break
+  if {[llength $misses] == 0 && $last_hold >= 0 && $last_setup >= 0} break
   if {$electrical_round == 3} break
   take_snapshot
   if {$level ne "sawyer_ps"} {
     global_route -start_incremental
   }
-  repair_design -slew_margin 10 -cap_margin 10 {*}$design_flags
+  # Sizing only where a pin misses: repair_design also buffers nets over the
+  # fanout limit on placement estimates, as the closing round did in R50.
+  if {[llength $misses] > 0} {
+    repair_design -slew_margin 10 -cap_margin 10 {*}$design_flags
+  }
+  if {$last_setup < 0} {
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10 \
+      -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  }
   if {$last_hold < 0} {
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
   }
