@@ -1,17 +1,17 @@
 name,figure,value
 correlator,bench_updates_per_cycle,24.98
-correlator,cell_area_um2,1.00258e+06
+correlator,cell_area_um2,1.00354e+06
 correlator,core_area_um2,2.04653e+06
 correlator,die_area_um2,2.08346e+06
 correlator,excepted_endpoints,0
 correlator,exceptions,4
-correlator,hold_slack_ns,0.049519
+correlator,hold_slack_ns,0.053718
 correlator,period_ns,7.272
-correlator,power_mw,58.3123
-correlator,setup_slack_ns,0.076501
+correlator,power_mw,58.4506
+correlator,setup_slack_ns,0.031881
 correlator,synth_cells,20622
 correlator,timed_endpoints,42500
-correlator,wire_length_um,2.36173e+06
+correlator,wire_length_um,2.37281e+06
 sawyer_ps,bench_updates_per_cycle,24.98
 sawyer_ps,cell_area_um2,453054
 sawyer_ps,core_area_um2,9.23121e+06
