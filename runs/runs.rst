@@ -548,6 +548,50 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
      - 0
      - 453,054 (sign-off)
      - routing.rst
+   * - R50
+     - correlator, clock-input diodes and the last electrical rounds, from its tree stage
+     - 399fb4c
+     - GDS and views; its repair stage ended at -0.104 ns (two fanout buffers of the closing round)
+     - -0.104 (flow, extracted)
+     - -0.169 (flow)
+     - +0.051 (flow)
+     - 0
+     - 0
+     - 1,003,537 (flow)
+     - routing.rst
+   * - T51
+     - sawyer_ps trial, from its floorplan, on R48's views, 7 threads
+     - 399fb4c
+     - GDS (made again with a relative build path); sign-off's ir check alone
+     - -0.407 (flow, extracted)
+     - not read
+     - +0.050 (flow)
+     - 1,519
+     - 0
+     - 700,231 (flow, with the partitions)
+     - routing.rst
+   * - R52
+     - correlator, R50's route through the repair stage with the last setup sizing
+     - 4063f8a
+     - GDS and views, full sign-off: SIGNOFF PASS (29 checks)
+     - +0.032 (sign-off)
+     - 0
+     - +0.054 (sign-off)
+     - 0
+     - 0
+     - 1,003,537 (sign-off: 1.0035e+06)
+     - routing.rst
+   * - R53
+     - sawyer_ps, from its floorplan, on R52's views
+     - 4063f8a
+     - GDS, full sign-off: SIGNOFF OPEN (29 checks pass; slack open)
+     - -0.156 (sign-off)
+     - -0.322 (sign-off)
+     - +0.034 (sign-off)
+     - 1,310
+     - 0
+     - 456,590 (sign-off: 4.5659e+05)
+     - routing.rst
    * - R05
      - sawyer_ps testbench
      - c4704ed

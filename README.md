@@ -8,26 +8,23 @@ It is built on IHP SG13G2 for 137.5 MHz at the slow corner: a top level
 `sawyer_ps` with two SRAMs and four copies of the hardened partition
 `correlator`, each with 26 correlator lanes and four SRAMs.
 
-![The top, routed (R49), with the four partitions as blocks](runs/sawyer_ps_routed.png)
+![The top, routed (R53), with the four partitions as blocks](runs/sawyer_ps_routed.png)
 
 The design is **not signed off**. The RTL is frozen (see below). Both levels
 are routed to GDS on an outline sized for the scan netlist. The partition
-`correlator` was signed off on R39 and on R41, its rebuild from synthesis:
-both full `signoff run`s end in SIGNOFF PASS. Its current flow (R48) gives
-each register that the tree builder hangs on an inner tree net a buffer of
-its own, which cured R46's clock slew miss; its full run passes 28 checks,
-clocks and the kit's DRC deck with its extra rules among them, with setup
-+0.077 ns and hold +0.050 ns, and misses one SRAM address pin's slew limit
-by 15 ps (0.6099 against 0.5952 ns). The top `sawyer_ps` has its own clock
-H-tree and a full sign-off run on R49, built on R48's views: routing, LVS,
-the kit's DRC deck (main rules), antennas, clocks, crossings, equivalence,
-gate-level simulation, power, hold, bench, coverage and mutants pass (26
-checks). The peak picker's compare stage, R47's worst path, now meets
-setup. Open are setup at 3 endpoints (-0.120 ns on the scan input
-`scan_in[2]` behind a weak hold buffer, -0.060 ns in the beamformer), the
-capacitance at two pins, static IR drop (1.5149% against 1.5%), and the
-partition's slew pin. Open items, each with its figure, are listed in
-`signoff/pending`.
+`correlator` is signed off on R52: its full `signoff run` ends in SIGNOFF
+PASS (29 checks, the kit's DRC deck with its extra rules among them), with
+setup +0.032 ns and hold +0.054 ns (R39 and R41 passed too). The top
+`sawyer_ps` has its own clock H-tree and a full sign-off run on R53, built
+on R52's views: 29 checks pass, among them routing, LVS, the kit's DRC deck
+(main rules), antennas, electrical, static IR drop (0.250%), clocks,
+crossings, equivalence, gate-level simulation, power, hold (+0.034 ns),
+levels, bench, coverage and mutants. Open is setup at 4 beamformer
+endpoints, -0.156 ns at worst. Our own scripts pass the H-tree tap spread
+(14 ps slow, 9 ps fast), insertion delay, area, scan shift and four-state,
+and miss the slow-corner core skew (0.804 ns), three boundary skews (up to
+0.320 ns) and the strict antenna deck at four gates. Open items, each with
+its figure, are listed in `signoff/pending`.
 
 ## RTL freeze and outline
 
@@ -62,17 +59,17 @@ levels reached 83% at global placement (runs/routing.rst).
 | RTL line and branch coverage (in CI) | 90%, 90% | top 100%, 100% (e551310); partition 100%, 100% | coverage and CI |
 | Partition cells (estimate 18,000, ceiling 36,000) | nearest the estimate, 24 to 32 lanes | 20,626 at 26 lanes | runs/first-synthesis.rst, R02 |
 | Top cells of its own (estimate 12,000, ceiling 24,000) | at most 24,000 | 18,802 | runs/first-synthesis.rst |
-| Partition worst setup slack, slow corner | 0 or better | +0.052 ns on R39 (sign-off and our own extraction with sign-off's capacitance factors); +0.077 ns on R48 (sign-off) | R39, R48, runs/routing.rst |
-| Partition worst hold slack, fast corner | 0 or better | +0.044 ns on R39 and +0.050 ns on R48 (sign-off) | R39, R48 |
-| Partition and top routing violations | none | partition: none, the kit's DRC deck with its extra rules, LVS and the antenna check pass; top: none, the kit's DRC deck (main rules), LVS and sign-off's antenna check pass; our changed antenna deck on the top's merged GDS finds 5 gates over the ratio (200.2 to 338.4) | R48, R49, make antenna-top |
-| Top worst setup and hold slack | 0 or better | sign-off -0.120 ns (3 endpoints: `scan_in[2]` behind a weak hold buffer, and the beamformer at -0.060 ns) and +0.037 ns; flat timing -0.495 ns and -0.027 ns | R49, runs/flat_timing_R49.txt |
-| Clock 137.5 MHz (7.272 ns), both levels signed off | SIGNOFF PASS | partition: SIGNOFF PASS on R39 and R41, one SRAM pin's slew missed on R48; top: not signed off, see signoff/pending | R41, R48, R49 |
-| H-tree tap arrival spread, slow and fast | at most 100 ps | 252 ps and 174 ps (west taps later than east; R47: 121 and 46 ps) | R49, scripts/clock_targets.tcl, runs/flat_timing_R49.txt |
-| Insertion delay, skew over the core domain | 5.1 ns, 0.6 ns | insertion 4.567 ns slow, 2.035 ns fast; skew 0.867 ns slow, 0.528 ns fast; boundary skew 0.200 to 0.497 ns slow and 0.135 to 0.283 ns fast against 0.15 ns; sign-off's port-register skew passes | R49 |
-| Hold buffers | under 10% of cell area | partition 1.06%, top 5.49% | R48, R49, scripts/area_targets.tcl |
-| Utilization (start, as routed) | partition 54%, top 50% at the start | partition 53.7% at the start, 62.3% routed clean; top 49.0% at the start, 61.7% routed clean | R31, R48, R49 |
+| Partition worst setup slack, slow corner | 0 or better | +0.052 ns on R39; +0.032 ns on R52 (sign-off) | R39, R52, runs/routing.rst |
+| Partition worst hold slack, fast corner | 0 or better | +0.044 ns on R39 and +0.054 ns on R52 (sign-off) | R39, R52 |
+| Partition and top routing violations | none | partition: none, the kit's DRC deck with its extra rules, LVS and the antenna check pass; top: none, the kit's DRC deck (main rules), LVS and sign-off's antenna check pass; our changed antenna deck on the top's merged GDS finds 4 gates over the ratio (201.7 to 256.2) | R52, R53, make antenna-top |
+| Top worst setup and hold slack | 0 or better | sign-off -0.156 ns (4 beamformer endpoints) and +0.034 ns; flat timing -0.156 ns (the same 4 endpoints) and +0.016 ns at the fast corner (R49: -0.027 ns) | R53, runs/flat_timing_R53.txt |
+| Clock 137.5 MHz (7.272 ns), both levels signed off | SIGNOFF PASS | partition: SIGNOFF PASS on R39, R41 and R52; top: SIGNOFF OPEN on R53 (setup), see signoff/pending | R52, R53 |
+| H-tree tap arrival spread, slow and fast | at most 100 ps | 14 ps and 9 ps (R49: 252 and 174 ps) | R53, scripts/clock_targets.tcl, runs/flat_timing_R53.txt |
+| Insertion delay, skew over the core domain | 5.1 ns, 0.6 ns | insertion 4.448 ns slow, 2.001 ns fast; skew 0.804 ns slow, 0.511 ns fast; boundary skew 0.121 to 0.320 ns slow (three of four over 0.15 ns) and 0.082 to 0.114 ns fast; sign-off's port-register skew passes | R53 |
+| Hold buffers | under 10% of cell area | partition 1.07%, top 5.96% | R52, R53, scripts/area_targets.tcl |
+| Utilization (start, as routed) | partition 54%, top 50% at the start | partition 53.7% at the start, 62.4% routed clean; top 49.0% at the start, 62.2% routed clean | R31, R52, R53 |
 | Plain channels between partitions | at most 25 um | none (the band and spine hold logic) | R18, scripts/area_targets.tcl |
-| Static IR drop | 1.5% per level | partition passes sign-off's ir check; top 1.5149% at the band's centre | R48, R49 |
+| Static IR drop | 1.5% per level | partition passes sign-off's ir check; top 0.250% on VDD and 0.185% on VSS (R49: 1.5149% before the spine's VDD strap) | R52, R53 |
 
 ## Using it
 
