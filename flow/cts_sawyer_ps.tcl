@@ -65,13 +65,154 @@ foreach gate [insts_of_master sg13g2_slgcp*] {
 global_connect
 detailed_placement
 
+# Groups of the top's own tree, by place
+# clk_core's sinks lie in the band west of the spine (x 0 to 900 um), in the
+# band east of it (1,600 to 3,400 um) and in the pin groups up and down the
+# spine, with no sink between 900 and 1,600 um. The stock builder spread one
+# tree over all of them: in R53 its nets ran across the band and the spine
+# (clknet_2_1_2_clk_core_regs had 2,045 um of wire, 926 um of it on Metal2;
+# clknet_6_24_0_clk_core_regs ran from x 436 to 1,791 um), twenty buffers
+# deep, and its leaves came out at 3.485 to 4.080 ns once routed against
+# 3.439 to 3.762 ns where the repair stage had balanced them. The slow
+# corner's setup miss (-0.156 ns) and core skew (0.804 ns) came with it.
+# So the sinks go to groups of our own: by side (band west, band east, spine
+# north, spine south), cut along the side where two sinks lie more than
+# 300 um apart and into equal parts no longer than 700 um. Each group has a
+# buf_16 at its centre, fed through a buf_16 every 400 um along the band or
+# the spine from htree_core, and the builder makes a compact tree for each.
+set group_gap [um 300]
+set group_span [um 700]
+set trunk_step [um 400]
+set south_edge [[[[block] findInst u_correlator2] getBBox] yMax]
+set north_edge [[[[block] findInst u_correlator0] getBBox] yMin]
+set west_edge [[[[block] findInst u_correlator0] getBBox] xMax]
+set east_edge [[[[block] findInst u_correlator1] getBBox] xMin]
+lassign [$core_root getLocation] core_x core_y
+set core_out [[$core_root findITerm X] getNet]
+set sides {west {} east {} north {} south {}}
+foreach iterm [$core_out getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$x > $west_edge && $x < $east_edge && $y < $south_edge} {
+    set side south
+  } elseif {$x > $west_edge && $x < $east_edge && $y > $north_edge} {
+    set side north
+  } elseif {$x < $core_x} {
+    set side west
+  } else {
+    set side east
+  }
+  dict lappend sides $side [list $x $y $iterm]
+}
+# Distance from htree_core along the side's axis
+proc side_distance {side x y} {
+  global core_x core_y
+  dict get [dict create west [expr {$core_x - $x}] east [expr {$x - $core_x}] \
+    north [expr {$y - $core_y}] south [expr {$core_y - $y}]] $side
+}
+set groups {}
+dict for {side sinks} $sides {
+  if {![llength $sinks]} continue
+  set sinks [lmap sink $sinks {linsert $sink 0 [side_distance $side {*}[lrange $sink 0 1]]}]
+  set sinks [lsort -integer -index 0 $sinks]
+  set runs {}
+  set run {}
+  foreach sink $sinks {
+    if {[llength $run] && [lindex $sink 0] - [lindex $run end 0] > $group_gap} {
+      lappend runs $run
+      set run {}
+    }
+    lappend run $sink
+  }
+  lappend runs $run
+  foreach run $runs {
+    set span [expr {[lindex $run end 0] - [lindex $run 0 0]}]
+    set parts [expr {max(1, int(ceil(double($span) / $group_span)))}]
+    set size [expr {int(ceil([llength $run] / double($parts)))}]
+    for {set first 0} {$first < [llength $run]} {incr first $size} {
+      lappend groups [list $side [lrange $run $first [expr {$first + $size - 1}]]]
+    }
+  }
+}
+# Trunks: a buf_16 every 400 um from htree_core along each side's axis, as
+# far as its furthest group; each group's root hangs on the trunk buffer
+# nearest to it.
+proc trunk_point {side distance} {
+  global core_x core_y
+  dict get [dict create west [list [expr {$core_x - $distance}] $core_y] east [list [expr {$core_x + $distance}] $core_y] \
+    north [list $core_x [expr {$core_y + $distance}]] south [list $core_x [expr {$core_y - $distance}]]] $side
+}
+set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
+set group_roots {}
+foreach iterm [$core_out getITerms] {
+  if {![$iterm isOutputSignal]} { $iterm disconnect }
+}
+set trunk_nets {}
+foreach side {west east north south} {
+  set side_groups [lsearch -all -inline -index 0 $groups $side]
+  if {![llength $side_groups]} continue
+  set centres {}
+  foreach group $side_groups {
+    set members [lindex $group 1]
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $members {lindex $sink 1}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $members {lindex $sink 2}]] / [llength $members]}]
+    lappend centres [list $x $y $members]
+  }
+  set furthest [tcl::mathfunc::max {*}[lmap centre $centres {side_distance $side {*}[lrange $centre 0 1]}]]
+  # Trunk buffer k stands k steps out; 0 is htree_core.
+  set taps [list $core_out]
+  set feed $core_out
+  for {set step 1} {$step * $trunk_step <= $furthest + $trunk_step / 2} {incr step} {
+    set repeater [odb::dbInst_create [block] $trunk_master clk_core_${side}_trunk$step]
+    $repeater setLocation {*}[trunk_point $side [expr {$step * $trunk_step}]]
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $feed
+    set feed [odb::dbNet_create [block] clk_core_${side}_trunk${step}_net]
+    $feed setSigType CLOCK
+    [$repeater findITerm X] connect $feed
+    lappend taps $feed
+  }
+  set index 0
+  foreach centre $centres {
+    lassign $centre x y members
+    set step [expr {int(round(double([side_distance $side $x $y]) / $trunk_step))}]
+    set step [expr {max(0, min($step, [llength $taps] - 1))}]
+    set root [odb::dbInst_create [block] $trunk_master clk_core_${side}_root$index]
+    $root setLocation $x $y
+    $root setPlacementStatus PLACED
+    [$root findITerm A] connect [lindex $taps $step]
+    set net [odb::dbNet_create [block] clk_core_${side}_$index]
+    $net setSigType CLOCK
+    [$root findITerm X] connect $net
+    foreach member $members {
+      [lindex $member 3] connect $net
+    }
+    lappend group_roots [$net getName]
+    puts [format "clock groups: clk_core_%s_%d, %d sinks about (%.0f, %.0f) um, on trunk buffer %d" $side $index \
+      [llength $members] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $step]
+    incr index
+  }
+}
+set core_loads 0
+foreach iterm [$core_out getITerms] {
+  if {[$iterm isInputSignal]} { incr core_loads }
+}
+if {$core_loads > 8} {
+  fail "htree_core drives $core_loads loads, over the fanout limit of 8"
+}
+puts "clock groups: [llength $group_roots] groups, htree_core drives $core_loads loads"
+global_connect
+detailed_placement
+
 # Top's own trees
 # The builder gets every net below the H-tree by name, or it buffers the
 # H-tree again. Each clock gate's output is a net of its own. The top's tree
 # spans the die, and with a buffer every 100 um its registers sat 3.7 ns
 # behind the clk pin.
 set clock_buffer_distance 200
-set tree_nets [list clk_core [[[[block] findBTerm cpu_clk] getNet] getName]]
+set tree_nets [concat $group_roots [list [[[[block] findBTerm cpu_clk] getNet] getName]]]
 foreach gate [insts_of_master sg13g2_slgcp*] {
   lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
 }

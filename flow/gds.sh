@@ -15,8 +15,10 @@ case $level in
     ;;
   sawyer_ps)
     srams="RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist"
-    block_lef="$PWD/${BUILD_ROOT:-build}/correlator/views/correlator.lef"
-    block_gds="$PWD/${BUILD_ROOT:-build}/correlator/final.gds"
+    # The build folder may be given relative to the checkout or absolute.
+    build_root=$(cd "${BUILD_ROOT:-build}" && pwd)
+    block_lef="$build_root/correlator/views/correlator.lef"
+    block_gds="$build_root/correlator/final.gds"
     ;;
 esac
 

@@ -31,3 +31,11 @@ set design_flags {}
 # the round, +0.056 ns after it, -0.418 ns on the routed result). A second
 # round extracts the routed result again and repairs what is left.
 set closing_rounds 2
+
+# Clock nets on Metal3 and up
+# In R53 the top's clock nets had 62.7 mm of their 203.5 mm of wire on
+# Metal2, while the tree stage and the balance estimate them on Metal4; the
+# stock tree's clknet_2_1_2_clk_core_regs had 926 um there. Global routing
+# here lays the clock nets on Metal3 to TopMetal1 (the signal nets keep
+# Metal2 up); the pins below are reached by via stacks.
+set_routing_layers -signal [join $signal_layers($level) -] -clock Metal3-TopMetal1
