@@ -79,11 +79,73 @@ if {$corner eq "slow"} {
     }
   }
 
+  # Antenna areas of each pin
+  # The abstract had none, so the top's antenna repair saw no gate behind a
+  # partition's input pin. The kit's antenna deck, changed to count a diode
+  # only where it joins the gate (make antenna-top), found on R53's GDS the
+  # input buffers behind u_correlator0's scan_in[0] and scan_in[3] at ratios
+  # of 208.5 and 256.2 against 200. Each pin now carries the gate and
+  # diffusion areas of the cell pins on its net, from the cells' LEF.
+  set cell_antenna {}
+  set cell_lef [open $platform_dir/lef/sg13g2_stdcell.lef]
+  while {[gets $cell_lef line] >= 0} {
+    if {[regexp {^MACRO\s+(\S+)} $line -> macro]} continue
+    if {[regexp {^\s+PIN\s+(\S+)} $line -> cell_pin]} continue
+    if {[regexp {^\s+ANTENNA(GATE|DIFF)AREA\s+([0-9.eE+-]+)} $line -> kind area]} {
+      set key $macro/$cell_pin
+      if {![dict exists $cell_antenna $key]} {
+        dict set cell_antenna $key {0.0 0.0}
+      }
+      lassign [dict get $cell_antenna $key] gate diffusion
+      if {$kind eq "GATE"} {
+        set gate [expr {$gate + $area}]
+      } else {
+        set diffusion [expr {$diffusion + $area}]
+      }
+      dict set cell_antenna $key [list $gate $diffusion]
+    }
+  }
+  close $cell_lef
+  set pin_antenna {}
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set gate 0.0
+    set diffusion 0.0
+    foreach iterm [$net getITerms] {
+      set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+      if {[dict exists $cell_antenna $key]} {
+        lassign [dict get $cell_antenna $key] pin_gate pin_diffusion
+        set gate [expr {$gate + $pin_gate}]
+        set diffusion [expr {$diffusion + $pin_diffusion}]
+      }
+    }
+    set pin_layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    dict set pin_antenna [$bterm getName] [list $gate $diffusion $pin_layer]
+  }
+
   set source [open $build_dir/views/$level.lef.tmp]
   set lef [open $build_dir/views/$level.lef w]
   set in_obstruction 0
   set layer ""
+  set pin ""
   while {[gets $source line] >= 0} {
+    if {[regexp {^\s*PIN\s+(\S+)\s*$} $line -> pin_name]} {
+      set pin $pin_name
+    }
+    if {$pin ne "" && [regexp {^\s*PORT\s*$} $line]} {
+      if {[dict exists $pin_antenna $pin]} {
+        lassign [dict get $pin_antenna $pin] gate diffusion pin_layer
+        if {$diffusion > 0} {
+          puts $lef [format "    ANTENNADIFFAREA %.4f LAYER %s ;" $diffusion $pin_layer]
+        }
+        if {$gate > 0} {
+          puts $lef "    ANTENNAMODEL OXIDE1 ;"
+          puts $lef [format "      ANTENNAGATEAREA %.4f LAYER %s ;" $gate $pin_layer]
+        }
+      }
+      set pin ""
+    }
     if {[regexp {^\s*OBS\s*$} $line]} { set in_obstruction 1 }
     if {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
       if {$layer in {Metal5 TopMetal1}} continue
