@@ -592,6 +592,61 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
      - 0
      - 456,590 (sign-off: 4.5659e+05)
      - routing.rst
+   * - T54
+     - sawyer_ps trial, tree and global routing stages on R53's placement, 4 threads
+     - 037e88e
+     - global routing
+     - 0 (flow, after the stage's repair)
+     - 0 (flow)
+     - 0 (flow)
+     - 961
+     - not run
+     - 432,577 (flow)
+     - routing.rst
+   * - R54
+     - sawyer_ps, from its floorplan, on R52's layout (GDS streamed again)
+     - 037e88e
+     - GDS, full sign-off after R57: SIGNOFF OPEN (28 checks pass; slack open)
+     - -0.199 (sign-off)
+     - -0.438 (sign-off)
+     - +0.047 (sign-off)
+     - 961
+     - 0
+     - 437,399 (flow)
+     - routing.rst
+   * - R55
+     - both levels, make signoff from a clean clone, lowest priority
+     - 037e88e
+     - partition: GDS, views and SIGNOFF PASS (29 checks); top: routing when this record was written
+     - +0.017 (partition, sign-off)
+     - 0 (partition)
+     - +0.049 (partition, sign-off)
+     - 0 (partition)
+     - 0 (partition)
+     - 1,003,287 (partition, flow)
+     - routing.rst
+   * - T56
+     - sawyer_ps trial, from its floorplan, antenna areas in the partition's abstract, 6 threads
+     - 1fb2ac7
+     - repair stage, stopped at RSZ-0074 in the second closing round
+     - -0.173 (flow, closing check)
+     - not read
+     - +0.051 (flow, closing check)
+     - 961
+     - not read
+     - not read
+     - routing.rst
+   * - R57
+     - correlator, R52's layout with its GDS streamed again: full sign-off
+     - 037e88e
+     - SIGNOFF PASS (28 checks; lock not applicable in that checkout)
+     - +0.032 (sign-off)
+     - 0
+     - +0.054 (sign-off)
+     - 0
+     - 0
+     - 1,003,539 (flow)
+     - routing.rst
    * - R05
      - sawyer_ps testbench
      - c4704ed

@@ -13,16 +13,16 @@ correlator,synth_cells,20622
 correlator,timed_endpoints,42500
 correlator,wire_length_um,2.37281e+06
 sawyer_ps,bench_updates_per_cycle,24.98
-sawyer_ps,cell_area_um2,456587
+sawyer_ps,cell_area_um2,437399
 sawyer_ps,core_area_um2,9.23121e+06
 sawyer_ps,die_area_um2,9.3609e+06
-sawyer_ps,excepted_endpoints,1596
+sawyer_ps,excepted_endpoints,1598
 sawyer_ps,exceptions,16
-sawyer_ps,hold_slack_ns,0.033625
+sawyer_ps,hold_slack_ns,0.046536
 sawyer_ps,max_delays_ns,47.272
 sawyer_ps,period_ns,7.272
-sawyer_ps,power_mw,267.764
-sawyer_ps,setup_slack_ns,-0.156328
+sawyer_ps,power_mw,264.747
+sawyer_ps,setup_slack_ns,-0.19899
 sawyer_ps,synth_cells,19284
-sawyer_ps,timed_endpoints,17238
-sawyer_ps,wire_length_um,2.18211e+06
+sawyer_ps,timed_endpoints,17239
+sawyer_ps,wire_length_um,2.02674e+06
