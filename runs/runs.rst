@@ -617,7 +617,7 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
    * - R55
      - both levels, make signoff from a clean clone, lowest priority
      - 037e88e
-     - partition: GDS, views and SIGNOFF PASS (29 checks); top: routing when this record was written
+     - partition: GDS, views and SIGNOFF PASS (29 checks); top: repair stage, stopped at RSZ-0074
      - +0.017 (partition, sign-off)
      - 0 (partition)
      - +0.049 (partition, sign-off)

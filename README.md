@@ -97,8 +97,9 @@ abstracts without antenna values. A failing step does not stop the others,
 and the list of failures ends the run. It takes hours and runs outside CI.
 From a clean checkout at 037e88e (R55), its partition steps took about
 2 hours 26 minutes (88 of flow, 58 of sign-off) and ended in SIGNOFF PASS;
-its top steps had not finished when that run was recorded, so no clean run
-has yet reached the end.
+its top's repair stage then stopped with RSZ-0074 (as trial T56 did), so
+the steps that need the top's layout failed; area of the partition and
+four-state passed (runs/make_signoff_R55.txt).
 
 Required tools: the `signoff` command installed on the machine (the project's
 sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus
