@@ -195,13 +195,22 @@ for {set closing_round 1} {$closing_round <= $closing_rounds} {incr closing_roun
   # hold buffers above left those routes behind: in R55 and in trial T56 it
   # stopped here with RSZ-0074 (a route to 1 of 2 pins of a net whose load
   # had become a hold buffer). The top routes globally afresh first, which
-  # leaves the routed wires in place.
+  # leaves the routed wires in place. Should the resizer still stop there
+  # with RSZ-0074, the log says so and the stage goes on: the last
+  # electrical rounds below repair slew and capacitance again.
   if {$level eq "sawyer_ps"} {
     foreach closure [global_route_top] {
       odb::dbObstruction_destroy $closure
     }
+    if {[catch {repair_design -slew_margin 10 -cap_margin 10 {*}$design_flags} message]} {
+      if {![string match *RSZ-0074* $message]} {
+        error $message
+      }
+      puts "eco: closing round $closing_round, repair after the hold buffers stopped at RSZ-0074 ($message); the last electrical rounds repair slew and capacitance"
+    }
+  } else {
+    repair_design -slew_margin 10 -cap_margin 10 {*}$design_flags
   }
-  repair_design -slew_margin 10 -cap_margin 10 {*}$design_flags
   legalize_changed_cells
   route_changed_nets
   antenna_rounds 3
