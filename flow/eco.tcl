@@ -192,10 +192,10 @@ for {set closing_round 1} {$closing_round <= $closing_rounds} {incr closing_roun
   # capacitance miss there and setup -0.120 ns through it. Sizing runs again.
   # At the top the resizer builds its buffer trees on the global routes of
   # the last routing round, outside an incremental global route, and the
-  # hold buffers above left those routes behind: in R55 and in trial T56 it
-  # stopped here with RSZ-0074 (a route to 1 of 2 pins of a net whose load
-  # had become a hold buffer). The top routes globally afresh first, which
-  # leaves the routed wires in place. Should the resizer still stop there
+  # repairs above left those routes behind: in R55 and in trial T56 (whose
+  # hold repair added nothing) it stopped here with RSZ-0074, on a route that
+  # reached 1 of the 2 pins of a net. The top routes globally afresh first,
+  # which leaves the routed wires in place. Should the resizer still stop there
   # with RSZ-0074, the log says so and the stage goes on: the last
   # electrical rounds below repair slew and capacitance again.
   if {$level eq "sawyer_ps"} {
