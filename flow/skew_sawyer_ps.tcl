@@ -321,7 +321,33 @@ if {$skew_setup_before < 0} {
 }
 puts "skew: [llength $capture_cells] capture delay cells, $removed balance cells taken out"
 
-if {[llength $capture_cells] + $removed > 0} {
+# Electrical margin
+# R58's sign-off read 64.49 fF against the 64 fF limit at the job queue
+# SRAM's A_DOUT[41], where the repair stage's last check and this ECO's
+# extraction had read it under the limit; the final stage's extraction, after
+# fill, read it over as well. So each pin within 3% of a slew or capacitance
+# limit at either corner has its driver hand all its loads to a buf_8 beside
+# it (buffer_drivers, flow/eco_procs.tcl).
+proc skew_near_limits {fraction} {
+  set pins {}
+  foreach corner {slow fast} {
+    set report [report_check_types -max_slew -max_capacitance -max_count 200 -digits 5 -scenes $corner]
+    foreach line [split $report "\n"] {
+      if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \((MET|VIOLATED)\)} $line -> name limit value slack]} {
+        if {$slack < $fraction * $limit} {
+          lappend pins $name
+        }
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+set skew_near_before [skew_near_limits 0.03]
+puts "skew: [llength $skew_near_before] pins within 3% of a slew or capacitance limit: $skew_near_before"
+set electrical_buffered [buffer_drivers $skew_near_before]
+puts "skew: $electrical_buffered drivers hand their loads to a buf_8"
+
+if {[llength $capture_cells] + $removed + $electrical_buffered > 0} {
   global_connect
   legalize_changed_cells
   skew_read $build_dir/skew_before
@@ -351,9 +377,16 @@ if {[llength $capture_cells] + $removed > 0} {
   set skew_electrical_after [skew_electrical]
   puts [format "skew: after, setup %.3f ns (%.3f ns in all), hold %.3f ns, %d slew or capacitance misses" \
     $skew_setup_after $skew_tns_after $skew_hold_after $skew_electrical_after]
-  set skew_kept [expr {$skew_setup_after > $skew_setup_before + 0.005 \
+  set skew_near_after [skew_near_limits 0.03]
+  puts "skew: after, [llength $skew_near_after] pins within 3% of a slew or capacitance limit: $skew_near_after"
+  # Setup must improve where cells moved, and may not get worse by more than
+  # 5 ps where only drivers were buffered; the pins near a limit must fall
+  # in number where drivers were buffered.
+  set setup_moved [expr {[llength $capture_cells] + $removed > 0}]
+  set skew_kept [expr {($setup_moved ? $skew_setup_after > $skew_setup_before + 0.005 : $skew_setup_after >= $skew_setup_before - 0.005) \
     && $skew_hold_after >= min(0.0, $skew_hold_before) \
-    && $skew_electrical_after <= $skew_electrical_before}]
+    && $skew_electrical_after <= $skew_electrical_before \
+    && ($electrical_buffered == 0 || [llength $skew_near_after] < [llength $skew_near_before])}]
   puts "skew: the change is [expr {$skew_kept ? {kept} : {not kept}}]"
 }
 if {$skew_kept} {
