@@ -80,10 +80,21 @@ proc skew_arrival {pin corner} {
   return [sta::time_sta_ui [dict get $arrivals clk $corner]]
 }
 
+# The lines of a report_check_types report, which the command prints rather
+# than returns
+proc skew_check_lines {name args} {
+  global build_dir
+  report_check_types {*}$args > $build_dir/$name.rpt
+  set source [open $build_dir/$name.rpt]
+  set lines [split [read $source] "\n"]
+  close $source
+  return $lines
+}
+
 proc skew_electrical {} {
   set count 0
   foreach corner {slow fast} {
-    foreach line [split [report_check_types -max_slew -max_capacitance -violators -scenes $corner] "\n"] {
+    foreach line [skew_check_lines skew_electrical_$corner -max_slew -max_capacitance -violators -scenes $corner] {
       if {[string match "*(VIOLATED)*" $line]} {
         incr count
       }
@@ -331,8 +342,7 @@ puts "skew: [llength $capture_cells] capture delay cells, $removed balance cells
 proc skew_near_limits {fraction} {
   set pins {}
   foreach corner {slow fast} {
-    set report [report_check_types -max_slew -max_capacitance -max_count 200 -digits 5 -scenes $corner]
-    foreach line [split $report "\n"] {
+    foreach line [skew_check_lines skew_near_$corner -max_slew -max_capacitance -max_count 200 -digits 5 -scenes $corner] {
       if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \((MET|VIOLATED)\)} $line -> name limit value slack]} {
         if {$slack < $fraction * $limit} {
           lappend pins $name
