@@ -647,6 +647,39 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
      - 0
      - 1,003,539 (flow)
      - routing.rst
+   * - R59
+     - correlator, from synthesis on an empty build folder (new machine), 8 threads
+     - 15b0ad8
+     - GDS, views, full sign-off: SIGNOFF PASS (28 checks; lock, frozen, rebuilt, levels, faults and record not applicable in that checkout)
+     - +0.017 (sign-off)
+     - 0
+     - +0.049 (sign-off)
+     - 0
+     - 0
+     - 1,003,287 (flow)
+     - routing.rst
+   * - R58
+     - sawyer_ps, from synthesis on R59's views, 8 threads; clock ECO in the final stage
+     - 15b0ad8 (to the repair stage), 8a9f55c (final, GDS; 16ea416 and 8792eee before it)
+     - GDS, full sign-off: SIGNOFF OPEN (29 checks pass; slack open)
+     - -0.175 (sign-off)
+     - -0.175 (sign-off)
+     - +0.044 (sign-off)
+     - 1,027
+     - 0
+     - 437,281 (routed, area script)
+     - routing.rst
+   * - T60
+     - sawyer_ps trial: the clock ECO on R58's routing-stage database, 3 threads
+     - the files of 16ea416 before two edits of the ECO script
+     - clock ECO, kept
+     - -0.426 (flow, ECO's extraction; -0.662 before)
+     - -0.861 (-4.939 before)
+     - +0.002 (flow)
+     - 1,027
+     - 0 (ECO's routing)
+     - not read
+     - routing.rst
    * - R05
      - sawyer_ps testbench
      - c4704ed

@@ -1,28 +1,28 @@
 name,figure,value
 correlator,bench_updates_per_cycle,24.98
-correlator,cell_area_um2,1.00354e+06
+correlator,cell_area_um2,1.00329e+06
 correlator,core_area_um2,2.04653e+06
 correlator,die_area_um2,2.08346e+06
 correlator,excepted_endpoints,0
 correlator,exceptions,4
-correlator,hold_slack_ns,0.053718
+correlator,hold_slack_ns,0.048563
 correlator,period_ns,7.272
-correlator,power_mw,58.4506
-correlator,setup_slack_ns,0.031881
+correlator,power_mw,58.4281
+correlator,setup_slack_ns,0.017031
 correlator,synth_cells,20622
 correlator,timed_endpoints,42500
-correlator,wire_length_um,2.37281e+06
+correlator,wire_length_um,2.36899e+06
 sawyer_ps,bench_updates_per_cycle,24.98
-sawyer_ps,cell_area_um2,437399
+sawyer_ps,cell_area_um2,437281
 sawyer_ps,core_area_um2,9.23121e+06
 sawyer_ps,die_area_um2,9.3609e+06
-sawyer_ps,excepted_endpoints,1598
+sawyer_ps,excepted_endpoints,1586
 sawyer_ps,exceptions,16
-sawyer_ps,hold_slack_ns,0.046536
+sawyer_ps,hold_slack_ns,0.044339
 sawyer_ps,max_delays_ns,47.272
 sawyer_ps,period_ns,7.272
-sawyer_ps,power_mw,264.747
-sawyer_ps,setup_slack_ns,-0.19899
+sawyer_ps,power_mw,264.34
+sawyer_ps,setup_slack_ns,-0.175288
 sawyer_ps,synth_cells,19284
-sawyer_ps,timed_endpoints,17239
-sawyer_ps,wire_length_um,2.02674e+06
+sawyer_ps,timed_endpoints,17233
+sawyer_ps,wire_length_um,2.03642e+06

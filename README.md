@@ -8,22 +8,23 @@ It is built on IHP SG13G2 for 137.5 MHz at the slow corner: a top level
 `sawyer_ps` with two SRAMs and four copies of the hardened partition
 `correlator`, each with 26 correlator lanes and four SRAMs.
 
-![The top, routed (R54), with the four partitions as blocks](runs/sawyer_ps_routed.png)
+![The top, routed (R58), with the four partitions as blocks](runs/sawyer_ps_routed.png)
 
 The design is **not signed off**. The RTL is frozen (see below). Both levels
-are routed to GDS on an outline sized for the scan netlist. The partition
-`correlator` is signed off: R52's layout passed its full `signoff run` again
-on R57, after its GDS was streamed afresh (SIGNOFF PASS, 29 checks, the
-kit's DRC deck with its extra rules among them), and `make signoff` from a
-clean checkout (R55) rebuilt it from synthesis and ended in SIGNOFF PASS as
-well (setup +0.017 ns, hold +0.049 ns). The top `sawyer_ps` has its own clock
-H-tree and, since R54, clock groups of its own for its registers; its full
-sign-off run on R54, built on R52's layout, passes every check but setup:
-4 beamformer endpoints miss, -0.199 ns at worst. Our own scripts pass the
-H-tree tap spread (7 ps slow, 3 ps fast), insertion delay, the fast corner's
-skews, area and scan shift, and miss the slow corner's core skew (0.798 ns,
-inside the partitions), its boundary skews (0.209 to 0.255 ns) and the
-strict antenna deck at the input buffers behind the partitions' scan inputs.
+are routed to GDS on an outline sized for the scan netlist. On R58 and R59
+both levels were built again from synthesis on an empty build folder, from
+the committed files. The partition `correlator` is signed off: its full
+`signoff run` on R59 ended in SIGNOFF PASS (28 checks, the kit's DRC deck
+with its extra rules among them; setup +0.017 ns, hold +0.049 ns), as R55
+and R57 had. The top `sawyer_ps` has its own clock H-tree, clock groups of
+its own for its registers, and since R58 a clock ECO in its final stage;
+its full sign-off run on R58 passes every check but setup (SIGNOFF OPEN,
+29 checks pass): one peak picker endpoint misses by 0.175 ns.
+Our own scripts on R58 and R59 pass the H-tree tap spread (19 ps slow,
+18 ps fast), insertion delay, the boundary skews at both corners, the fast
+corner's core skew, area, scan shift, four-state and the strict antenna
+deck, and miss the slow corner's core skew (0.809 ns, inside the
+partitions); flat timing agrees with sign-off (-0.175 ns).
 Open items, each with its figure, are listed in `signoff/pending`.
 
 ## RTL freeze and outline
@@ -59,17 +60,17 @@ levels reached 83% at global placement (runs/routing.rst).
 | RTL line and branch coverage (in CI) | 90%, 90% | top 100%, 100% (e551310); partition 100%, 100% | coverage and CI |
 | Partition cells (estimate 18,000, ceiling 36,000) | nearest the estimate, 24 to 32 lanes | 20,626 at 26 lanes | runs/first-synthesis.rst, R02 |
 | Top cells of its own (estimate 12,000, ceiling 24,000) | at most 24,000 | 18,802 | runs/first-synthesis.rst |
-| Partition worst setup slack, slow corner | 0 or better | +0.052 ns on R39; +0.032 ns on R52 and R57 (sign-off); +0.017 ns on R55's clean rebuild | R39, R52, R55, R57, runs/routing.rst |
-| Partition worst hold slack, fast corner | 0 or better | +0.044 ns on R39, +0.054 ns on R52 and R57, +0.049 ns on R55 (sign-off) | R39, R52, R55, R57 |
-| Partition and top routing violations | none | partition: none, the kit's DRC deck with its extra rules, LVS and the antenna check pass; top: none, the kit's DRC deck (main rules), LVS and sign-off's antenna check pass (it notes that the partitions' inputs were not checked, for want of antenna areas in the abstract); our changed antenna deck on the top's merged GDS finds 4 gates over the ratio, the input buffers behind u_correlator0's scan_in[1] to scan_in[3] and u_correlator2's scan_in[3] (225.0 to 364.5) | R57, R54, make antenna-top |
-| Top worst setup and hold slack | 0 or better | sign-off -0.199 ns (4 beamformer endpoints) and +0.047 ns; flat timing -0.199 ns (the same 4 endpoints) and +0.047 ns at the fast corner | R54, runs/flat_timing_R54.txt |
-| Clock 137.5 MHz (7.272 ns), both levels signed off | SIGNOFF PASS | partition: SIGNOFF PASS on R39, R41, R52, R55 and R57; top: SIGNOFF OPEN on R54 (setup), see signoff/pending | R57, R54 |
-| H-tree tap arrival spread, slow and fast | at most 100 ps | 7 ps and 3 ps (R53: 14 and 9 ps; R49: 252 and 174 ps) | R54, scripts/clock_targets.tcl, runs/flat_timing_R54.txt |
-| Insertion delay, skew over the core domain | 5.1 ns, 0.6 ns | insertion 4.340 ns slow, 1.941 ns fast; skew 0.798 ns slow (the partition's own registers span 3.542 to 4.340 ns), 0.450 ns fast; boundary skew 0.209 to 0.255 ns slow (all four over 0.15 ns) and 0.086 to 0.114 ns fast; sign-off's port-register skew passes | R54 |
-| Hold buffers | under 10% of cell area | partition 1.07%, top 2.65% (R53: 5.96%) | R52, R54, scripts/area_targets.tcl |
-| Utilization (start, as routed) | partition 54%, top 50% at the start | partition 53.7% at the start, 62.4% routed clean; top 49.0% at the start, 59.5% routed clean | R31, R52, R54 |
+| Partition worst setup slack, slow corner | 0 or better | +0.052 ns on R39; +0.032 ns on R52 and R57 (sign-off); +0.017 ns on R55's and R59's rebuilds | R39, R52, R55, R57, R59, runs/routing.rst |
+| Partition worst hold slack, fast corner | 0 or better | +0.044 ns on R39, +0.054 ns on R52 and R57, +0.049 ns on R55 and R59 (sign-off) | R39, R52, R55, R57, R59 |
+| Partition and top routing violations | none | partition: none, the kit's DRC deck with its extra rules, LVS and the antenna check pass; top: none, the kit's DRC deck (main rules), LVS and sign-off's antenna check pass; our changed antenna deck on the top's merged GDS finds no gate over the ratio (R54: 4, before the partition's abstract carried antenna areas) | R59, R58, make antenna-top |
+| Top worst setup and hold slack | 0 or better | sign-off -0.175 ns (1 peak picker endpoint) and +0.044 ns; flat timing -0.175 ns (the same endpoint) and +0.044 ns at the fast corner; R54: -0.199 ns | R58, runs/flat_timing_R58.txt |
+| Clock 137.5 MHz (7.272 ns), both levels signed off | SIGNOFF PASS | partition: SIGNOFF PASS on R39, R41, R52, R55, R57 and R59; top: SIGNOFF OPEN on R58 (setup), see signoff/pending | R59, R58 |
+| H-tree tap arrival spread, slow and fast | at most 100 ps | 19 ps and 18 ps (R54: 7 and 3 ps; R49: 252 and 174 ps) | R58, scripts/clock_targets.tcl, runs/flat_timing_R58.txt |
+| Insertion delay, skew over the core domain | 5.1 ns, 0.6 ns | insertion 4.411 ns slow, 1.978 ns fast; skew 0.809 ns slow (the partition's own registers span 3.602 to 4.411 ns), 0.463 ns fast; boundary skew 0.067 to 0.142 ns slow and 0.026 to 0.060 ns fast (R54: 0.209 to 0.255 ns slow); sign-off's port-register skew passes | R58 |
+| Hold buffers | under 10% of cell area | partition 1.07%, top 2.66% | R59, R58, scripts/area_targets.tcl |
+| Utilization (start, as routed) | partition 54%, top 50% at the start | partition 53.7% at the start, 62.4% routed clean; top 49.0% at the start, 59.5% routed clean | R31, R59, R58 |
 | Plain channels between partitions | at most 25 um | none (the band and spine hold logic) | R18, scripts/area_targets.tcl |
-| Static IR drop | 1.5% per level | partition passes sign-off's ir check; top 0.52% on VDD and 0.25% on VSS on R54 (R53: 0.250% and 0.185%; R49: 1.5149% before the spine's VDD strap) | R57, R54, R53 |
+| Static IR drop | 1.5% per level | partition passes sign-off's ir check; top 0.459% on VDD and 0.239% on VSS on R58 (R54: 0.52% and 0.25%; R49: 1.5149% before the spine's VDD strap) | R59, R58 |
 
 ## Using it
 
@@ -97,9 +98,17 @@ abstracts without antenna values. A failing step does not stop the others,
 and the list of failures ends the run. It takes hours and runs outside CI.
 From a clean checkout at 037e88e (R55), its partition steps took about
 2 hours 26 minutes (88 of flow, 58 of sign-off) and ended in SIGNOFF PASS;
-its top's repair stage then stopped with RSZ-0074 (as trial T56 did), so
-the steps that need the top's layout failed; area of the partition and
-four-state passed (runs/make_signoff_R55.txt).
+its top's repair stage then stopped with RSZ-0074, so the steps that need
+the top's layout failed (runs/make_signoff_R55.txt). The repair stage now
+logs that error and goes on. On a new machine, with an empty build folder,
+every level was built again and every step of `make signoff` was run, as
+`flow/run.sh` calls and single `make` targets from checkouts at 15b0ad8
+(the stages through the repair stage) and 8a9f55c (the top's final and GDS
+stages, sign-off and our scripts), whose stage keys agree (R58, R59): the
+partition's flow took 52 minutes and its sign-off 58, the top's flow about
+2 hours 5 minutes and its sign-off 13; both sign-off runs and every script
+ran, and the misses are those of `signoff/pending`. The top's final stage
+was run three times on the way (runs/routing.rst).
 
 Required tools: the `signoff` command installed on the machine (the project's
 sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus
