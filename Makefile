@@ -115,21 +115,16 @@ check-top: place-top
 	LEVEL=sawyer_ps $(CHECK)
 
 # Sign-off: every level from the checkout to GDS, the command at each level,
-# then the project's own checks. A failing step does not stop the others;
-# the list of failures ends the run.
+# then the project's own checks (scripts/make_signoff.sh). A failing step does
+# not stop the others; the list of failures ends the run.
 SIGNOFF_STEPS = signoff-correlator signoff-top flat-timing clock-targets area-correlator area-top scan-shift four-state antenna-top
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
+	scripts/make_signoff.sh
 
 signoff-correlator: layout-correlator
-	signoff run signoff/correlator.toml -j 8 --out $(SIGNOFF_OUT)/correlator
+	signoff run signoff/correlator.toml -j 6 --out $(SIGNOFF_OUT)/correlator
 
 signoff-top: layout-top
 	signoff run signoff/sawyer_ps.toml -j 8 --out $(SIGNOFF_OUT)/sawyer_ps

@@ -11,7 +11,6 @@ set design_flags {}
 set repair_flags {}
 set closing_rounds 1
 if {$level eq "sawyer_ps"} {
-  source flow/test_controls_sawyer_ps.tcl
   source flow/repair_sawyer_ps.tcl
   # The top's routing here ended at 9 Metal5 shorts along the band's south
   # edge after ten passes a round (R38: 60, 60, 10, 9, 9 and 9 in the last
@@ -61,7 +60,7 @@ if {$level eq "sawyer_ps"} {
 # R32; so the top repairs first and then routes globally afresh, which gives
 # the changed nets their guides and leaves the routed wires in place.
 if {$level ne "sawyer_ps"} {
-  global_route -start_incremental
+  global_route -start_incremental -congestion_report_file $build_dir/eco_congestion_incremental.rpt
 }
 repair_design -slew_margin 10 -cap_margin 10 {*}$design_flags
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10 {*}$repair_flags
@@ -180,7 +179,7 @@ for {set closing_round 1} {$closing_round <= $closing_rounds} {incr closing_roun
   if {$closing_setup >= 0 && $closing_hold >= 0} break
   take_snapshot
   if {$level ne "sawyer_ps"} {
-    global_route -start_incremental
+    global_route -start_incremental -congestion_report_file $build_dir/eco_congestion_incremental.rpt
   }
   repair_design -slew_margin 10 -cap_margin 10 {*}$design_flags
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10 \
@@ -190,23 +189,22 @@ for {set closing_round 1} {$closing_round <= $closing_rounds} {incr closing_roun
   # top's closing round put a buf_1 (hold12656) at scan_in[2] that drove the
   # whole 338.4 fF wire to the partition's pin, and sign-off read a
   # capacitance miss there and setup -0.120 ns through it. Sizing runs again.
-  # At the top the resizer builds its buffer trees on the global routes of
-  # the last routing round, outside an incremental global route, and the
-  # repairs above left those routes behind: in R55 and in trial T56 (whose
-  # hold repair added nothing) it stopped here with RSZ-0074, on a route that
-  # reached 1 of the 2 pins of a net. The top routes globally afresh first,
-  # which leaves the routed wires in place. Should the resizer still stop there
-  # with RSZ-0074, the log says so and the stage goes on: the last
-  # electrical rounds below repair slew and capacitance again.
+  # At the top the resizer builds its buffer trees on the global routes, and
+  # on one net it cannot (RSZ-0074, see tree_failures in
+  # flow/repair_sawyer_ps.tcl). A fresh global route ahead of the repair did
+  # not cure it in R58; it stays until a run shows the layout without it.
   if {$level eq "sawyer_ps"} {
     foreach closure [global_route_top] {
       odb::dbObstruction_destroy $closure
     }
-    if {[catch {repair_design -slew_margin 10 -cap_margin 10 {*}$design_flags} message]} {
-      if {![string match *RSZ-0074* $message]} {
+    utl::teeStringBegin
+    set failed [catch {repair_design -slew_margin 10 -cap_margin 10 {*}$design_flags} message]
+    set repair_log [utl::teeStringEnd]
+    if {$failed} {
+      if {![regexp {RSZ-0074\] .* net '([^']+)'} $repair_log -> failed_net] || $failed_net ni $tree_failures} {
         error $message
       }
-      puts "eco: closing round $closing_round, repair after the hold buffers stopped at RSZ-0074 ($message); the last electrical rounds repair slew and capacitance"
+      puts "eco: closing round $closing_round, repair after the hold buffers stopped at RSZ-0074 on $failed_net, a known tree failure; the last electrical rounds repair slew and capacitance"
     }
   } else {
     repair_design -slew_margin 10 -cap_margin 10 {*}$design_flags
@@ -262,7 +260,7 @@ for {set electrical_round 1} {$electrical_round <= 3} {incr electrical_round} {
   if {$electrical_round == 3} break
   take_snapshot
   if {$level ne "sawyer_ps"} {
-    global_route -start_incremental
+    global_route -start_incremental -congestion_report_file $build_dir/eco_congestion_incremental.rpt
   }
   # Sizing only where a pin misses: repair_design also buffers nets over the
   # fanout limit on placement estimates, as the closing round did in R50.

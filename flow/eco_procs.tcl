@@ -169,7 +169,7 @@ proc antenna_rounds {rounds} {
     if {$::level eq "sawyer_ps"} {
       take_snapshot
     } else {
-      global_route -start_incremental
+      global_route -start_incremental -congestion_report_file $build_dir/eco_congestion_incremental.rpt
     }
     set locked {}
     foreach inst [[block] getInsts] {

@@ -33,38 +33,27 @@ foreach tie {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO} {
 }
 
 # Outline
-# The partitions fill the die's quadrants around the band and the spine, so
-# their width follows from their height and the die's aspect.
 set sram [lindex [insts_of_master RM_IHPSG13_2P_*] 0]
 set sram_width [ord::dbu_to_microns [[$sram getMaster] getWidth]]
 set sram_height [ord::dbu_to_microns [[$sram getMaster] getHeight]]
 lassign $core_margin(correlator) margin_x margin_y
+lassign $die_size(correlator) die_width die_height
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
 
 # Rows are cut under the two SRAM rows and their halos. The outer row sits
 # against the core's far edge, so its outer halo lies outside the core.
 set block_width [expr {2 * $sram_width + 4 * $sram_halo}]
 set block_area [expr {$block_width * (2 * $sram_height + 3 * $sram_halo)}]
-set need [expr {$cell_area / $utilization(correlator) + $block_area}]
-
-# Solve (aspect h + offset - 2 margin_x)(h - 2 margin_y) = need for the height h.
-set offset [expr {($die_aspect * $band_height - $spine_width) / 2.0}]
-set a $die_aspect
-set b [expr {$offset - 2 * $margin_x - 2 * $die_aspect * $margin_y}]
-set c [expr {-2 * $margin_y * ($offset - 2 * $margin_x) - $need}]
-set die_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-
-# The SRAM rows set the least width; a smaller netlist then starts below the
-# target utilization.
-set least_width [expr {$block_width + 2 * $sram_halo + 2 * $margin_x}]
-set least_height [expr {($least_width - $offset) / $die_aspect}]
-if {$die_height < $least_height} {
-  puts "WARNING: the SRAM rows widen the partition beyond the utilization target"
-  set die_height $least_height
+if {$core_width < $block_width + 2 * $sram_halo} {
+  fail [format "the SRAM rows need a core %.2f um wide, the outline gives %.2f" \
+    [expr {$block_width + 2 * $sram_halo}] $core_width]
 }
-set die_height [expr {ceil($die_height / 3.78) * 3.78}]
-set die_width [expr {ceil(($die_aspect * $die_height + $offset) / 0.96) * 0.96}]
-set core_width [expr {$die_width - 2 * $margin_x}]
-set core_height [expr {$die_height - 2 * $margin_y}]
+set start [expr {$cell_area / ($core_width * $core_height - $block_area)}]
+if {$start > $utilization(correlator)} {
+  fail [format "utilization at the start %.3f is over %.2f: the netlist has outgrown the outline" \
+    $start $utilization(correlator)]
+}
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
@@ -132,8 +121,8 @@ foreach pin $pins {
   set x [expr {$x + $partition_pin_pitch}]
 }
 
-puts [format "floorplan: cell area %.0f um2, die %.2f x %.2f um, core %.2f x %.2f um" \
-  $cell_area $die_width $die_height $core_width $core_height]
+puts [format "floorplan: cell area %.0f um2, die %.2f x %.2f um, core %.2f x %.2f um, utilization %.3f" \
+  $cell_area $die_width $die_height $core_width $core_height $start]
 set report [open $build_dir/floorplan.txt w]
 puts $report "cell_area_um2 $cell_area"
 close $report

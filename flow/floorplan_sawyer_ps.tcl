@@ -45,25 +45,26 @@ set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
 lassign $core_margin(sawyer_ps) margin_x margin_y
 
 # Band and spine
-# The die keeps its aspect for any band height, with the spine following from
-# it. We start from the nominal band and grow it until the top's own cells fit
-# at the target utilization and the spine is wide enough.
+# What the outline leaves between the partitions. The top's own cells must fit
+# there, less the band SRAMs, at the target utilization.
+lassign $die_size(sawyer_ps) die_width die_height
+set band [expr {$die_height - 2 * $partition_height - 2 * $margin_y}]
+set spine [expr {$die_width - 2 * $partition_width - 2 * $margin_x}]
 set sram_area 0.0
 foreach sram [concat $job_queue $result_ram] {
   set master [$sram getMaster]
   set sram_area [expr {$sram_area + ([ord::dbu_to_microns [$master getWidth]] + 2 * $sram_halo) \
     * ([ord::dbu_to_microns [$master getHeight]] + $sram_halo)}]
 }
-set band [expr {ceil($band_height / 3.78) * 3.78}]
-while 1 {
-  set spine [expr {floor(($die_aspect * (2 * $partition_height + $band + 2 * $margin_y) \
-    - 2 * $partition_width - 2 * $margin_x) / 0.96) * 0.96}]
-  set free [expr {(2 * $partition_width + $spine) * $band + 2 * $partition_height * $spine - $sram_area}]
-  if {$spine >= $spine_width_min && $cell_area / $free <= $utilization(sawyer_ps)} break
-  set band [expr {$band + 3.78}]
+set free [expr {(2 * $partition_width + $spine) * $band + 2 * $partition_height * $spine - $sram_area}]
+if {$band < $band_height_min || $spine < $spine_width_min} {
+  fail [format "the outline leaves a band of %.2f um and a spine of %.2f um, under %.0f and %.0f" \
+    $band $spine $band_height_min $spine_width_min]
 }
-set die_width [expr {2 * $partition_width + $spine + 2 * $margin_x}]
-set die_height [expr {2 * $partition_height + $band + 2 * $margin_y}]
+if {$cell_area / $free > $utilization(sawyer_ps)} {
+  fail [format "utilization at the start %.3f is over %.2f: the netlist has outgrown the outline" \
+    [expr {$cell_area / $free}] $utilization(sawyer_ps)]
+}
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

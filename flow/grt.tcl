@@ -2,9 +2,6 @@
 
 source flow/routing_common.tcl
 load_routed_stage cts
-if {$level eq "sawyer_ps"} {
-  source flow/test_controls_sawyer_ps.tcl
-}
 
 # Repair settings: none at the partition, the top's own in
 # flow/repair_sawyer_ps.tcl
@@ -63,7 +60,7 @@ report_checks -path_delay min -scenes fast -digits 3 -format end -group_path_cou
 
 # Electrical repair
 repair_design -slew_margin 20 -cap_margin 20 {*}$design_flags
-global_route -start_incremental
+global_route -start_incremental -congestion_report_file $build_dir/grt_congestion_incremental.rpt
 detailed_placement {*}$legalize_args($level)
 global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_design.rpt -allow_congestion
 
@@ -75,7 +72,7 @@ if {$level eq "sawyer_ps"} {
   source flow/rebuffer_chains.tcl
 }
 repair_timing -hold -hold_margin $hold_margin_tree -max_buffer_percent 10
-global_route -start_incremental
+global_route -start_incremental -congestion_report_file $build_dir/grt_congestion_incremental.rpt
 detailed_placement {*}$legalize_args($level)
 global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_timing.rpt -allow_congestion
 

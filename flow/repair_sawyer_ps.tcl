@@ -39,3 +39,14 @@ set closing_rounds 2
 # here lays the clock nets on Metal3 to TopMetal1 (the signal nets keep
 # Metal2 up); the pins below are reached by via stacks.
 set_routing_layers -signal [join $signal_layers($level) -] -clock Metal3-TopMetal1
+
+# Tree failures
+# repair_design builds a net's buffer tree on its global route, and on
+# _03088_ (the driver _21034_/Y and two loads within 8 um of it, over two
+# gcells) the route it finds reaches 1 of the 2 loads: RSZ-0074 in the
+# closing round after the hold buffers, in R55, trial T56 and R58, with or
+# without a fresh global route before it. The net is too short to need a
+# buffer, so the repair stage logs the error on this net and goes on, and
+# the last electrical rounds check it. An RSZ-0074 on any other net stops
+# the stage.
+set tree_failures {_03088_}

@@ -21,6 +21,10 @@ set eco_route_passes 10
 set antenna_diode sg13g2_antennanp
 set filler_cells {sg13g2_fill_2 sg13g2_fill_1}
 
+# Clock ECO ahead of the fill, at the top only
+set final_clock_eco(correlator) 0
+set final_clock_eco(sawyer_ps) 1
+
 # A stage after the tree, with the port budgets counted from the propagated
 # clock's mean arrival at the port registers
 proc load_routed_stage {stage} {
@@ -30,6 +34,9 @@ proc load_routed_stage {stage} {
   set ::clock_tree_built 1
   read_constraints
   set_propagated_clock [all_clocks]
+  if {$::level eq "sawyer_ps"} {
+    source flow/test_controls_sawyer_ps.tcl
+  }
   set_routing_layers -signal [join $::signal_layers($::level) -] -clock [join $::signal_layers($::level) -]
 }
 

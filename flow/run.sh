@@ -27,7 +27,7 @@ inputs() {
       echo "flow/common.tcl flow/settings.tcl flow/routing_common.tcl $(script "$1") constraints/${level}_func.sdc"
       if [ "$1" = eco ] || [ "$1" = final ]; then echo "flow/parasitics.tcl"; fi
       if [ "$1" = eco ]; then echo "flow/eco_procs.tcl"; fi
-      # The top's final stage runs the clock ECO first (flow/final_sawyer_ps.tcl).
+      # The top's final stage runs the clock ECO first (flow/skew_sawyer_ps.tcl).
       if [ "$1" = final ] && [ "$level" = sawyer_ps ]; then echo "flow/skew_sawyer_ps.tcl flow/eco_procs.tcl flow/grt_settings.tcl"; fi
       if [ "$1" = grt ] || [ "$1" = eco ]; then echo "flow/grt_settings.tcl"; fi
       if [ "$level" = sawyer_ps ]; then echo "flow/htree_build.tcl flow/htree_balance.tcl flow/htree_guides.tcl flow/htree_route.tcl flow/test_controls_sawyer_ps.tcl flow/rebuffer_chains.tcl flow/repair_sawyer_ps.tcl"; fi

@@ -1,14 +1,14 @@
 # Floorplan, scan and layer settings of both levels
 
-# Die outline
-set die_aspect 1.25
-set band_height 170.0
-set spine_width 70.0
+# Die outlines, fixed at RTL freeze (1.25:1 at the top)
+set die_size(correlator) {1650.24 1262.52}
+set die_size(sawyer_ps) {3420.48 2736.72}
 set band_height_min 150.0
 set spine_width_min 70.0
 
-# Starting utilization: cell area from the first synthesis over the core less
-# macros and their halos
+# Utilization at the start, most: cell area from synthesis over the core less
+# macros and their halos. The floorplan stops when a netlist outgrows its
+# outline.
 set utilization(correlator) 0.54
 set utilization(sawyer_ps) 0.50
 

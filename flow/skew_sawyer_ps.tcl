@@ -26,7 +26,7 @@
 # no worse; otherwise the stage says so and its caller keeps the repair
 # stage's database.
 #
-# The top's final stage (flow/final_sawyer_ps.tcl) runs this in a session of
+# The top's final stage (flow/final.tcl) runs this in a session of
 # its own and goes on from skew.odb if the change was kept, and from the
 # repair stage's database if not.
 
@@ -40,7 +40,6 @@ if {[info exists ::env(SKEW_INPUT)]} {
   set skew_input $::env(SKEW_INPUT)
 }
 load_routed_stage $skew_input
-source flow/test_controls_sawyer_ps.tcl
 source flow/repair_sawyer_ps.tcl
 set eco_route_passes 20
 source flow/htree_guides.tcl
