@@ -606,7 +606,7 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
    * - R54
      - sawyer_ps, from its floorplan, on R52's layout (GDS streamed again)
      - 037e88e
-     - GDS, full sign-off after R57: SIGNOFF OPEN (28 checks pass; slack open)
+     - GDS, full sign-off after R57: SIGNOFF OPEN (28 checks pass; slack open; the locked limits were not compared)
      - -0.199 (sign-off)
      - -0.438 (sign-off)
      - +0.047 (sign-off)
@@ -617,7 +617,7 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
    * - R55
      - both levels, make signoff from a clean clone, lowest priority
      - 037e88e
-     - partition: GDS, views and SIGNOFF PASS (29 checks); top: repair stage, stopped at RSZ-0074
+     - partition: GDS, views and SIGNOFF PASS (29 checks; the locked limits were not compared); top: repair stage, stopped at RSZ-0074
      - +0.017 (partition, sign-off)
      - 0 (partition)
      - +0.049 (partition, sign-off)
@@ -639,7 +639,7 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
    * - R57
      - correlator, R52's layout with its GDS streamed again: full sign-off
      - 037e88e
-     - SIGNOFF PASS (28 checks; lock not applicable in that checkout)
+     - SIGNOFF PASS (28 checks; the locked limits were not compared in that checkout)
      - +0.032 (sign-off)
      - 0
      - +0.054 (sign-off)
@@ -650,7 +650,7 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
    * - R59
      - correlator, from synthesis on an empty build folder (new machine), 8 threads
      - 15b0ad8
-     - GDS, views, full sign-off: SIGNOFF PASS (28 checks; lock, frozen, rebuilt, levels, faults and record not applicable in that checkout)
+     - GDS, views, full sign-off: SIGNOFF PASS (28 checks; the locked limits were not compared in that checkout; frozen, rebuilt, levels, faults and record not applicable)
      - +0.017 (sign-off)
      - 0
      - +0.049 (sign-off)
