@@ -55,9 +55,8 @@ RTL freeze. The north bus and the clock pins sit at the middle of the north
 edge, the south bus and the scan pins at the middle of the south edge, the
 report port on the east edge and the register port on the west edge. The top
 level routes signals up to TopMetal1 and its supply grid is on TopMetal2, so
-the chip grid joins it on TopMetal2. At 26 lanes the outline is
-3,415.68 x 2,732.94 um, and the partition's 1,650.24 x 1,262.52 um. Both are
-fixed by the RTL freeze.
+the chip grid joins it on TopMetal2. The outline is 3,420.48 x 2,736.72 um,
+and the partition's 1,650.24 x 1,262.52 um. Both are fixed at RTL freeze.
 
 Clocks and resets
 -----------------

@@ -443,8 +443,12 @@ Budgets
 
 Utilization is standard-cell area over core area less macros and their halos,
 measured by our own script. Partitions start at 54% and top logic at 50%. The
-outline is derived from the first synthesis once the lane count is set (see
-Lane count), with each flop counted as the scan flop that replaces it.
+outline was derived from the first synthesis once the lane count was set (see
+Lane count), with each flop counted as the scan flop that replaces it, and it
+is fixed at RTL freeze: 1,650.24 x 1,262.52 um for the partition and
+3,420.48 x 2,736.72 um for the top, whose band is then 189.00 um tall and its
+spine 100.80 um wide. The floorplan takes these from its settings and stops if
+a netlist would start above its utilization (0.537 and 0.490 at the freeze).
 
 .. list-table::
    :header-rows: 1
@@ -506,5 +510,5 @@ allowed count reaches 18,000, so we take the nearest, ``LANES = 26``, which
 searches ``8 * 26 = 208`` delays (104 chips) on each beam. The workload run
 then measured 24.98 updates per cycle against the goal of 24. At 54%
 utilization the partition's cells need about 2.0 mm2 of core beside the SRAM
-block, so the outline grows beyond the first estimate of 1,735 x 1,330 um and
-is derived again in the floorplan script.
+block, so the outline grew beyond the first estimate of 1,735 x 1,330 um and
+was derived again from the synthesized netlist (see Budgets).

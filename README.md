@@ -42,10 +42,9 @@ insert stage (Sawyer-PS specification, section Peak picker), which adds two cycl
 the picker's run of about 460 cycles; every result word is unchanged. The
 testbench, coverage, the mutants and a new unit testbench of the picker pass
 on it. The RTL is frozen again at e551310. Any later RTL
-change needs a reason from a report, a review or a failing test. The outline that the
-utilization gives at 26 lanes, with every flop counted as its scan twin, is
-3,415.68 x 2,732.94 um for `sawyer_ps` and 1,650.24 x 1,262.52 um for each
-`correlator` (R27 and the top's run on it). Sized from the synthesized flops
+change needs a reason from a report, a review or a failing test. The outline,
+fixed at RTL freeze, is 3,420.48 x 2,736.72 um for `sawyer_ps` and
+1,650.24 x 1,262.52 um for each `correlator`. Sized from the synthesized flops
 alone it was 3,179.52 x 2,543.94 um and 1,536.00 x 1,171.80 um, and both
 levels reached 83% at global placement (runs/routing.rst).
 
