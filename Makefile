@@ -163,6 +163,12 @@ scan-shift: layout-top
 four-state: synth-correlator synth-top
 	scripts/four_state.sh
 
+# Hand-off views of both levels for chip integration, under build/handoff. The
+# flat timing reports are copied from build/flat, so make signoff comes first.
+.PHONY: handoff
+handoff: layout-correlator layout-top
+	scripts/handoff.sh
+
 # Flat timing across both levels and the clock targets, on the netlists and
 # parasitics of both sign-off runs
 FLAT_STA = sta -no_init -no_splash -threads 3 -exit

@@ -8,18 +8,16 @@ protocols are specified in the interface document (Sawyer-PS interface).
 Hand-off views
 --------------
 
-The hand-off is the following set of views for each level. ``make
-layout-correlator`` builds the partition's routed database, GDS, netlist and
-SPEF under ``build/correlator/`` (``final.odb``, ``final.gds``, ``final.v``,
-``final.spef``) and, from them, its abstract LEF, its Liberty views for the
-slow, typical and fast corners, each written in a session of its own, and its
-mean clock latency for each corner (``build/correlator/views/``). ``make
-layout-top`` builds the same files of the top under ``build/sawyer_ps/``. The
-SPEF comes from the kit's single extraction rule set. The H-tree script is
-``flow/htree_build.tcl``, ``flow/htree_balance.tcl`` and
-``flow/htree_route.tcl``; the flat timing reports come from ``make
-flat-timing`` into ``build/flat/``. The README lists what has been built and
-signed off.
+``make handoff`` collects the views of both levels from their routed
+databases into ``build/handoff/correlator/`` and ``build/handoff/sawyer_ps/``.
+It first runs the layout targets, which redo only the stages whose inputs have
+changed. A README in the folder describes each file, and ``MANIFEST.txt``
+gives each file's size and sha256 with the run (``make handoff RUN=...``) and
+the commit. The flat timing reports are copied from ``make flat-timing``, so
+``make signoff`` must have run on the same layouts. The target stops with the
+name of the file when an input is missing, when the flat timing reports are
+older than either layout or when a view cannot be written, and the last
+complete hand-off is then left in place.
 
 .. list-table::
    :header-rows: 1
@@ -28,23 +26,42 @@ signed off.
      - Top ``sawyer_ps``
      - Partition ``correlator``
    * - Layout
-     - GDS
+     - GDS with the partitions, SRAMs and cells merged in
      - GDS
    * - Abstract
-     - LEF
-     - LEF
+     - LEF, every layer blocked, antenna areas on each pin
+     - LEF, open to the top's routing on Metal5 and TopMetal1, antenna areas
+       on each pin
    * - Timing
-     - Liberty, slow, typical and fast
-     - Liberty, slow, typical and fast
+     - Liberty, slow, typical and fast, each written in a session of its own
+     - Liberty, slow, typical and fast, from the flow's views stage
+   * - Clock latency
+     - Mean latency of ``clk`` and ``cpu_clk`` at each corner
+     - Mean latency of ``clk`` at each corner
    * - Netlist
-     - Verilog with the partition as a cell
-     - Verilog
+     - Verilog with the partition as a cell, without fill cells
+     - Verilog without fill cells
    * - Parasitics
-     - SPEF, one extraction corner
-     - SPEF, one extraction corner
+     - SPEF, nominal and the slow and fast corners
+     - SPEF, nominal and the slow and fast corners
    * - Constraints
-     - SDC for ``func`` and ``shift``
-     - SDC for ``func`` and ``shift``
+     - SDC for ``func`` and ``shift``, written by ``write_sdc``
+     - SDC for ``func`` and ``shift``, written by ``write_sdc``
+   * - Port budgets
+     -
+     - The input and output delays that the top holds at each port group,
+       for ``func`` and ``shift``
+   * - Clock tree and timing
+     - The H-tree scripts, and the flat timing and clock target reports of
+       both levels
+     -
+
+The Liberty models carry each level's propagated clock tree in their arcs.
+Our constraints source a procedure of the sign-off tool for the reference of
+the port budgets (the register pin nearest the mean clock arrival). The SDC in
+the hand-off was written from a session that read them, so it names that pin
+itself and needs none of our Tcl. The port budgets are read back from the
+partition's resolved SDC, so they cannot drift from its constraints.
 
 Placement in the chip
 ---------------------

@@ -110,6 +110,10 @@ partition's flow took 52 minutes and its sign-off 58, the top's flow about
 ran, and the misses are those of `signoff/pending`. The top's final stage
 was run three times on the way (runs/routing.rst).
 
+`make handoff` collects the views of both levels for chip integration under
+`build/handoff` after `make signoff` (Sawyer-PS integration notes, section
+Hand-off views).
+
 Required tools: the `signoff` command installed on the machine (the project's
 sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus
 Verilog, KLayout, the IHP SG13G2 PDK in `$PDK_ROOT`, and Python 3 with numpy
@@ -125,7 +129,7 @@ and pytest (`.ci/run` installs the Python packages).
 | `tests/cases/` | Stimulus and expected results written by the model |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Synthesis settings and our own OpenROAD stages |
-| `scripts/` | Our own checks: floorplan and scan, area and channels, flat timing, clock targets, scan shift, four-state simulation, the top's antenna deck |
+| `scripts/` | Our own checks (floorplan and scan, area and channels, flat timing, clock targets, scan shift, four-state simulation, the top's antenna deck) and the hand-off views |
 | `signoff/` | Sign-off configurations, the locked limits and the pending list |
 | `doc/` | Specification, interface, review table, verification and integration notes |
 | `runs/` | The table of runs and a record of each run that decided something |
