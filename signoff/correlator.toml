@@ -44,6 +44,14 @@ output_ns = [-0.1, 24.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# Partition testbench at its own ports: profile words against the
+# specification, and the word held between reads
+[[extra_bench]]
+top = "correlator_tb"
+files = ["tb/correlator_tb.v"]
+inc = ["rtl"]
+plusargs = ["+test=profile_reads"]
+
 # The top's SRAMs, simulated where the partition is tested through the
 # top-level testbench
 [[macro]]
