@@ -573,18 +573,77 @@ stage's steering removed, the tie bit against the held word and the tie bit
 against list 0's slots each held at 0. The committed picker before the
 two-stage insertion (commit 3fa1445) also passes it.
 
+Partition testbench
+~~~~~~~~~~~~~~~~~~~
+
+The top-level runs reach a partition only through the top's picker, which
+reads every word of a bank in one sweep and then leaves its pins on beam 1
+at delay 0. ``tb/correlator_tb.v`` (top ``correlator_tb``, run
+``+test=profile_reads``) drives one partition alone at its own ports. It is
+an extra bench of the partition's sign-off, so it counts in the partition's
+coverage and mutant checks, but not in the bench check and not at a release.
+
+The run resets the partition, refills the code window with random chips and
+runs a job of two dwells on bank 1, then a job of one dwell on bank 0. Both
+jobs take random beam samples from -31 to 31, 16 cycles apart, with a chip
+shifted in with every second sample, and the second job's first sample comes
+ten samples after the first job's last. The testbench keeps its own copy of
+the window as the interface describes it and computes every profile word from
+the formulas of the specification (Correlation), with window position
+``ceil(d / 2)`` for a sample that shifts a chip and ``floor(d / 2)`` for one
+that does not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reads
+     - When
+   * - All 416 words of bank 1
+     - From the second job's sample 16, while its dumps write bank 0
+   * - All 416 words of bank 0
+     - 48 edges after the second job's last sample
+   * - All 416 words of bank 1 again
+     - After the reads of bank 0
+
+Each word is compared on ``profile_data`` after the fourth edge from the
+read's capture. After the reads of each bank, one read is made on each beam,
+and the pins then stay for 12 cycles on the same bank and beam, with
+``profile_read`` low and the address of a delay whose word differs.
+``profile_data`` must keep the word read. The interface defines the word only
+in the cycle after the fourth edge, so this is the testbench's reading where
+the interface leaves room: with ``profile_read`` low, ``profile_data`` keeps
+the last word read from the bank and beam that the pins name, as long as no
+job runs on that bank. The RTL behaves this way because a capture register
+changes only when its SRAM reads, and port B of an idle bank reads only for
+the read port. The run checks 1,300 cycles of ``profile_data`` over about
+18 us of simulated time and takes 0.05 s.
+
+Each check was seen to fail on a wrong input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrong input
+     - Failure
+   * - Window position ``floor(d / 2)`` for every sample, in a scratch copy
+       of the testbench
+     - ``read of bank 1 beam 0 delay 1: expected 0x00ed7c, seen 0x01074c``
+   * - ``read & ~addr[8]`` stuck at 1 in the read enable of bank ``b0_k1``
+       (``rtl/profile_reader.v``), in a scratch copy of the RTL
+     - ``hold after the read of bank 1 beam 0 delay 104: expected 0x007a1a,
+       seen 0x00ed7c``
+
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
 Both checks run from the sources with the sign-off command of each level,
-``signoff run signoff/LEVEL.toml -j 4 --only coverage`` and ``--only
+``signoff run signoff/LEVEL.toml -j 3 --only coverage`` and ``--only
 mutants``. The partition's check simulates its mutants in all four partitions
-through the top-level testbench. The figures below are from commit 26e7f2e,
-and those before the change of the sparse case from commit 798f092. After the
-peak picker's two-stage insertion (commit e551310) the top's check gave 100%
-of lines (831 of 831) and branches (333 of 333) in 62 s, and 29 of 30 mutants
-caught (one set aside by rule) and 19 of 20 in control logic in 414 s. Its
-survivors are the first two below.
+through the top-level testbench, and in the partition testbench. The mutant
+figures are from the mutant runs of commit 8b2ee5c (before the partition
+testbench) and commit 2184eed (with it), both on 24 December 2026 at ``-j 3``.
+The top's coverage is from the coverage run of commit e551310 at ``-j 4``
+and the partition's from the coverage run of commit 2184eed on 24 December 2026.
 
 .. list-table::
    :header-rows: 1
@@ -594,27 +653,34 @@ survivors are the first two below.
      - ``sawyer_ps``
    * - Lines reached (bar 90%)
      - 100%, 141 of 141
-     - 100%, 806 of 806
+     - 100%, 831 of 831
    * - Branches reached (bar 90%)
      - 100%, 43 of 43
-     - 100%, 325 of 325
+     - 100%, 333 of 333
    * - Coverage run time
-     - 115 s
-     - 135 s
+     - 71 s
+     - 62 s
    * - Mutants caught, all modules (bar 26 of 30)
-     - 30 of 30 (29 before the sparse case change)
-     - 28 of 30 (27 before), one set aside by rule
+     - 30 of 30 (30 before)
+     - 29 of 30 (29 before), one set aside by rule
    * - Mutants caught, control logic (bar 14 of 20)
-     - 19 of 20 (19 before)
+     - 20 of 20 (19 before, and still 19 by the top-level testbench alone)
      - 19 of 20 (19 before)
    * - Mutant run time
-     - 293 s
-     - 777 s
+     - 224 s (186 s before)
+     - 730 s (764 s before)
 
-Most of a coverage run is the Verilator build with coverage, about 120 s,
-and the nine runs then take about 12 s at ``-j 4``.
+The top's RTL, testbench and configuration did not change, and its two runs
+give the same verdict for every mutant. The partition's survivor of control logic,
+``read & ~addr[8]`` stuck at 1 in the read enable of bank ``b0_k1``
+(``rtl/profile_reader.v``), is now caught by the partition testbench. Port B
+of ``b0_k1`` then also reads whenever ``profile_bank`` is 1, with or without
+``profile_read``, which changes ``profile_data`` in the cycles between reads.
+The top's picker never rests on beam 0 of bank 1, so no top-level run can
+show it. Because a release counts the partition's own bench alone, the
+mutant still survives there, at 19 of 20.
 
-Two survivors of the earlier draw are now caught by the sparse run. The
+Two survivors of the draw at commit 798f092 were caught by the sparse run. The
 partition's ``down[1]`` stuck at 1 in the Q adder of lane 9
 (``rtl/lane_adder.v``) shows only once a Q sum falls below -256, and the top's
 clock of cell 10 of lane 7 in ``u_correlator2`` stuck at 0
@@ -628,44 +694,38 @@ magnitude is seen only in lanes 4, 9 and 22 (see Cases). The full case cannot
 take that role, because its eight paths share the antennas and already leave
 the 8-bit range with gains 1.4 times their present size.
 
-These mutants survive and no port can show them:
+These mutants of the top's draw survive, and no port of the top can show
+them. The first two are the survivors of the mutant runs above (6 and 93),
+the third one of the draw at commit c4704ed (R05).
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Reason
-   * - ``flush_pending`` reset to 1 (``rtl/lane_sequencer.v``, top draw, in
+   * - ``flush_pending`` reset to 1 (``rtl/lane_sequencer.v``, in
        ``u_correlator3``)
      - The flag is read only at the end of a pass, and ``pass_run`` is reset
-       in the same cycle. The first pass after a reset starts only with a
-       sample that has ``job_start``, and that sample loads the flag with 0,
-       so the reset value is never read.
-   * - ``pin_profile_read`` without reset (``rtl/sawyer_ps.v``, top draw)
+       with it. After a reset a pass starts only with a sample that has
+       ``job_start``, because ``job_active`` is reset as well, and that sample
+       loads the flag with 0. The reset value is never read, in test mode
+       too, where only the source of the reset changes.
+   * - ``pin_profile_read`` without reset (``rtl/sawyer_ps.v``)
      - The register follows the picker's read for one more edge after a core
-       reset begins. That read goes to port B of a profile bank, which writes
-       no word, and its word reaches a picker whose read pipeline is already
-       reset, so it is dropped.
-   * - ``pin_rst_n`` without reset (``rtl/sawyer_ps.v``, top draw)
-     - The partitions then see no reset after power-up. After a core reset a
-       partition may carry on with the abandoned job and write its bank, but
+       reset begins, and at power-up it takes the picker's reset value at the
+       first edge. That gives at most one extra read, which goes to port B of
+       the bank that the picker was reading. Port B writes no word, any job
+       that runs meanwhile uses the other bank, and the word reaches a picker
+       whose read pipeline is already reset, so it is dropped.
+   * - ``pin_rst_n`` without reset (``rtl/sawyer_ps.v``)
+     - The partitions then see no reset. After power-up or a core reset a
+       partition may carry on with a job of its own and write its bank, but
        the next job's first sample restarts the partition's sequencer, the
-       abandoned writes end a few cycles later, and the job's first dwell
-       writes every profile word of its bank without reading it. The picker
-       reads a bank only after that job's last sample, and the words it
-       reads are the partition's only functional output, so none changes.
-   * - ``read & ~addr[8]`` stuck at 1 in the enable of bank ``b0_k1``
-       (``rtl/profile_reader.v``, partition draw)
-     - Port B of ``b0_k1`` then also reads whenever ``profile_bank`` is 1,
-       with or without ``profile_read``. Port B writes no word, and a
-       read-modify-write read keeps port B in its own cycle. Each user takes
-       the capture register only in the cycle after its own read was
-       captured, so the extra reads change ``profile_data`` only in cycles
-       that carry no read word. The interface document (Partition ports)
-       defines ``profile_data`` only from the fourth to the fifth edge after
-       a read, and the picker samples it only then. A testbench of the
-       partition alone would see the change only by checking
-       ``profile_data`` outside that window.
+       writes in flight end a few cycles later, and the job's first dwell
+       writes every profile word of its bank without reading it, 16 samples
+       after its start. The picker reads a bank only after that job's last
+       sample, and the words it reads are the partition's only functional
+       output, so none changes.
 
 Area and channel targets
 ------------------------

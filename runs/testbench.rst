@@ -51,3 +51,62 @@ jobs and break the 40 s budget), and three that no port can show
 (``flush_pending`` reset to 1, and the pin registers ``pin_profile_read`` and
 ``pin_rst_n`` without reset). The mutant run of the partition's own draw
 passed with two survivors, in ``lane_adder.v`` and ``profile_reader.v``.
+
+Third round: the survivors' reasons
+-----------------------------------
+
+The four survivors that the verification document explained were read again
+against the RTL, the interface document and what the testbench drives, with
+power-up, resets during a job and test mode in mind. Three reasons hold at the
+top's ports: ``flush_pending`` reset to 1, and ``pin_profile_read`` and
+``pin_rst_n`` without reset. The fourth did not. With ``read & ~addr[8]``
+stuck at 1 in the read enable of bank ``b0_k1`` (partition draw, survivor 95),
+port B of that bank reads whenever ``profile_bank`` is 1, and ``profile_data``
+then shows the word at the pins' address in the cycles between reads. The old
+reason granted this and relied on the interface defining the word only in one
+cycle, but a partition at its own ports can rest its pins on beam 0 of bank 1,
+and the changed value is a port value. The top's picker never rests there
+(it idles on beam 1 at delay 0, and its bank resets to 0), so no top-level
+run could show it.
+
+Commit 2184eed adds a partition testbench (``tb/correlator_tb.v``) as an extra
+bench of the partition's sign-off. It checks every profile word of two jobs
+against the specification's formulas and the word held on ``profile_data``
+between reads (Sawyer-PS verification, Partition testbench). The held word is
+our reading of the interface, which says nothing of those cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Mutant run of 8b2ee5c
+     - Mutant run of 2184eed
+   * - ``correlator``, all modules
+     - 30 of 30
+     - 30 of 30
+   * - ``correlator``, control logic
+     - 19 of 20 (survivor 95)
+     - 20 of 20 (95 caught by ``correlator_tb.test=profile_reads``), 19 of
+       20 by the top-level testbench alone
+   * - ``correlator`` run time at ``-j 3``
+     - 186 s
+     - 224 s
+   * - ``sawyer_ps``, all modules
+     - 29 of 30 (survivor 6, one set aside by rule)
+     - 29 of 30 (survivor 6, one set aside by rule)
+   * - ``sawyer_ps``, control logic
+     - 19 of 20 (survivor 93)
+     - 19 of 20 (survivor 93)
+   * - ``sawyer_ps`` run time at ``-j 3``
+     - 764 s
+     - 730 s
+
+Both runs were made on 24 December 2026 with the machine shared with other
+runs. The bench check of each level passed before and after (12 of 12 items
+for the partition, 13 of 13 for the top, ``updates_per_cycle`` 24.98). The
+bench check does not run an extra bench, so the partition testbench runs
+only in the coverage and mutant checks, and a release counts the partition's
+mutants by the top-level testbench alone, where survivor 95 still survives
+(19 of 20, above the bar of 14). The coverage run of 2184eed gave the
+partition 100% of lines and branches (141 and 43). The ``pin_rst_n`` mutant
+is not in the present draw, so its reason was checked by reading alone.

@@ -56,7 +56,7 @@ levels reached 83% at global placement (runs/routing.rst).
 | Hypothesis updates per cycle, workload run | at least 24 | 24.98 | bench in CI at a9e0a65, runs/testbench.rst |
 | Testbench runs passing | 9 of 9 | 9 of 9 | bench in CI at a9e0a65 |
 | Peak picker unit testbench (tie-heavy jobs) | 40 of 40 jobs | 40 of 40 | picker-unit at e551310 and in CI |
-| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20 (e551310); partition 30 of 30, 19 of 20 (26e7f2e) | mutants, doc/verification.rst |
+| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20; partition 30 of 30, 20 of 20 with its own testbench (19 of 20 by the top-level testbench alone, which binds at a release) | mutant runs of 8b2ee5c and 2184eed, doc/verification.rst |
 | RTL line and branch coverage (in CI) | 90%, 90% | top 100%, 100% (e551310); partition 100%, 100% | coverage and CI |
 | Partition cells (estimate 18,000, ceiling 36,000) | nearest the estimate, 24 to 32 lanes | 20,626 at 26 lanes | runs/first-synthesis.rst, R02 |
 | Top cells of its own (estimate 12,000, ceiling 24,000) | at most 24,000 | 18,802 | runs/first-synthesis.rst |
@@ -120,7 +120,7 @@ and pytest (`.ci/run` installs the Python packages).
 | Folder | Content |
 |---|---|
 | `rtl/` | Verilog, one module per file |
-| `tb/` | The self-checking top-level testbench |
+| `tb/` | Testbenches of the top level, the partition and the peak picker, and those of the scan shift and four-state runs |
 | `model/` | The Python reference model and the case generator |
 | `tests/cases/` | Stimulus and expected results written by the model |
 | `constraints/` | SDC by level and mode |
