@@ -80,6 +80,38 @@ foreach check {setup hold} {
   }
 }
 
+# Port groups of each partition
+# The worst slack through each group's pins, for the budgets table of the
+# integration notes. The groups' own verdicts are those above.
+set port_groups {
+  {clock, reset and test inputs} {rst_n scan_en test_mode scan_in[*]}
+  {scan outputs} {scan_out[*]}
+  {beam bus} {beam_sample[*] beam_valid}
+  {code} {code_chip[*] code_shift}
+  {job control} {job_start job_bank job_dwells[*]}
+  {profile read inputs} {profile_read profile_bank profile_addr[*]}
+  {profile data outputs} {profile_data[*]}
+}
+foreach partition $partitions {
+  foreach {port_group patterns} $port_groups {
+    set pins {}
+    foreach pattern $patterns {
+      lappend pins {*}[get_pins -quiet $partition/$pattern]
+    }
+    if {[llength $pins] == 0} {
+      verdict 0 "port group $port_group of $partition: no pins"
+      continue
+    }
+    set line [format "note: port group %s, %s (%s):" $port_group $partition $placement($partition)]
+    foreach check {setup hold} {
+      set worst [lindex [slack_figures $path_delay($check) [list -through $pins]] 0]
+      append line [expr {$worst eq "" ? " $check no paths" : [format " %s wns_ns %.3f" $check $worst]}]
+    }
+    puts $line
+    lappend verdicts $line
+  }
+}
+
 # Worst paths
 set file [open $paths_file w]
 puts $file "Flat timing, mode $mode, corner $corner"
