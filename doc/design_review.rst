@@ -38,8 +38,8 @@ verification document); run names are records under runs/.
        whole back-to-back run.
      - ``workload`` (FIGURE updates_per_cycle against the goal of 24): 24.98
        in the bench of every CI run and in the full sign-off runs of the
-       partition (R39, R46, R48, R52, R55, R57, R59) and the top (R38, R47,
-       R49, R53, R54, R58)
+       partition (R39, R46, R48, R52, R55, R57, R59, R61, R62) and the top
+       (R38, R47, R49, R53, R54, R58, R61, R62)
    * - 3
      - On even samples delays 0 to 255 span 129 chips, so a 128-chip window
        lost the chip that delay 255 needs and that cell lost 6 dB.
@@ -83,7 +83,8 @@ verification document); run names are records under runs/.
        period of their mean.
      - sign-off timing of the top (sdc, clocks, slack) in both modes. The
        partition's full runs pass sdc and slack (R39, R46, R48, R52, R55,
-       R57, R59). The top's full runs on R47, R49, R53, R54 and R58 pass sdc
+       R57, R59, R61, R62). The top's full runs on R47, R49, R53, R54, R58,
+       R61 and R62 pass sdc
        and every
        item of clocks,
        port-register skew among them (R32: 0.813 ns against 0.5 ns; R44:
@@ -93,7 +94,8 @@ verification document); run names are records under runs/.
        (-0.156 ns), and ``scan_in[2]`` meets setup; R54's, on the top's
        own clock groups, fails at 4 beamformer endpoints (-0.199 ns); R58's,
        after the clock ECO of its final stage, at 1 peak picker endpoint
-       (-0.175 ns, signoff/pending)
+       (-0.175 ns, signoff/pending), and R61's and R62's, on the same
+       layout, at the same endpoint
    * - 8
      - 32 lanes give about 22,000 cells and 1.0 mm2, so the first outline
        started near 58% rather than 54%.
@@ -133,7 +135,9 @@ verification document); run names are records under runs/.
        (+0.044 ns at worst), the taps are within 19 ps, and the boundary
        skew passes in all four placements: 0.067 to 0.142 ns slow and
        0.026 to 0.060 ns fast. Hold buffers are 1.07% of the partition's
-       cell area and 2.66% of the top's (R59, R58; R53: 5.96%)
+       cell area and 2.66% of the top's (R59, R58; R53: 5.96%). The release
+       run R62 rebuilt the same layouts and its flat timing and clock
+       targets give the same figures (runs/flat_timing_R62.txt)
    * - 10
      - A job with no cell above threshold wrote no word, so the finger
        manager took the next job's words as this job's, and every later job

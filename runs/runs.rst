@@ -680,6 +680,50 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
      - 0 (ECO's routing)
      - not read
      - routing.rst
+   * - R61
+     - correlator, make signoff from a clean clone on an empty build folder, 8 threads
+     - 96fe228
+     - GDS, views, full sign-off: SIGNOFF PASS (30 checks, lock among them)
+     - +0.017 (sign-off)
+     - 0
+     - +0.049 (sign-off)
+     - 0
+     - 0
+     - 1,003,287 (flow)
+     - release-1.0.rst
+   * - R61
+     - sawyer_ps, the same make signoff
+     - 96fe228
+     - GDS, full sign-off: SIGNOFF OPEN (30 checks pass, lock among them; slack open)
+     - -0.175 (sign-off)
+     - -0.175 (sign-off)
+     - +0.044 (sign-off)
+     - 1,027
+     - 0
+     - 437,281 (routed, area script)
+     - release-1.0.rst
+   * - R62
+     - correlator, release 1.0: make signoff from a clean clone on an empty build folder, 8 threads
+     - 1980e52
+     - GDS, views, full sign-off: SIGNOFF PASS (30 checks, lock among them)
+     - +0.017 (sign-off)
+     - 0
+     - +0.049 (sign-off)
+     - 0
+     - 0
+     - 1,003,287 (flow)
+     - release-1.0.rst
+   * - R62
+     - sawyer_ps, release 1.0, the same make signoff
+     - 1980e52
+     - GDS, full sign-off: SIGNOFF OPEN (30 checks pass, lock among them; slack open)
+     - -0.175 (sign-off)
+     - -0.175 (sign-off)
+     - +0.044 (sign-off)
+     - 1,027
+     - 0
+     - 437,281 (routed, area script)
+     - release-1.0.rst
    * - R05
      - sawyer_ps testbench
      - c4704ed
