@@ -680,6 +680,17 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
      - 0 (ECO's routing)
      - not read
      - routing.rst
+   * - T62
+     - correlator trial: tree, global routing, routing and repair stages on R59's placement, 3 threads
+     - eb7035d (its comments reworded after the tree stage ran)
+     - repair stage
+     - +0.074 (flow, extracted)
+     - 0
+     - +0.050 (flow)
+     - 1 (global routing)
+     - 0
+     - 997,379 (flow)
+     - routing.rst
    * - R05
      - sawyer_ps testbench
      - c4704ed
