@@ -14,6 +14,7 @@ if {$level eq "sawyer_ps"} {
 # Layer adjustments, and the top's partition edges (flow/grt_settings.tcl)
 source flow/grt_settings.tcl
 set_layer_adjustments
+raise_top_layer
 set edge_closures [close_partition_edges]
 
 # Partition SRAMs
@@ -92,6 +93,7 @@ if {$level eq "sawyer_ps"} {
 }
 
 # Reports
+restore_top_layer
 estimate_parasitics -global_routing
 report_stage grt
 save_stage grt

@@ -17,6 +17,36 @@ proc set_layer_adjustments {} {
   }
 }
 
+# Top layer at the top
+# With TopMetal1 as its top layer, global routing closes TopMetal1 over a
+# partition in every gcell row that holds one of the partition's Metal5
+# straps (obstructions in its abstract, one every 18.9 um), although the
+# detailed router crosses them freely (89 TopMetal1 runs over the south
+# partitions in R58's final layout). No upright track over a partition was
+# left longer than 19 um, and 564 of the 655 upright overflows over the
+# partitions in R58's global route lay on those rows. With TopMetal2 above
+# it the router keeps them (TopMetal1 resources 194,484 against 395,714
+# tracks), so the top routes globally with TopMetal2 as its top layer at no
+# capacity: trial T83 overflowed on 299 rather than 1,027 (TopMetal1 19
+# rather than 617) and left no guide on TopMetal2. The signal layers go back
+# before the database is saved. The repair stage's global routes keep
+# TopMetal1 as their top layer, since detailed routing follows them in the
+# same session.
+set global_top_layer(correlator) {}
+set global_top_layer(sawyer_ps) TopMetal2
+proc raise_top_layer {} {
+  global global_top_layer level signal_layers
+  set layer $global_top_layer($level)
+  if {$layer ne ""} {
+    set_routing_layers -signal [lindex $signal_layers($level) 0]-$layer
+    set_global_routing_layer_adjustment $layer 1.0
+  }
+}
+proc restore_top_layer {} {
+  global signal_layers level
+  set_routing_layers -signal [join $signal_layers($level) -]
+}
+
 # Partition edges at the top
 # Over a partition the top has Metal5 and TopMetal1 only, and from Metal5 it
 # can reach the band's cells only through a via outside the partition. The
