@@ -48,10 +48,17 @@ define_pdn_grid -name partition -voltage_domains CORE -macro -cells correlator
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 # SRAM grid
-# Metal5 straps across the SRAMs' Metal4 supply pins
+# Metal5 straps across the SRAMs' Metal4 supply pins, a VDD and a VSS strap
+# every 30.24 um. Global routing takes about half of Metal5's tracks over an
+# SRAM's Metal4 obstructions, and at a pitch of 15.12 um every gcell row over
+# the job queue also held a strap, so the router found no Metal5 track across
+# it: the band's nets past its west end all went through the rows below it,
+# and 187 of the 310 in trial T83's congestion report lay there. With the
+# wider pitch trial T84 overflowed on 53. The SRAMs' supply pins read at most
+# 0.62 mV of static drop in R58's sign-off, against 18 mV for the top.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
   -cells {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} -halo {1.0 1.0}
-add_pdn_stripe -grid sram -layer Metal5 -width 3.0 -pitch 15.12 -offset 4.0
+add_pdn_stripe -grid sram -layer Metal5 -width 3.0 -pitch 30.24 -offset 4.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
