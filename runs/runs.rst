@@ -680,6 +680,39 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
      - 0 (ECO's routing)
      - not read
      - routing.rst
+   * - T82
+     - sawyer_ps trial: the global routing stage on R58's tree database, 3 threads
+     - 8b2ee5c
+     - global route
+     - +0.077 (flow)
+     - 0
+     - 0.000 (flow)
+     - 1,027
+     - not run
+     - 432,968 (flow)
+     - routing.rst
+   * - T83
+     - sawyer_ps trial: TopMetal2 as the global router's top layer, on R58's tree database, 3 threads
+     - 3980843
+     - global route
+     - +0.081 (flow)
+     - 0
+     - -0.071 (flow, slow corner)
+     - 299
+     - not run
+     - 433,248 (flow)
+     - routing.rst
+   * - T84
+     - sawyer_ps trial: the SRAM grid at 30.24 um, from R58's scan database, 3 threads
+     - c5fb7bf
+     - detailed route
+     - +0.090 (flow, global route)
+     - 0
+     - 0.000 (flow, global route)
+     - 53
+     - 6 (routing stage)
+     - 433,299 (flow, global route)
+     - routing.rst
    * - R05
      - sawyer_ps testbench
      - c4704ed
