@@ -287,7 +287,13 @@ estimate_parasitics -placement
 # do: at a partition's clock pin plus its own mean latency, which its views
 # give for each corner. Delay cells go ahead of each leaf that is early, and
 # ahead of the H-tree's centre if the partitions are.
+# The balance reads the top's own tree with the wire that its nets get once
+# routed, not Metal4 (flow/htree_balance.tcl says why). R58's routed tree
+# nets (129 mm) ran 47% on Metal3, 31% on Metal2, 16% on Metal4 and 6% on
+# Metal5, at 0.208 fF/um in the slow corner's extraction, so about
+# 1.6 ohm/um by the layers' resistance.
 set balance_parasitics -placement
+set own_tree_wire_rc {1.6e-3 2.1e-4}
 source flow/htree_balance.tcl
 
 # Repair, with gate cloning (flow/repair_sawyer_ps.tcl says why it is back)

@@ -26,8 +26,17 @@
 # the routed database. The estimates of the tree stage put most clock wires on
 # Metal4, while the router laid them on Metal2 and Metal3: in R32 the top's
 # registers came out 0.6 ns later against the partitions' than the tree
-# stage had them. A trial that balanced again on global routes (R34's trials)
-# read yet other arrivals, stopped the timing repair after it (EST-0104), and
+# stage had them. In R58 the groups below htree_core came out 0.10 to
+# 0.31 ns later than the tree stage had them, by group (clk_core_west_2 the
+# most, its beamformer branches up to 0.43 ns), and the repair stage found
+# its leaves 0.46 ns apart. So the tree stage reads the top's
+# own tree with the wire of its routed nets (own_tree_wire_rc), which on
+# R58's tree came within 0.03 ns of the routed arrivals on average and
+# 0.12 ns between groups, and the H-tree and the taps with Metal4 as
+# before. The two estimates meet at htree_core's input.
+#
+# A trial that balanced again on global routes (R34's trials) read yet
+# other arrivals, stopped the timing repair after it (EST-0104), and
 # moved cells up to 150 um to fit 870 more delay cells; the repair stage,
 # which reads the extracted wires, makes the last correction instead.
 
@@ -55,6 +64,72 @@ proc partition_arrival {corner} {
   return [expr {[tcl::mathop::+ {*}$taps] / 4.0 + [dict get $partition_latency $corner]}]
 }
 
+# Cells that this stage adds to the clock paths
+# In the repair stage their nets carry placement estimates until they are
+# routed, and the balance read them short: R58's sinks below one, two and
+# three of them came out 0.056, 0.088 and 0.120 ns later once routed than
+# the balance had them, and the partitions 0.060 ns later behind two. Each
+# such cell therefore counts 0.03 ns more than it reads.
+set stage_start_cells {}
+foreach inst [[block] getInsts] {
+  dict set stage_start_cells [$inst getName] 1
+}
+set stage_cell_allowance [expr {$balance_parasitics eq "-extracted" ? 0.03 : 0.0}]
+set cells_above {}
+proc stage_cells_above {pin} {
+  global cells_above stage_start_cells
+  if {[dict exists $cells_above $pin]} {
+    return [dict get $cells_above $pin]
+  }
+  set count 0
+  set driver [lindex [sta::net_driver_pins [get_nets -of_objects [get_pins $pin]]] 0]
+  if {$driver ne "" && ![$driver is_top_level_port]} {
+    set instance [get_full_name [$driver instance]]
+    set input [clock_input $instance]
+    if {$input ne ""} {
+      set count [stage_cells_above $input]
+    }
+    if {![dict exists $stage_start_cells $instance]} {
+      incr count
+    }
+  }
+  dict set cells_above $pin $count
+  return $count
+}
+
+# Slow corner arrival as the balance counts it: on the tree stage's own
+# estimate of the top's tree, moved to the H-tree's estimate at htree_core
+# (tree_offset), and with the allowance for this stage's cells
+set tree_offset 0.0
+proc balance_time {pin} {
+  global tree_offset stage_cell_allowance
+  return [expr {[clock_arrival $pin slow] + $tree_offset + $stage_cell_allowance * [stage_cells_above $pin]}]
+}
+
+proc balance_partitions {} {
+  global balance_parasitics tap_partitions partition_latency
+  if {$balance_parasitics eq "-placement"} {
+    return $tap_partitions
+  }
+  set taps [lmap index {0 1 2 3} {balance_time u_correlator$index/clk}]
+  return [expr {[tcl::mathop::+ {*}$taps] / 4.0 + [dict get $partition_latency slow]}]
+}
+
+# Tree stage estimates: the H-tree and the taps on Metal4, then the top's
+# own tree on the wire of its routed nets
+proc balance_estimate {} {
+  global tap_partitions tree_offset own_tree_wire_rc
+  set_wire_rc -clock -layer Metal4
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set tap_partitions [partition_arrival slow]
+  set core [clock_arrival htree_core/A slow]
+  set_wire_rc -clock -resistance [lindex $own_tree_wire_rc 0] -capacitance [lindex $own_tree_wire_rc 1]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set tree_offset [expr {$core - [clock_arrival htree_core/A slow]}]
+}
+
 proc clock_input {instance} {
   foreach candidate {A CLK} {
     set found [get_pins -quiet $instance/$candidate]
@@ -65,12 +140,14 @@ proc clock_input {instance} {
   return ""
 }
 
-# Leaves: {clock input pin of the driving cell} -> mean arrival of its sinks.
+# Leaves: {clock input pin of the driving cell} -> mean arrival of its sinks,
+# at the slow corner as the balance counts it.
 # A leaf drives register or SRAM clock pins only, and the tree builder's
 # dummy loads. Sinks on a cell that drives other clock cells as well come
 # apart: {driving cell} -> {sink pin, arrival} pairs.
-proc tree_leaves {corner} {
+proc tree_leaves {} {
   sta::worst_slack_cmd max
+  set ::cells_above {}
   set sinks {}
   foreach pin [all_registers -clock clk -clock_pins] {
     dict set sinks [get_full_name $pin] 1
@@ -97,7 +174,7 @@ proc tree_leaves {corner} {
       dict set seen $instance [expr {$pure ? [clock_input $instance] : ""}]
     }
     set input [dict get $seen $instance]
-    set time [clock_arrival $name $corner]
+    set time [balance_time $name]
     if {$input eq ""} {
       dict lappend mixed $instance [list $name $time]
     } else {
@@ -227,23 +304,39 @@ proc percentile {values fraction} {
 # early leaves get their delay, a part of it in the first such pass, since a
 # delay cell's slow edge also slows the cell after it.
 proc balance_pass {pass share} {
-  lassign [tree_leaves slow] leaves mixed
-  set partitions [partition_arrival slow]
+  lassign [tree_leaves] leaves mixed
+  set partitions [balance_partitions]
   set means [dict values $leaves]
   set latest [percentile $means 0.95]
   set target [expr {max($partitions, $latest)}]
+  if {$::balance_target ne ""} {
+    set target $::balance_target
+  }
   set placed 0
   set early 0
   set upper 0
   set handed 0
+
+  # A shift too small for a buf_2 goes to the leaves instead: in R58's repair
+  # stage the fourth pass found the partitions 0.085 ns early, placed
+  # nothing, and so ended the balance with leaves from 3.482 ns against a
+  # target of 3.614 ns.
   set shift ""
-  if {$partitions - $latest > 0.08} {
+  set shift_cells {}
+  if {$::balance_target eq ""} {
+    set shift_cells [delay_cells [expr {abs($partitions - $latest)}]]
+  }
+  if {[llength $shift_cells] && $partitions > $latest} {
     set shift "the top's own tree"
-    foreach master [delay_cells [expr {$partitions - $latest}]] {
+  } elseif {[llength $shift_cells]} {
+    set shift "the partitions"
+  }
+  if {$shift eq "the top's own tree"} {
+    foreach master $shift_cells {
       delay_ahead htree_core/A $master
       incr placed
     }
-  } elseif {$latest - $partitions > 0.08} {
+  } elseif {$shift eq "the partitions"} {
     # Ahead of the H-tree's centre while the tree is unrouted; on the routed
     # tree ahead of the bar's two end buffers, which leaves the trunk and the
     # stubs as they are. (Ahead of each partition's clock pin, with a buf_16
@@ -251,9 +344,7 @@ proc balance_pass {pass share} {
     # 113 um from their pins and the south ones' beside theirs, and in R47
     # the north taps came 0.1 ns after the south ones: a tap spread of
     # 121 ps against 100.) The end buffers are buf_16s and drive the stubs.
-    set shift "the partitions"
-    set need [expr {$latest - $partitions}]
-    foreach master [delay_cells $need] {
+    foreach master $shift_cells {
       if {$::balance_parasitics eq "-placement"} {
         delay_ahead htree_centre/A $master
         incr placed
@@ -265,6 +356,11 @@ proc balance_pass {pass share} {
       }
     }
   } else {
+    # The target holds for the rest of the round: taken afresh each pass, it
+    # rose with the leaves that a pass had made late, from 3.606 to 3.673 ns
+    # over five passes on R58's routed tree (T73), and the partitions, at
+    # 3.589 ns, fell behind.
+    set ::balance_target $target
     # Each tree cell's need is the least of the leaves' and sinks' below it.
     set need {}
     set parent {}
@@ -340,14 +436,42 @@ proc balance_pass {pass share} {
   return [list $placed [expr {$shift ne ""}]]
 }
 
+# The group of the top's own tree above a tree cell's clock input
+proc leaf_group {input} {
+  for {set node $input} {$node ne ""} {set node [tree_parent $node]} {
+    set instance [lindex [split $node /] 0]
+    if {[regexp {^clk_core_(\w+)_root([0-9]+)$} $instance -> side index]} {
+      return clk_core_${side}_$index
+    }
+  }
+  return other
+}
+
 proc balance_report {label} {
-  lassign [tree_leaves slow] leaves mixed
+  lassign [tree_leaves] leaves mixed
   set means [dict values $leaves]
   set beside [lmap pair [concat {*}[dict values $mixed]] {lindex $pair 1}]
   puts [format "H-tree balance %s: leaves %.3f to %.3f ns, %d sinks beside tree cells%s, partitions at %.3f ns" $label \
     [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] [llength $beside] \
     [expr {[llength $beside] ? [format " at %.3f to %.3f ns" [tcl::mathfunc::min {*}$beside] [tcl::mathfunc::max {*}$beside]] : ""}] \
-    [partition_arrival slow]]
+    [balance_partitions]]
+  set groups {}
+  dict for {input arrival} $leaves {
+    dict lappend groups [leaf_group $input] $arrival
+  }
+  foreach group [lsort [dict keys $groups]] {
+    set times [dict get $groups $group]
+    puts [format "H-tree balance %s: %s, %d leaves at %.3f ns (%.3f to %.3f)" $label $group [llength $times] \
+      [mean $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
+  # The tree stage reports its taps on Metal4, after the balance.
+  if {$::balance_parasitics ne "-placement"} {
+    tap_report
+  }
+}
+
+proc tap_report {} {
+  sta::worst_slack_cmd max
   foreach corner {slow fast} {
     set taps [lmap index {0 1 2 3} {clock_arrival u_correlator$index/clk $corner}]
     puts [format "H-tree taps at %s: %s ns, spread %.3f ns" $corner [lmap tap $taps {format %.3f $tap}] \
@@ -358,11 +482,12 @@ proc balance_report {label} {
 # Passes until nothing is placed; the leaves get two thirds of their delay
 # in their first pass.
 set share 0.67
+set balance_target ""
 if {$balance_parasitics eq "-placement"} {
   # Each pass reads the cells of the one before where the legalizer put
   # them. Legalized once after all passes, R42's delay cells left the leaves
   # at 3.238 to 3.593 ns, against 3.210 to 3.409 ns as placed.
-  estimate_parasitics -placement
+  balance_estimate
   for {set pass 1} {$pass <= 5} {incr pass} {
     lassign [balance_pass $pass $share] placed shifted
     if {$placed == 0} break
@@ -371,9 +496,14 @@ if {$balance_parasitics eq "-placement"} {
     }
     global_connect
     detailed_placement
-    estimate_parasitics -placement
+    balance_estimate
   }
   balance_report "after placement"
+
+  # The rest of the stage times on Metal4, as the H-tree's taps need.
+  set_wire_rc -clock -layer Metal4
+  estimate_parasitics -placement
+  tap_report
 } else {
   # The repair stage: the nets carry their extracted wires, new nets their
   # placement estimates, and the repair stage legalizes and routes the cells.
@@ -408,32 +538,78 @@ if {$balance_parasitics eq "-placement"} {
     incr slew_buffers
   }
   puts "clock slew: [dict size $slow_sinks] nets hand [llength [concat {*}[dict values $slow_sinks]]] sinks to a buffer"
-  if {$slew_buffers > 0} {
-    global_connect
+  set balance_spef $build_dir/eco_route
+  proc read_balance_spef {} {
     estimate_parasitics -placement
     foreach corner {slow fast} {
-      read_spef -corner $corner $build_dir/eco_route_$corner.spef
+      read_spef -corner $corner ${::balance_spef}_$corner.spef
     }
+  }
+  if {$slew_buffers > 0} {
+    global_connect
+    read_balance_spef
   }
 
   # Five passes: on this stage's estimates the fourth still placed 94 and 111
   # cells, on a trial route of the tree stage's new balance and on R38's.
-  for {set pass 1} {$pass <= 5} {incr pass} {
-    lassign [balance_pass $pass $share] placed shifted
-    if {$placed == 0} break
-    if {!$shifted} {
-      set share 1.0
+  # The new cells go where the legalizer puts them, with every other cell
+  # locked: placed at the pins they feed and legalized only after the
+  # balance, R38's delay cells of this stage ended a median 28 um and at
+  # worst 2,274 um from the cell they feed.
+  proc extracted_passes {first last} {
+    global share
+    set total 0
+    for {set pass $first} {$pass <= $last} {incr pass} {
+      lassign [balance_pass $pass $share] placed shifted
+      if {$placed == 0} break
+      incr total $placed
+      if {!$shifted} {
+        set share 1.0
+      }
+      global_connect
+      legalize_changed_cells
+      read_balance_spef
     }
-    # The new cells where the legalizer puts them, with every other cell
-    # locked: placed at the pins they feed and legalized only after the
-    # balance, R38's delay cells of this stage ended a median 28 um and at
-    # worst 2,274 um from the cell they feed.
-    global_connect
-    legalize_changed_cells
-    estimate_parasitics -placement
-    foreach corner {slow fast} {
-      read_spef -corner $corner $build_dir/eco_route_$corner.spef
-    }
+    return $total
   }
+  set placed [extracted_passes 1 5]
   balance_report "on the extracted wires"
+
+  # Second round on the routed cells
+  # A net that gets a delay cell is routed again, and its new wire can differ
+  # from the old one by more than any allowance: in trial T73, this balance
+  # on R58's routed tree, the west trunk's first net lost a detour of about
+  # 240 um (0.136 pF down to 0.057 pF), and the groups below it came out
+  # 0.09 ns earlier than the balance had read them. So the cells are routed
+  # and extracted here, and a second round of passes corrects what the
+  # routing moved. On the same tree (T74) the routed leaves then came out at
+  # 3.439 to 3.697 ns with group means 3.558 to 3.612 ns, against 3.386 to
+  # 3.750 and 3.490 to 3.615 ns after one round (T73).
+  if {$placed > 0} {
+    route_changed_nets
+    write_db $build_dir/eco_balance.odb
+    exec openroad -exit -no_init -threads [ord::thread_count] << "
+      source flow/routing_common.tcl
+      source flow/parasitics.tcl
+      read_libraries
+      read_db $build_dir/eco_balance.odb
+      extract_corners $build_dir/eco_balance
+    " > $build_dir/eco_balance_extract.log 2>@1
+    file delete $build_dir/eco_balance.odb
+    set balance_spef $build_dir/eco_balance
+    read_balance_spef
+    take_snapshot
+    set stage_start_cells {}
+    foreach inst [[block] getInsts] {
+      dict set stage_start_cells [$inst getName] 1
+    }
+    set balance_target ""
+    set share 0.67
+    balance_report "once routed"
+    extracted_passes 6 8
+    balance_report "after the second round"
+  }
+
+  # Reports after a fresh extraction read the routed cells as they are.
+  set stage_cell_allowance 0.0
 }
