@@ -156,6 +156,49 @@ if {[llength $left] > 0} {
   fail "[llength $left] inner tree nets still drive sinks, first [[lindex $left 0 0] getName]"
 }
 
+# Channel branch on the register trunk
+# The builder hangs the channel's buffer on the gates' tree, which parts from
+# the registers' trunk at the clock pin. A path between a free register and
+# the channel then shares no tree cell, and the derate on both clock paths
+# counts in full. In T85 the clock of u_rmw0's square_q[16] came 0.020 ns
+# before that of its launch register, yet with the derate the path saw its
+# capture edge 0.294 ns before its launch edge and missed setup by 0.047 ns.
+# In R61 the two shared 2.04 ns of tree, which gave 0.194 ns back. The
+# buffer now hangs on the trunk's net whose arrival is nearest its own, and
+# the balance below takes up the difference.
+set clock_net [[[block] findBTerm clk] getNet]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set channel_input [$channel_buffer findITerm A]
+set channel_source [[$channel_input getNet] getName]
+set channel_arrival [get_property [sta::find_pin clkbuf_channel/A] arrival_max_rise]
+set tap ""
+set net [[block] findNet [$clock_net getName]_regs]
+while {$net ne "NULL" && $net ne $clock_net} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} break
+  set inst [$driver getInst]
+  set arrival [get_property [sta::find_pin [$inst getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+  if {$tap eq "" || abs($arrival - $channel_arrival) < abs($tap_arrival - $channel_arrival)} {
+    set tap $net
+    set tap_arrival $arrival
+  }
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} break
+  set net [$input getNet]
+}
+if {$tap eq ""} {
+  fail "no register trunk below [$clock_net getName] for clkbuf_channel"
+}
+$channel_input disconnect
+$channel_input connect $tap
+puts [format "cts: clkbuf_channel from %s (%.3f ns) to %s (%.3f ns)" $channel_source $channel_arrival [$tap getName] $tap_arrival]
+
 # Balance
 # The builder balances on its own model of the wires, not on the timer's: in
 # R59's tree stage the gates with seven of its delay buffers above them saw
