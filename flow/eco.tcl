@@ -238,6 +238,13 @@ antenna_rounds 6
 # placement estimates, read +0.060 ns, and its routing then left -0.104 ns
 # behind two of those buf_1s (start_q to the broadcast's cell_select), with
 # no repair after it.
+# A cell output on a path that misses setup, with more than 0.75 ns of slew,
+# gets such a buffer too, since sizing alone cannot drive the wire: in T85 an
+# xnor2_1, which the kit has in no larger size, drove 453 um to a repeater
+# in the centre gap at 1.667 ns of slew. The three checks read -0.081,
+# -0.044 and -0.047 ns on u_rmw0's square_q[16], though the sizing between
+# them had read +0.076 and +0.068 ns on its estimates.
+set eco_driver_slew 0.75
 for {set electrical_round 1} {$electrical_round <= 3} {incr electrical_round} {
   write_db $build_dir/eco_check.odb
   exec openroad -exit -no_init -threads [ord::thread_count] << "
@@ -258,6 +265,7 @@ for {set electrical_round 1} {$electrical_round <= 3} {incr electrical_round} {
     $electrical_round [llength $misses] $last_setup $last_hold]
   if {[llength $misses] == 0 && $last_hold >= 0 && $last_setup >= 0} break
   if {$electrical_round == 3} break
+  set slow [slow_drivers $eco_driver_slew]
   take_snapshot
   if {$level ne "sawyer_ps"} {
     global_route -start_incremental -congestion_report_file $build_dir/eco_congestion_incremental.rpt
@@ -275,7 +283,7 @@ for {set electrical_round 1} {$electrical_round <= 3} {incr electrical_round} {
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
   }
   set left [electrical_violators $build_dir/eco_last_sized_$electrical_round.rpt]
-  puts "eco: [llength $left] pins miss after sizing, [buffer_drivers $left] drivers buffered"
+  puts "eco: [llength $left] pins miss after sizing, [llength $slow] slow drivers on setup misses, [buffer_drivers [concat $left $slow]] drivers buffered"
   legalize_changed_cells
   route_changed_nets
   antenna_rounds 3

@@ -335,3 +335,19 @@ proc buffer_drivers {pins} {
   global_connect
   return $buffered
 }
+
+# Cell outputs on the paths that miss setup whose slew shows a weak driver
+# on a long wire (flow/eco.tcl, last electrical and timing rounds)
+proc slow_drivers {slew_limit} {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= $slew_limit} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return [lsort -unique $pins]
+}
