@@ -49,20 +49,70 @@ add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 # SRAM grid
 # Metal5 straps across the SRAMs' Metal4 supply pins, a VDD and a VSS strap
-# every 30.24 um. Global routing takes about half of Metal5's tracks over an
-# SRAM's Metal4 obstructions, and at a pitch of 15.12 um every gcell row over
-# the job queue also held a strap, so the router found no Metal5 track across
-# it: the band's nets past its west end all went through the rows below it,
-# and 187 of the 310 in trial T83's congestion report lay there. With the
-# wider pitch trial T84 overflowed on 53. The SRAMs' supply pins read at most
-# 0.62 mV of static drop in R58's sign-off, against 18 mV for the top.
+# every 60.48 um. Metal5 is the only layer that global routing can take
+# across the job queue: it takes about half of its tracks over an SRAM's
+# Metal4 obstructions and nearly all of them in a gcell row that holds a
+# strap. At 15.12 um every row over the job queue held a strap and trial T83
+# overflowed on 310 edges, at 30.24 um every other row did and T84 and T85
+# overflowed on 53 and 68, mostly at the job queue's west end. The pitch
+# leaves one VDD strap over the periphery's VDD! pins (the lower 38.8 um of
+# each SRAM) and one over VDDARRAY! (the upper 73.3 um), which the check
+# below holds. The SRAMs' supply pins read at most 0.62 mV of static drop in
+# R58's sign-off, at 15.12 um.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
   -cells {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} -halo {1.0 1.0}
-add_pdn_stripe -grid sram -layer Metal5 -width 3.0 -pitch 30.24 -offset 4.0
+add_pdn_stripe -grid sram -layer Metal5 -width 3.0 -pitch 60.48 -offset 4.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
+
+# Every SRAM supply pin under a strap of its net
+set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+set unstrapped 0
+foreach sram [insts_of_master RM_IHPSG13_1P_*] {
+  set transform [$sram getTransform]
+  foreach iterm [$sram getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} continue
+    set straps {}
+    foreach swire [[$iterm getNet] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $metal5} {
+          lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set low [odb::Point]
+        $low setX [$shape xMin]
+        $low setY [$shape yMin]
+        set high [odb::Point]
+        $high setX [$shape xMax]
+        $high setY [$shape yMax]
+        $transform apply $low
+        $transform apply $high
+        set x [expr {([$low getX] + [$high getX]) / 2}]
+        set y0 [expr {min([$low getY], [$high getY])}]
+        set y1 [expr {max([$low getY], [$high getY])}]
+        set crossed 0
+        foreach strap $straps {
+          lassign $strap sx0 sy0 sx1 sy1
+          if {$sx0 <= $x && $x <= $sx1 && $sy0 >= $y0 && $sy1 <= $y1} {
+            set crossed 1
+            break
+          }
+        }
+        if {!$crossed} {
+          incr unstrapped
+        }
+      }
+    }
+  }
+}
+if {$unstrapped > 0} {
+  fail "$unstrapped SRAM supply pin shapes have no Metal5 strap of their net"
+}
 
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
