@@ -190,9 +190,10 @@ for {set closing_round 1} {$closing_round <= $closing_rounds} {incr closing_roun
   # whole 338.4 fF wire to the partition's pin, and sign-off read a
   # capacitance miss there and setup -0.120 ns through it. Sizing runs again.
   # At the top the resizer builds its buffer trees on the global routes, and
-  # on one net it cannot (RSZ-0074, see tree_failures in
-  # flow/repair_sawyer_ps.tcl). A fresh global route ahead of the repair did
-  # not cure it in R58; it stays until a run shows the layout without it.
+  # on some nets it cannot (RSZ-0074, see flow/repair_sawyer_ps.tcl). There
+  # the repair runs again on the round's extraction and placement estimates
+  # for the nets changed since, which need no global route. Any other error
+  # stops the stage.
   if {$level eq "sawyer_ps"} {
     foreach closure [global_route_top] {
       odb::dbObstruction_destroy $closure
@@ -201,10 +202,14 @@ for {set closing_round 1} {$closing_round <= $closing_rounds} {incr closing_roun
     set failed [catch {repair_design -slew_margin 10 -cap_margin 10 {*}$design_flags} message]
     set repair_log [utl::teeStringEnd]
     if {$failed} {
-      if {![regexp {RSZ-0074\] .* net '([^']+)'} $repair_log -> failed_net] || $failed_net ni $tree_failures} {
+      if {![regexp {RSZ-0074\] .* net '([^']+)'} $repair_log -> failed_net]} {
         error $message
       }
-      puts "eco: closing round $closing_round, repair after the hold buffers stopped at RSZ-0074 on $failed_net, a known tree failure; the last electrical rounds repair slew and capacitance"
+      puts "eco: closing round $closing_round, RSZ-0074 on $failed_net; the repair after the hold buffers runs again on estimates"
+      estimate_parasitics -placement
+      read_spef -corner slow $build_dir/eco_check_slow.spef
+      read_spef -corner fast $build_dir/eco_check_fast.spef
+      repair_design -slew_margin 10 -cap_margin 10 {*}$design_flags
     }
   } else {
     repair_design -slew_margin 10 -cap_margin 10 {*}$design_flags

@@ -41,12 +41,14 @@ set closing_rounds 2
 set_routing_layers -signal [join $signal_layers($level) -] -clock Metal3-TopMetal1
 
 # Tree failures
-# repair_design builds a net's buffer tree on its global route, and on
-# _03088_ (the driver _21034_/Y and two loads within 8 um of it, over two
-# gcells) the route it finds reaches 1 of the 2 loads: RSZ-0074 in the
-# closing round after the hold buffers, in R55, trial T56 and R58, with or
-# without a fresh global route before it. The net is too short to need a
-# buffer, so the repair stage logs the error on this net and goes on, and
-# the last electrical rounds check it. An RSZ-0074 on any other net stops
-# the stage.
-set tree_failures {_03088_}
+# repair_design builds a net's buffer tree on its global route, and on some
+# short nets the route it finds reaches 1 of 2 pins in one gcell:
+# "[ERROR RSZ-0074] Failed to build tree from global routes for pin
+# '_21034_/Y' and net '_03088_' at grid (1335600, 1306800): found route to
+# 1 pins, expected 2". It stopped the closing round after the hold buffers
+# on _03088_ in R55, T56, R58, R61 and R62, with or without a fresh global
+# route, and on _13440_ (the gcell west of it) in trial T85, whose layout
+# differs. We take it for a fault of the tree builder, since the detailed
+# router connects these nets and they pass every electrical check. Passing
+# the one net by name did not hold once the layout changed, so the repair
+# stage runs that repair again on estimates (flow/eco.tcl).
