@@ -724,6 +724,39 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
      - 6 (routing stage)
      - 433,299 (flow, global route)
      - routing.rst
+   * - T85
+     - correlator trial: the closure branch's tree to GDS and full sign-off on R61's placement, 8 threads
+     - 887f10b
+     - full sign-off: SIGNOFF FAIL (slack)
+     - -0.047 (sign-off)
+     - -0.047 (sign-off)
+     - +0.049 (flow)
+     - not read
+     - 0
+     - 997,953 (flow)
+     - routing.rst
+   * - T85
+     - sawyer_ps trial: the closure branch from the floorplan on T85's partition, 8 threads
+     - 887f10b
+     - repair stage, stopped at RSZ-0074 on _13440_
+     - -0.033 (flow, closing check 2)
+     - not read
+     - +0.050 (flow)
+     - 68
+     - 34 (routing stage)
+     - 430,878 (flow, global route)
+     - routing.rst
+   * - T86
+     - both levels: the closure branch with the partition's channel on the trunk, the slow-driver buffer, the SRAM grid at 60.48 um and the RSZ-0074 retry, 8 threads
+     - 2bd1a3a
+     - running when recorded
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - routing.rst
    * - R05
      - sawyer_ps testbench
      - c4704ed
