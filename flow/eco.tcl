@@ -190,9 +190,10 @@ for {set closing_round 1} {$closing_round <= $closing_rounds} {incr closing_roun
   # whole 338.4 fF wire to the partition's pin, and sign-off read a
   # capacitance miss there and setup -0.120 ns through it. Sizing runs again.
   # At the top the resizer builds its buffer trees on the global routes, and
-  # on one net it cannot (RSZ-0074, see tree_failures in
-  # flow/repair_sawyer_ps.tcl). A fresh global route ahead of the repair did
-  # not cure it in R58; it stays until a run shows the layout without it.
+  # on some nets it cannot (RSZ-0074, see flow/repair_sawyer_ps.tcl). There
+  # the repair runs again on the round's extraction and placement estimates
+  # for the nets changed since, which need no global route. Any other error
+  # stops the stage.
   if {$level eq "sawyer_ps"} {
     foreach closure [global_route_top] {
       odb::dbObstruction_destroy $closure
@@ -201,10 +202,14 @@ for {set closing_round 1} {$closing_round <= $closing_rounds} {incr closing_roun
     set failed [catch {repair_design -slew_margin 10 -cap_margin 10 {*}$design_flags} message]
     set repair_log [utl::teeStringEnd]
     if {$failed} {
-      if {![regexp {RSZ-0074\] .* net '([^']+)'} $repair_log -> failed_net] || $failed_net ni $tree_failures} {
+      if {![regexp {RSZ-0074\] .* net '([^']+)'} $repair_log -> failed_net]} {
         error $message
       }
-      puts "eco: closing round $closing_round, repair after the hold buffers stopped at RSZ-0074 on $failed_net, a known tree failure; the last electrical rounds repair slew and capacitance"
+      puts "eco: closing round $closing_round, RSZ-0074 on $failed_net; the repair after the hold buffers runs again on estimates"
+      estimate_parasitics -placement
+      read_spef -corner slow $build_dir/eco_check_slow.spef
+      read_spef -corner fast $build_dir/eco_check_fast.spef
+      repair_design -slew_margin 10 -cap_margin 10 {*}$design_flags
     }
   } else {
     repair_design -slew_margin 10 -cap_margin 10 {*}$design_flags
@@ -238,6 +243,13 @@ antenna_rounds 6
 # placement estimates, read +0.060 ns, and its routing then left -0.104 ns
 # behind two of those buf_1s (start_q to the broadcast's cell_select), with
 # no repair after it.
+# A cell output on a path that misses setup, with more than 0.75 ns of slew,
+# gets such a buffer too, since sizing alone cannot drive the wire: in T85 an
+# xnor2_1, which the kit has in no larger size, drove 453 um to a repeater
+# in the centre gap at 1.667 ns of slew. The three checks read -0.081,
+# -0.044 and -0.047 ns on u_rmw0's square_q[16], though the sizing between
+# them had read +0.076 and +0.068 ns on its estimates.
+set eco_driver_slew 0.75
 for {set electrical_round 1} {$electrical_round <= 3} {incr electrical_round} {
   write_db $build_dir/eco_check.odb
   exec openroad -exit -no_init -threads [ord::thread_count] << "
@@ -258,6 +270,7 @@ for {set electrical_round 1} {$electrical_round <= 3} {incr electrical_round} {
     $electrical_round [llength $misses] $last_setup $last_hold]
   if {[llength $misses] == 0 && $last_hold >= 0 && $last_setup >= 0} break
   if {$electrical_round == 3} break
+  set slow [slow_drivers $eco_driver_slew]
   take_snapshot
   if {$level ne "sawyer_ps"} {
     global_route -start_incremental -congestion_report_file $build_dir/eco_congestion_incremental.rpt
@@ -275,7 +288,7 @@ for {set electrical_round 1} {$electrical_round <= 3} {incr electrical_round} {
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
   }
   set left [electrical_violators $build_dir/eco_last_sized_$electrical_round.rpt]
-  puts "eco: [llength $left] pins miss after sizing, [buffer_drivers $left] drivers buffered"
+  puts "eco: [llength $left] pins miss after sizing, [llength $slow] slow drivers on setup misses, [buffer_drivers [concat $left $slow]] drivers buffered"
   legalize_changed_cells
   route_changed_nets
   antenna_rounds 3

@@ -724,6 +724,83 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
      - 0
      - 437,281 (routed, area script)
      - release-1.0.rst
+   * - T62
+     - correlator trial: tree, global routing, routing and repair stages on R59's placement, 3 threads
+     - eb7035d (its comments reworded after the tree stage ran)
+     - repair stage
+     - +0.074 (flow, extracted)
+     - 0
+     - +0.050 (flow)
+     - 1 (global routing)
+     - 0
+     - 997,379 (flow)
+     - routing.rst
+   * - T82
+     - sawyer_ps trial: the global routing stage on R58's tree database, 3 threads
+     - 8b2ee5c
+     - global route
+     - +0.077 (flow)
+     - 0
+     - 0.000 (flow)
+     - 1,027
+     - not run
+     - 432,968 (flow)
+     - routing.rst
+   * - T83
+     - sawyer_ps trial: TopMetal2 as the global router's top layer, on R58's tree database, 3 threads
+     - 3980843
+     - global route
+     - +0.081 (flow)
+     - 0
+     - -0.071 (flow, slow corner)
+     - 299
+     - not run
+     - 433,248 (flow)
+     - routing.rst
+   * - T84
+     - sawyer_ps trial: the SRAM grid at 30.24 um, from R58's scan database, 3 threads
+     - c5fb7bf
+     - detailed route
+     - +0.090 (flow, global route)
+     - 0
+     - 0.000 (flow, global route)
+     - 53
+     - 6 (routing stage)
+     - 433,299 (flow, global route)
+     - routing.rst
+   * - T85
+     - correlator trial: the closure branch's tree to GDS and full sign-off on R61's placement, 8 threads
+     - 887f10b
+     - full sign-off: SIGNOFF FAIL (slack)
+     - -0.047 (sign-off)
+     - -0.047 (sign-off)
+     - +0.049 (flow)
+     - not read
+     - 0
+     - 997,953 (flow)
+     - routing.rst
+   * - T85
+     - sawyer_ps trial: the closure branch from the floorplan on T85's partition, 8 threads
+     - 887f10b
+     - repair stage, stopped at RSZ-0074 on _13440_
+     - -0.033 (flow, closing check 2)
+     - not read
+     - +0.050 (flow)
+     - 68
+     - 34 (routing stage)
+     - 430,878 (flow, global route)
+     - routing.rst
+   * - T86
+     - both levels: the closure branch with the partition's channel on the trunk, the slow-driver buffer, the SRAM grid at 60.48 um and the RSZ-0074 retry, 8 threads
+     - 2bd1a3a
+     - running when recorded
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - routing.rst
    * - R05
      - sawyer_ps testbench
      - c4704ed
