@@ -27,7 +27,10 @@ off.**
   0.6 ns, inside the partitions). Area, scan shift, four-state and the
   strict antenna deck pass.
 
-Each open item stands in `signoff/pending` with its figure and cause. The
+Each open item stands in `signoff/pending` with its figure and cause.
+Commits after the tag carry changes to the clock trees, global routing,
+the SRAM grid and the repair stage that address these items; they are in
+trial (runs/routing.rst, sections T85 and T86) and not yet signed off. The
 RTL is frozen at e551310 (runs/rtl-freeze.rst).
 
 ## Targets and results
