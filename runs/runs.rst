@@ -791,14 +791,25 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
      - 430,878 (flow, global route)
      - routing.rst
    * - T86
-     - both levels: the closure branch with the partition's channel on the trunk, the slow-driver buffer, the SRAM grid at 60.48 um and the RSZ-0074 retry, 8 threads
+     - correlator trial: the closure branch with the channel on the registers' trunk and the slow-driver buffer, on R61's placement, 8 threads
      - 2bd1a3a
-     - running when recorded
+     - GDS, views, full sign-off: SIGNOFF PASS (29 checks; lock not compared)
+     - +0.052 (sign-off)
+     - 0
+     - +0.049 (sign-off)
+     - not read
+     - 0
+     - 998,330 (sign-off)
+     - routing.rst
+   * - T86
+     - sawyer_ps trial: the same branch with the SRAM grid at 60.48 um and the RSZ-0074 retry, from the floorplan, 8 threads
+     - 2bd1a3a
+     - repair stage, running when recorded
+     - +0.060 (flow, global route)
      - not read
      - not read
-     - not read
-     - not read
-     - not read
+     - 24
+     - 3 (routing stage)
      - not read
      - routing.rst
    * - R05
