@@ -225,7 +225,9 @@ module job_sequencer (
     // The gap to the prepare index is compared a cycle ahead and registered,
     // and the move then made is taken off it, to keep the subtraction out of
     // the generators' control path. The target only grows between loads, so
-    // the registered gap never lets the generator pass it.
+    // the registered gap never lets the generator pass it. A timebase load
+    // reaches the gap flags a cycle after stage_jump, so in that cycle the
+    // generator makes no move and the state stays.
     localparam [1:0] MOVE_HOLD = 2'd0;
     localparam [1:0] MOVE_STEP = 2'd1;
     localparam [1:0] MOVE_JUMP = 2'd2;
@@ -333,8 +335,10 @@ module job_sequencer (
                     state_after = NEXT_PREPARE;
             end
             NEXT_PREPARE: begin
-                // After a restart the registered gap is a cycle old, so we wait.
-                if (last_move != MOVE_RESTART) begin
+                // After a restart the registered gap is a cycle old, and in a
+                // timebase load's stage cycle it still holds the old target,
+                // so we wait.
+                if (last_move != MOVE_RESTART && !(stage_valid && stage_jump)) begin
                     if (gap_negative)
                         wait_restart = 1'b1;
                     else if (gap_far)
