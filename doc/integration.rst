@@ -300,5 +300,6 @@ The processor sets ``SLOT_NEXT`` before the first slot strobe, pushes jobs with
 two writes (``JOB_LOW`` then ``JOB_HIGH``), sets ``CONTROL.RUN``, and checks
 ``ERROR`` after each push that could be refused. Results arrive on the report
 port in job order. Every job ends with exactly one word that has the ``last``
-flag, so the finger manager can assign words to jobs by counting those flags.
+flag, so outside a core reset (Sawyer-PS interface, Resets) the finger manager can assign
+words to jobs by counting those flags.
 ``JOB_START`` tells the frame position at which the most recent job began.

@@ -123,16 +123,19 @@ North and south bus
 Antenna ``a`` (0 to 7) carries its in-phase part in ``north_sample[16a+7:16a]``
 and its quadrature part in ``north_sample[16a+15:16a+8]``, both 8-bit two's
 complement. A sample is on the bus in each cycle where ``north_valid`` is high.
-Samples arrive at 7.68 MS/s, 17 or 18 cycles apart. Samples less than 16 cycles
-apart are a protocol error: the error bit ``SPACING`` is set and the result of
-any job that spans them is undefined.
+Samples arrive at 7.68 MS/s, 17 or 18 cycles apart. Longer gaps are allowed.
+Samples less than 16 cycles apart are a protocol error: the error bit
+``SPACING`` is set, and both samples are still counted by the timebase. The
+words of a job that holds either sample of the close pair are undefined, but
+the job still gives one to eight words with one ``last`` flag.
 
 ``north_slot`` is read only together with ``north_valid``. It marks the first
 sample of a slot.
 
 The south bus repeats ``north_sample``, ``north_valid`` and ``north_slot``
-exactly three rising edges of ``clk`` later. A sample present at the north pins
-at edge ``t`` is on the south pins from edge ``t+3`` until edge ``t+4``. The
+exactly three rising edges of ``clk`` later. All 130 bits repeat in every
+cycle, also without ``north_valid``. What the north pins hold from edge ``t`` to
+edge ``t+1`` is on the south pins from edge ``t+3`` to edge ``t+4``. The
 pass-through does not depend on any register or on the searcher's state.
 
 Frame timebase
@@ -149,7 +152,8 @@ strobe begins. This sets a pending load. The next sample with ``north_slot``
 high is then given position (``SLOT_NEXT``, 0), the count continues from
 there, and the pending load is cleared. A sample with ``north_slot`` high and
 no pending load leaves the count alone, and if its position is not sample 0 of
-a slot the error bit ``SLOT_MISMATCH`` is set. After reset the timebase is at
+a slot the error bit ``SLOT_MISMATCH`` is set. A ``SLOT_NEXT`` write close to
+a strobe is listed under Where requests meet. After reset the timebase is at
 (0, 0) with no pending load.
 
 A load that changes the count does not move the code phase of a running job,
@@ -162,8 +166,10 @@ Report port
 The result buffer is a first-in first-out store of 256 result words. When it
 holds a word, ``report_valid`` rises within 8 cycles and ``report_data`` shows
 the oldest word. While the peak picker writes a job's words the buffer's SRAM
-port is busy, so ``report_valid`` can drop for a few cycles between words. The word is taken at a rising edge of ``clk`` where ``report_valid`` and
-``report_ready`` are both high, and the next word, if any, is shown from that
+port is busy, so ``report_valid`` can drop for a few cycles between words.
+Once high, ``report_valid`` stays high until its word is taken. The word is
+taken at a rising edge of ``clk`` where ``report_valid`` and ``report_ready``
+are both high, and the next word, if any, is shown from that
 edge. ``report_data`` is stable while ``report_valid`` is high and the word has
 not been taken. ``report_ready`` may stay high with no word waiting.
 
@@ -246,7 +252,9 @@ Reset values apply after a core reset (``rst_n``).
      - read
      - 0
      - 8:0 jobs pushed and not yet started (0 to 256), 17:9 result words in
-       the buffer (0 to 256), 24 a job is running, 25 the peak picker is busy
+       the buffer (0 to 256), 24 a job is running, from its first sample
+       until its profile words are final, 25 the peak picker is busy, from
+       then until the job's words are in the buffer
    * - 0x003
      - ``ERROR``
      - read, write 1 to clear
@@ -262,7 +270,9 @@ Reset values apply after a core reset (``rst_n``).
      - ``TIMEBASE``
      - read
      - 0
-     - 12:0 sample in slot, 19:16 slot, 31 load pending
+     - 12:0 sample in slot and 19:16 slot of the count, which is the
+       position that the next sample is given unless it loads a pending slot,
+       31 load pending
    * - 0x006
      - ``JOB_START``
      - read
@@ -286,8 +296,9 @@ Reset values apply after a core reset (``rst_n``).
      - Job word bits 63:32. A write pushes ``{JOB_HIGH, JOB_LOW}`` onto the job
        queue
 
-A write of ``SLOT_NEXT`` with a value above 14 is refused: the register keeps
-its value, no load is made pending, and ``SLOT_RANGE`` is set. A write to
+A ``SLOT_NEXT`` write whose bits 3:0 hold 15 is refused (bits 31:4 are
+ignored): the register keeps its value, no load is made pending, a load
+already pending stays pending, and ``SLOT_RANGE`` is set. A write to
 ``ERROR`` clears each bit written as 1; an error that occurs in the same cycle
 as the clearing write stays set.
 
@@ -322,9 +333,10 @@ Job word
 The write to ``JOB_HIGH`` pushes the job unless one of these holds, in this
 order: ``dwells`` is 0 (``DWELLS_ZERO`` is set), ``window`` is 76,800 or more
 (``WINDOW_RANGE``), or 256 jobs are already pushed and not yet started
-(``QUEUE_FULL``). A refused push changes nothing else and is acknowledged like
-any write. A job counts in ``STATUS`` from its push until it starts, also while
-its generator is being prepared.
+(``QUEUE_FULL``). Only the bit of the first reason that holds is set. A
+refused push changes nothing else (``JOB_HIGH`` still takes the written value)
+and is acknowledged like any write. A job counts in ``STATUS`` from its push
+until it starts, also while its generator is being prepared.
 
 Jobs
 ----
@@ -341,12 +353,20 @@ A job's first sample is the first north sample to arrive once its code
 generator has been brought to the job's phase and the code windows have been
 refilled. ``JOB_START`` gives its frame sample index ``n0``. Bringing a
 generator to its phase takes at most 1,250 cycles from the moment the job is
-taken from the queue, which is when the job before it starts, or at once when
-the searcher is idle. A job whose generator is ready when the job before it
-ends starts 8 to 12 samples after that job's last sample (its first sample is
-the 8th to the 12th sample after it), with samples 16 to 18 cycles apart. A
-job that finds the searcher idle starts within 1,500 cycles of the latest of
-its push, ``RUN`` being set and the first slot load of the timebase.
+taken from the queue, which is when the job before it starts or, if it is
+pushed later, at its push, or at once when the searcher is idle. A job whose
+generator is ready when the job before it ends starts 8 to 12 samples after
+that job's last sample (its first sample is the 8th to the 12th sample after
+it), with samples 16 to 18 cycles apart. A job that finds the searcher idle
+starts within 1,500 cycles of the latest of its push, ``RUN`` being set and the
+latest slot load. Jobs do not wait for a first slot load, and before it they
+follow the count from reset. A job that waits only for room in the result
+buffer starts within 1,500 cycles of there being room for eight words.
+
+A slot load that moves the count prepares the waiting job again within 1,250
+cycles of the load. The job then starts within 1,500 cycles of the load, or 8
+to 12 samples after the job before it ends, whichever is later. A sample that
+moves the count never starts a job.
 
 A job integrates ``16 * dwells + 15`` samples, job samples ``j = 0`` to
 ``16 * dwells + 14``, whose frame indices are ``n0 + j`` modulo 76,800 whatever
@@ -392,6 +412,10 @@ Where requests meet
    * - ``ERROR`` clearing write and a new error of the same bit
      - ``ERROR``
      - The bit stays set
+   * - ``SLOT_NEXT`` write and a slot strobe within a few cycles of each other
+     - Pending slot load
+     - Either order. The strobe sees the pending load as it was before the
+       write or after it
 
 Resets
 ------
@@ -402,8 +426,11 @@ the reset pins directly, so that scan controls them.
 
 Core reset (``rst_n`` low)
   Every ``clk`` register returns to its reset value. The job queue and the
-  result buffer are emptied, a running job is abandoned without result words,
-  the timebase returns to (0, 0) and the error bits clear. ``south_valid``,
+  result buffer are emptied. Words not yet taken are lost, also the rest of a
+  job whose first words were taken. The finger manager must therefore drop a
+  partial job when ``rst_n`` is asserted (it is reset with ``rst_n`` or told
+  of the reset). A running job is abandoned without result words, the
+  timebase returns to (0, 0) and the error bits clear. ``south_valid``,
   ``south_slot`` and ``report_valid`` are low. North samples and
   ``report_ready`` are ignored. The core leaves reset two ``clk`` cycles after
   ``rst_n`` rises: a north sample or a report transfer is accepted from the

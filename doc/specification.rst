@@ -113,8 +113,9 @@ this order are taken, and of those the cells with ``P >= H * 512`` are
 reported, in rank order, as result words (beam, delay, ``P`` bits 23:5). The
 last reported word of the job has the ``last`` flag. If no cell is reported,
 the job gives one word with ``last`` and ``empty`` set. A job therefore always
-gives between one and eight words and exactly one ``last`` flag, so the finger
-manager can count jobs by the flag alone.
+gives between one and eight words and exactly one ``last`` flag, so outside a
+core reset (Sawyer-PS interface, Resets) the finger manager can count jobs by the flag
+alone.
 
 Throughput
 ~~~~~~~~~~

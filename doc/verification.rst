@@ -525,24 +525,6 @@ RTL, the case files or the testbench:
      - ``report_full``
      - The case ran out of samples
 
-Where the documents leave room, the testbench reads them as follows:
-
-* The south bus repeats the north bus in every cycle, also without
-  ``north_valid``, so all 128 sample bits are compared in every cycle.
-* A refused push sets only the bit of the first reason that holds, in the
-  interface's order.
-* ``TIMEBASE`` shows the position that the next sample will be given, which
-  is (0, 0) after reset.
-* A core reset may keep an acknowledged ``reg_ack`` high or mask it, but
-  ``reg_ack`` must be high after the reset until ``reg_req`` falls.
-* When a ``SLOT_NEXT`` write and a strobe arrive close together, the strobe
-  either comes first, counts on and leaves the load pending, or takes the
-  written slot. It never takes the slot of an earlier write.
-* A job that waits only for room in the result buffer starts within 1,500
-  cycles once the buffer has room for eight words, as a job that finds the
-  searcher idle does.
-* Samples less than 16 cycles apart are still counted by the timebase.
-
 Not checked by the testbench: an error in the same cycle as its clearing
 write (which the ports cannot place). Scan is checked on the netlists (see
 Scan shift and four-state simulation).
