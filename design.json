@@ -73,6 +73,7 @@
       "+test=cpu_reset",
       "+test=report_full",
       "+test=slot_load",
+      "+test=slot_prepare",
       "+test=errors"
     ]
   },

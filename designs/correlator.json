@@ -63,6 +63,7 @@
       "+test=cpu_reset",
       "+test=report_full",
       "+test=slot_load",
+      "+test=slot_prepare",
       "+test=errors"
     ]
   },

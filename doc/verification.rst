@@ -381,6 +381,19 @@ Runs
      - A wrong slot load at sample 0 and a correct one while the first job
        runs and the second waits. The skipped first job's words are read and
        the others compared.
+   * - ``slot_prepare``
+     - none
+     - Trials from a core reset, so that each trial's load is the timebase's
+       first, with jobs that always give one empty word. A job that has not
+       started must start at least 129 cycles after the load's sample, the
+       length of its refill, and within 1,500 cycles of it. A load to the
+       slot before is swept over 40 cycles around the cycle in which an idle
+       job's refill begins (north bus quiet from the push to the strobe) and
+       over 40 cycles around the cycle in which the waiting generator, still
+       jumping, passes the chip where the refill after the load begins. Three
+       more trials load slot + 3 on the sample after a running job's last,
+       16, 17 or 18 cycles later, while the next job waits at its phase.
+       ``+part=idle``, ``behind`` or ``refill`` runs one group alone.
    * - ``errors``
      - none
      - Reset values, 16 unmapped addresses, the fields of ``CONTROL``,
@@ -460,9 +473,10 @@ with ``LANES`` from ``ID``, over the cycles from the first job's first sample
 at the north pins plus 8 to the last job's last sample plus 24. Both samples
 are found through ``JOB_START``. At 26 lanes the figure is 24.98.
 
-The nine runs simulate about 1 ms together and take 25 to 32 s in Verilator,
+The ten runs simulate about 1.3 ms together and take 34 to 42 s in Verilator,
 depending on the machine's load, most of it in ``workload`` and
-``report_full``, whose length the cases set.
+``report_full``, whose length the cases set, and in the 83 trials of
+``slot_prepare`` (about 8 s).
 The ``errors`` and ``core_reset_handshake`` runs each spend about 37 us on
 5,120 samples every cycle to reach the end of a slot.
 
@@ -524,6 +538,12 @@ RTL, the case files or the testbench:
    * - Lane 4 of ``u_correlator2`` always sets the carry of its Q adder
      - ``report_full``
      - The case ran out of samples
+   * - The sequencer's waiting job moves and changes state on the phase
+       from before a slot load in the cycle in which the load arrives
+     - ``slot_prepare``
+     - With ``+part=idle`` or ``behind``, the job did not start within 1,500
+       cycles of the load. With ``+part=refill``, it started 102 cycles
+       after the load, too soon for a refill of 129 chips
 
 Where the documents leave room, the testbench reads them as follows:
 

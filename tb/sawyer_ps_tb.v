@@ -68,6 +68,7 @@ module sawyer_ps_tb;
       "cpu_reset":            begin cpu_phase = 14.5; watchdog_cycles = 40000.0;  end
       "report_full":          begin cpu_phase = 2.6;  watchdog_cycles = 60000.0;  end
       "slot_load":            begin cpu_phase = 17.3; watchdog_cycles = 60000.0;  end
+      "slot_prepare":         begin cpu_phase = 6.7;  watchdog_cycles = 60000.0;  end
       "errors":               begin cpu_phase = 9.4;  watchdog_cycles = 40000.0;  end
       default:                begin cpu_phase = 3.1;  watchdog_cycles = 1000.0;   end
     endcase
@@ -1684,12 +1685,278 @@ module sawyer_ps_tb;
     push_count_check(256, "STATUS at the end");
   endtask
 
+  // slot_prepare run
+  // Each trial starts from a core reset, so its slot load is the timebase's
+  // first, and a core reset abandons the job once its start is seen.
+  localparam integer PREPARE_CHIP = 32 * 160;
+  localparam integer REFILL_CHIPS = 129;
+  localparam integer IDLE_START_CYCLES = 1500;
+
+  reg sampler_on = 1'b0;
+  reg sampler_busy = 1'b0;
+  integer sampler_spacing = 17;
+  integer strobe_edge = -1;
+  integer strobe_sample = -1;
+  integer strobe_sent_edge = -1;
+  reg strobe_alone = 1'b0;
+
+  function automatic reg spacing_fits(input integer cycles);
+    integer count;
+    begin
+      spacing_fits = (cycles == 0);
+      for (count = 1; 16 * count <= cycles; count = count + 1)
+        if (cycles <= 18 * count)
+          spacing_fits = 1'b1;
+    end
+  endfunction
+
+  // Samples 16 to 18 cycles apart. A pending strobe_edge is reached exactly
+  // by choosing the spacings ahead of it, or with strobe_alone by the next
+  // sample, and strobe_sample marks a sample by its place in the history.
+  initial begin : prepare_sampler
+    integer spacing;
+    integer remaining;
+    integer at_edge;
+    reg slot;
+    forever begin
+      @(negedge clk);
+      if (sampler_on) begin
+        sampler_busy = 1'b1;
+        spacing = sampler_spacing;
+        slot = 1'b0;
+        if (strobe_edge >= 0) begin
+          remaining = strobe_edge - last_sent_edge;
+          if (strobe_alone || (remaining >= 16 && remaining <= 18)) begin
+            spacing = remaining;
+            slot = 1'b1;
+          end else if (spacing_fits(remaining - 17)) begin
+            spacing = 17;
+          end else if (spacing_fits(remaining - 16)) begin
+            spacing = 16;
+          end else if (spacing_fits(remaining - 18)) begin
+            spacing = 18;
+          end else begin
+            fail($sformatf("no spacing of 16 to 18 cycles reaches the strobe at edge %0d from edge %0d", strobe_edge,
+                           last_sent_edge));
+          end
+        end else if (strobe_sample >= 0 && history_count == strobe_sample) begin
+          slot = 1'b1;
+        end
+        at_edge = last_sent_edge + spacing;
+        if (at_edge < edge_count + 2)
+          at_edge = edge_count + 2;
+        send_single(1'b1, slot, at_edge);
+        if (slot) begin
+          strobe_sent_edge = last_sent_edge;
+          strobe_edge = -1;
+          strobe_sample = -1;
+        end
+        sampler_busy = 1'b0;
+      end
+    end
+  end
+
+  function automatic integer frame_offset(input integer value);
+    frame_offset = ((value % FRAME_SAMPLES) + FRAME_SAMPLES) % FRAME_SAMPLES;
+  endfunction
+
+  function automatic [63:0] prepare_job(input integer window);
+    prepare_job = {EMPTY_JOB[63:41], window[16:0], 24'h5A3C96};
+  endfunction
+
+  function automatic integer next_frame_index(input integer unused);
+    next_frame_index = SLOT_SAMPLES * model_slot + model_position;
+  endfunction
+
+  task automatic trial_begin(input integer spacing);
+    sampler_spacing = spacing;
+    core_reset_pulse(8);
+    skip_count = JOB_LIMIT;
+    word_count = 0;
+    clear_checker();
+    sampler_on = 1'b1;
+    set_run();
+  endtask
+
+  task automatic trial_end;
+    sampler_on = 1'b0;
+    wait (!sampler_busy);
+  endtask
+
+  // The strobe is placed from the cpu_clk edge that takes in reg_req of the
+  // JOB_HIGH write, so the clocks' phase adds no jitter to the trial.
+  task automatic push_timed(input [63:0] job, input integer offset);
+    reg [31:0] unused;
+    register_write(ADDR_JOB_LOW, job[31:0]);
+    register_lock();
+    request_begin(1'b1, ADDR_JOB_HIGH, job[63:32], 1'b1);
+    @(posedge cpu_clk);
+    strobe_edge = edge_count + offset;
+    request_wait_ack(ADDR_JOB_HIGH, unused);
+    request_end(1'b1, 32'd0);
+    register_unlock();
+  endtask
+
+  // JOB_START read until it counts the given job, returning its first sample
+  task automatic await_start(input integer count, input integer from_edge, input integer limit, input string what,
+                             output integer found);
+    reg [31:0] value;
+    integer index;
+    integer read_edge;
+    found = -1;
+    while (found < 0) begin
+      read_edge = edge_count;
+      register_read(ADDR_JOB_START, value);
+      if (value[31:24] == count) begin
+        for (index = history_count - 1; index >= 0 && index >= history_count - 256 && found < 0; index = index - 1)
+          if (history_frame[index] == value[16:0])
+            found = index;
+        if (found < 0)
+          fail($sformatf("%s: JOB_START frame index %0d matches no recent sample", what, value[16:0]));
+      end else if (value[31:24] != count - 1) begin
+        fail($sformatf("%s: JOB_START counts %0d jobs, expected %0d or %0d", what, value[31:24], count - 1, count));
+      end else if (read_edge > from_edge + limit) begin
+        fail($sformatf("%s: the job did not start within %0d cycles", what, limit));
+      end
+    end
+  endtask
+
+  // The refill follows the load sample, so a start needs at least 129 cycles after it.
+  task automatic check_load_start(input integer count, input integer load_edge, input string what,
+                                  output integer delay);
+    integer found;
+    await_start(count, load_edge, IDLE_START_CYCLES, {what, ", after the slot load"}, found);
+    delay = history_edge[found] - load_edge;
+    if (delay <= 0)
+      fail($sformatf("%s: the job started %0d cycles before the slot load it was meant to wait for", what, -delay));
+    if (delay < REFILL_CHIPS)
+      fail($sformatf("%s: the job started %0d cycles after the slot load, too soon for a refill of %0d chips", what,
+                     delay, REFILL_CHIPS));
+    if (delay > IDLE_START_CYCLES)
+      fail($sformatf("%s: the job started %0d cycles after the slot load, more than %0d", what, delay,
+                     IDLE_START_CYCLES));
+  endtask
+
+  // A job pushed at an idle searcher, then a load to the slot before, on the
+  // sample at edge push + offset. The waiting generator's refill would begin
+  // at PREPARE_CHIP with the phase before the load (idle) or after it
+  // (refill). In the idle trials the north bus is quiet from the push to the
+  // strobe, because each sample may move the phase and with it the cycle in
+  // which the refill begins.
+  task automatic idle_load_trial(input reg after_load, input integer offset, output integer delay);
+    integer slot;
+    integer window;
+    string what;
+    what = after_load ? "refill" : "idle";
+    what = $sformatf("%s trial, strobe %0d cycles after the JOB_HIGH request", what, offset);
+    trial_begin(17);
+    slot = (model_slot + 14) % 15;
+    register_write(ADDR_SLOT_NEXT, slot);
+    if (after_load) begin
+      window = frame_offset(SLOT_SAMPLES * slot - 2 * (PREPARE_CHIP + 128));
+    end else begin
+      sampler_on = 1'b0;
+      wait (!sampler_busy);
+      window = frame_offset(next_frame_index(0) - 1 - 2 * (PREPARE_CHIP + 128));
+    end
+    strobe_alone = !after_load;
+    push_timed(prepare_job(window), offset);
+    sampler_on = 1'b1;
+    wait (strobe_edge < 0);
+    strobe_alone = 1'b0;
+    check_load_start(1, strobe_sent_edge, what, delay);
+    trial_end();
+  endtask
+
+  // Job A runs, job B waits with its generator at its phase, and the load to
+  // slot + 3 comes on the sample after A's last.
+  task automatic behind_load_trial(input integer spacing, output integer delay);
+    integer index;
+    integer found;
+    string what;
+    what = $sformatf("back-to-back trial at %0d cycles a sample", spacing);
+    trial_begin(spacing);
+    index = next_frame_index(0);
+    push_job(prepare_job(frame_offset(index - 2 * 300)));
+    push_job(prepare_job(frame_offset(index - 2 * 8000)));
+    await_start(1, edge_count, IDLE_START_CYCLES, {what, ", job A"}, found);
+    register_write(ADDR_SLOT_NEXT, (model_slot + 3) % 15);
+    strobe_sample = found + 16 * EMPTY_JOB[48:41] + 15;
+    wait (strobe_sample < 0);
+    check_load_start(2, strobe_sent_edge, {what, ", job B"}, delay);
+    trial_end();
+  endtask
+
+  task automatic note_delay(input integer delay, inout integer shortest, inout integer longest);
+    if (shortest < 0 || delay < shortest)
+      shortest = delay;
+    if (delay > longest)
+      longest = delay;
+  endtask
+
+  task automatic run_slot_prepare;
+    string part;
+    integer offset;
+    integer delay;
+    integer shortest;
+    integer longest;
+    integer continued;
+    integer restarted;
+    if (!$value$plusargs("part=%s", part))
+      part = "";
+    ready_mode = READY_HIGH;
+
+    // the load as the idle job's refill is about to begin
+    if (part == "" || part == "idle") begin
+      shortest = -1;
+      longest = 0;
+      for (offset = 150; offset < 190; offset = offset + 1) begin
+        idle_load_trial(1'b0, offset, delay);
+        note_delay(delay, shortest, longest);
+      end
+      $display("idle trials: starts %0d to %0d cycles after the load", shortest, longest);
+    end
+
+    // the load as job A's window is given up
+    if (part == "" || part == "behind") begin
+      shortest = -1;
+      longest = 0;
+      for (offset = 16; offset <= 18; offset = offset + 1) begin
+        behind_load_trial(offset, delay);
+        note_delay(delay, shortest, longest);
+      end
+      $display("back-to-back trials: starts %0d to %0d cycles after the load", shortest, longest);
+    end
+
+    // the load while the generator jumps over the new refill chip
+    if (part == "" || part == "refill") begin
+      shortest = -1;
+      longest = 0;
+      continued = 0;
+      restarted = 0;
+      for (offset = 150; offset < 190; offset = offset + 1) begin
+        idle_load_trial(1'b1, offset, delay);
+        note_delay(delay, shortest, longest);
+        if (delay < 240)
+          continued = continued + 1;
+        else
+          restarted = restarted + 1;
+      end
+      if (continued == 0 || restarted == 0)
+        fail($sformatf("the refill trials missed the generator's pass over its refill chip (%0d went on, %0d restarted)",
+                       continued, restarted));
+      $display("refill trials: starts %0d to %0d cycles after the load, %0d going on to the refill chip and %0d restarted",
+               shortest, longest, continued, restarted);
+    end
+    expect_errors("ERROR at the end");
+  endtask
+
   // main sequence
   initial begin : main
     wait (clocks_ready);
     case (test_name)
       "workload", "real_rate", "sparse", "core_reset_traffic", "core_reset_handshake", "cpu_reset", "report_full",
-      "slot_load", "errors": ;
+      "slot_load", "slot_prepare", "errors": ;
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
     power_on_reset();
@@ -1703,6 +1970,7 @@ module sawyer_ps_tb;
       "cpu_reset": run_cpu_reset();
       "report_full": run_report_full();
       "slot_load": run_slot_load();
+      "slot_prepare": run_slot_prepare();
       default: run_errors();
     endcase
     if (!failed) begin
