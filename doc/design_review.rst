@@ -161,6 +161,11 @@ verification document); run names are records under runs/.
        so it missed every path.
      - high
      - The waiting generator follows the timebase and restarts its approach
-       when the timebase jumps. The running job keeps the phase it started
-       with.
-     - ``slot_load``
+       when the timebase jumps. In the cycle in which a jump reaches the
+       waiting job's preparation, the generator makes no move and the
+       preparation keeps its state, since its gap to the target is
+       registered and still holds the old target. The running job keeps the
+       phase it started with.
+     - ``slot_load``; ``slot_prepare`` (slot loads swept over the cycles in
+       which the waiting job's refill begins or its generator passes the new
+       refill chip), in the bench of run R63

@@ -804,7 +804,7 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
    * - T86
      - sawyer_ps trial: the same branch with the SRAM grid at 60.48 um and the RSZ-0074 retry, from the floorplan, 8 threads
      - 2bd1a3a
-     - repair stage, running when recorded
+     - repair stage; the machine was replaced before it ended, and its results were lost
      - +0.060 (flow, global route)
      - not read
      - not read
@@ -812,6 +812,28 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
      - 3 (routing stage)
      - not read
      - routing.rst
+   * - R63
+     - correlator, the job sequencer mend and the closure changes: make signoff in a clone at a032fdc; the layout stages ran at 5fedc31 with the same flow inputs, 8 threads
+     - a032fdc
+     - GDS, views, full sign-off: SIGNOFF PASS (30 checks, lock among them)
+     - +0.052 (sign-off)
+     - 0
+     - +0.049 (sign-off)
+     - 0
+     - 0
+     - 998,332 (flow)
+     - job-sequencer-fix.rst
+   * - R63
+     - sawyer_ps, the same make signoff
+     - a032fdc
+     - repair stage, running when recorded
+     - +0.206 (flow, global route)
+     - 0 (flow, global route)
+     - -0.154 (flow, global route, before the repair stage)
+     - 50
+     - 12 (routing stage)
+     - 430,485 (flow, global route)
+     - job-sequencer-fix.rst
    * - R05
      - sawyer_ps testbench
      - c4704ed

@@ -10,52 +10,58 @@ It is built on IHP SG13G2 for 137.5 MHz at the slow corner: a top level
 
 ![The top, routed (R62), with the four partitions as blocks](runs/sawyer_ps_routed.png)
 
-## Release 1.0
+## State
 
-Release 1.0 is commit 1980e52. Its `make signoff` (run R62) and
-`make handoff` ran from a clean clone on an empty build folder
-(runs/release-1.0.rst). The tag `release-1.0` is on the next commit, which
-adds this README and the run's records, changes no flow input and in
-`signoff/` only the wording of the pending list. **The design is not signed
-off.**
+**The design is not signed off.** Release 1.0 is commit 1980e52 (tag
+`release-1.0`), built and checked by `make signoff` and `make handoff` from a
+clean clone (run R62, runs/release-1.0.rst). Its partition is signed off and
+its top is SIGNOFF OPEN at one setup endpoint (-0.175 ns). Its job sequencer
+has a fault that this commit mends: a slot load that reaches the waiting
+job's preparation in one particular cycle could delay the job by up to
+38,400 cycles or refill its code window short (runs/job-sequencer-fix.rst).
+The hand-off views and the integration notes are release 1.0's.
 
-- The partition `correlator` is signed off: SIGNOFF PASS, 30 checks.
-- The top `sawyer_ps` is SIGNOFF OPEN: every check passes but setup, where
-  one peak picker endpoint misses by 0.175 ns.
-- Of our own scripts, flat timing misses at the same endpoint, and the
-  clock targets miss the core skew at the slow corner (0.809 ns against
-  0.6 ns, inside the partitions). Area, scan shift, four-state and the
-  strict antenna deck pass.
+This commit carries that mend, the testbench run `slot_prepare` that fails
+without it, and the clock tree, global routing, SRAM grid and repair stage
+changes made after release 1.0 (runs/routing.rst, sections T85 and T86).
+Run R63 is `make signoff` at a032fdc, whose flow inputs are those of this
+commit:
 
-Each open item stands in `signoff/pending` with its figure and cause.
-Commits after the tag carry changes to the clock trees, global routing,
-the SRAM grid and the repair stage that address these items; they are in
-trial (runs/routing.rst, sections T85 and T86) and not yet signed off. The
-RTL is frozen at e551310 (runs/rtl-freeze.rst).
+- The partition `correlator` is signed off: SIGNOFF PASS, 30 checks, lock
+  among them, setup +0.052 ns.
+- The top `sawyer_ps` was still in its repair stage when this was
+  written: global routing overflowed on 50 edges at setup +0.206 ns, and
+  detailed routing ended at 12 violations. It has no sign-off at this
+  commit yet.
+
+Each open item stands in `signoff/pending` with its figure and cause. The
+RTL was frozen at e551310 (runs/rtl-freeze.rst), and the job sequencer
+mend (5fedc31) is the one RTL change since.
 
 ## Targets and results
 
-Figures are from R62 unless the row names another run.
+Partition figures are from R63. Top and flat figures are from R62, on
+release 1.0's RTL, until the top's run at this commit ends.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Hypothesis updates per cycle, workload run | at least 24 | 24.98 | R62 sign-off bench |
-| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20; partition 30 of 30, 20 of 20 with its port-level testbench (19 of 20 by the design's own bench, which binds at a release) | R62 sign-off |
-| RTL line and branch coverage | 90%, 90% | 100%, 100% at both levels | R62 sign-off |
-| Partition cells (estimate 18,000) | nearest the estimate, 24 to 32 lanes | 20,622 at 26 lanes (26 lanes set at R02) | R62 sign-off |
+| Hypothesis updates per cycle, workload run | at least 24 | 24.98 | R62 and R63 sign-off bench |
+| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20 (R62); partition 30 of 30, 20 of 20 with its port-level testbench (19 of 20 by the design's own bench, which binds at a release) (R63) | R62, R63 sign-off |
+| RTL line and branch coverage | 90%, 90% | 100%, 100% at both levels | R62 (top), R63 (partition) sign-off |
+| Partition cells (estimate 18,000) | nearest the estimate, 24 to 32 lanes | 20,622 at 26 lanes (26 lanes set at R02) | R63 sign-off |
 | Top cells of its own (estimate 12,000) | at most 24,000 | 19,284 | R62 sign-off |
-| Partition setup and hold slack | 0 or better | +0.017 ns, +0.049 ns | R62 sign-off |
+| Partition setup and hold slack | 0 or better | +0.052 ns, +0.049 ns | R63 sign-off |
 | Top setup and hold slack | 0 or better | **-0.175 ns** (1 endpoint), +0.044 ns | R62 sign-off and flat timing |
-| Clock 137.5 MHz, every level signed off | SIGNOFF PASS | partition PASS, top **OPEN** | R62 |
-| Routing, DRC, LVS, antennas | clean | clean at both levels; the strict antenna deck on the merged GDS finds no gate over the ratio | R62 |
+| Clock 137.5 MHz, every level signed off | SIGNOFF PASS | partition PASS (R63), top **OPEN** (R62) | R62, R63 |
+| Routing, DRC, LVS, antennas | clean | clean at both levels, and the strict antenna deck on the merged GDS finds no gate over the ratio (R62); the partition clean (R63) | R62, R63 |
 | H-tree tap spread, slow and fast | at most 100 ps | 19 ps, 18 ps | R62 clock targets |
 | Insertion delay | at most 5.1 ns | 4.411 ns slow, 1.978 ns fast | R62 clock targets |
 | Core skew, slow and fast | at most 0.6 ns | **0.809 ns**, 0.463 ns | R62 clock targets |
-| Static IR drop per rail, partition and top | 1.5% each | partition 0.07% on VDD and VSS; top 0.46% VDD, 0.24% VSS (5.50 and 2.86 mV) | R62 sign-off |
-| Hold buffers | under 10% of cell area | partition 1.07%, top 2.66% | R62 area check |
+| Static IR drop per rail, partition and top | 1.5% each | partition 0.052% VDD, 0.039% VSS (R63); top 0.46% VDD, 0.24% VSS (5.50 and 2.86 mV, R62) | R62, R63 sign-off |
+| Hold buffers | under 10% of cell area | partition 0.54% (R63), top 2.66% (R62) | R62, R63 area check |
 | Start utilization | partition 54%, top 50% | 53.7%, 49.0% | R62 floorplan |
 | Outline | fixed at RTL freeze | 3,420.48 x 2,736.72 um; partition 1,650.24 x 1,262.52 um | R62 |
-| Power, workload run | estimate | top 264.34 mW, partition 58.43 mW | R62 sign-off |
+| Power, workload run | estimate | top 264.34 mW (R62), partition 57.61 mW (R63) | R62, R63 sign-off |
 
 ## Building and testing
 
