@@ -353,6 +353,15 @@ proc skew_near_limits {fraction} {
 }
 set skew_near_before [skew_near_limits 0.03]
 puts "skew: [llength $skew_near_before] pins within 3% of a slew or capacitance limit: $skew_near_before"
+
+# The repair stage names its buffers eco_electrical_N from 0, and
+# dbNet_create gives no net for a name that exists (ODB-0440 in R63), so
+# our numbers go on past the highest one in the database.
+foreach inst [[block] getInsts] {
+  if {[regexp {^eco_electrical_([0-9]+)$} [$inst getName] -> number] && $number >= $::electrical_buffers} {
+    set ::electrical_buffers [expr {$number + 1}]
+  }
+}
 set electrical_buffered [buffer_drivers $skew_near_before]
 puts "skew: $electrical_buffered drivers hand their loads to a buf_8"
 

@@ -129,3 +129,78 @@ at its pin: 10,314 flip-flops span 2.416 to 2.658 ns and the 8 SRAM clock
 pins 2.458 to 2.460 ns. In R62 the partitions' registers spanned 0.79 ns in
 flat timing. The flat core skew target needs the top's sign-off and was not
 measured.
+
+The top in R63
+~~~~~~~~~~~~~~
+
+The top's layout began at 05:03. Its global routing overflowed on 50 edges
+(T86: 24, R62: 1,027), with setup +0.206 ns and hold -0.154 ns at that
+stage, before the repair stage's hold repair::
+
+   Total          1811938        270069           14.90%             3 /  3 / 50
+
+Detailed routing took 80 minutes and ended its passes at 12 violations.
+The repair stage ran from 06:46 for 8,081 s. Its checks, each on a fresh
+extraction at both corners::
+
+   eco: closing check 1, setup -0.101 ns, hold 0.026 ns
+   eco: closing check 2, setup 0.071 ns, hold 0.054 ns
+   eco: last check 1, 6 pins over a slew or capacitance limit, setup 0.071 ns, hold 0.054 ns
+   eco: 4 pins miss after sizing, 0 slow drivers on setup misses, 4 drivers buffered
+   eco: last check 2, 0 pins over a slew or capacitance limit, setup 0.063 ns, hold 0.054 ns
+
+So the top met setup and hold at the end of its repair stage for the first
+time (R61's second closing check: -0.543 ns; T85's: -0.033 ns). The closing
+round's second slew and capacitance repair met no RSZ-0074, so the retry on
+estimates was not exercised. The four pins of the last check were the job
+queue SRAM's ``A_DOUT[10]``, ``[22]``, ``[35]`` and ``[39]``, whose loads
+went to buf_8 cells ``eco_electrical_0`` to ``_3``.
+
+The final stage then stopped in its clock ECO
+(``flow/skew_sawyer_ps.tcl``), at 3 hours 50 minutes of the top's layout::
+
+   skew: before, setup 0.063 ns (0.000 ns in all), hold 0.054 ns, 0 slew or capacitance misses
+   skew: 0 capture delay cells, 0 balance cells taken out
+   skew: 3 pins within 3% of a slew or capacitance limit: fanout5091/X {u_job_queue.u_macro/A_DOUT[20]} {u_peak_picker.list[2].ins_energy[17]$_DFF_P_/Q}
+   eco: electrical miss at u_peak_picker.list[2].ins_energy[17]$_DFF_P_/Q, which is no cell pin, left as it is
+   [ERROR ODB-0440] Attempt to connect iterm u_sequencer.next_dwells\[1\]$_DFFE_PP_/SCE to a null net
+
+The ECO's electrical margin hands the loads of a pin near its limit to a
+new buf_8 named ``eco_electrical_N``, counting from 0 in each session. The
+repair stage had already made ``eco_electrical_0`` to ``_3``, so
+``dbNet_create`` returned no net for ``eco_electrical_0_net`` and the
+connection failed. In R58 and R62 the repair stage buffered no such pin, so
+the names never met. The ECO now counts on past the highest number in the
+database. An openroad session of our own on R63's repair database found
+``eco_electrical_0_net`` there and gives 4 as the next number. The final
+stage has not been run again with this change, so the top has no GDS and no
+sign-off at a032fdc. Because the change is in the final stage's script
+alone, its stage key leaves every earlier stage of R63 valid.
+
+The third pin of that list, a flip-flop output whose name holds brackets,
+is not found by the ECO's name lookup and is left unbuffered. It is within
+3% of its limit, not over it. This weakness of the lookup is listed, not
+changed, since the lookup is shared with the repair stage.
+
+Not run or not checked
+----------------------
+
+* The top at a032fdc has no GDS and no sign-off, so flat timing, the clock targets
+  (among them the core skew), the strict antenna deck, scan shift and the
+  top's area steps of R63 had not run when this was written. The partition's
+  area check and the four-state simulation, which need no top layout, were
+  run by hand in the clone as ``make area-correlator`` and
+  ``make four-state`` and pass (hold buffers 0.54%; ``FOUR-STATE PASS rtl
+  netlist``, 792 ``clk`` and 288 ``cpu_clk`` cycles without X or Z). The top's IR
+  drop at the SRAM grid's 60.48 um Metal5 pitch is therefore still
+  unchecked.
+* ``make handoff`` was not run on R63, and ``signoff run --release`` was not
+  run.
+* The top-level testbench does not compile in Icarus Verilog 13, since
+  ``first_load_edge`` is used before its declaration. The bench, gate-level
+  simulation and mutants run in Verilator, which accepts it, and the
+  four-state simulation uses a testbench of its own, so no check of record
+  uses Icarus on it. It is listed as a weakness, not changed.
+* The partition's bench runs take 50 s together in its sign-off, over the
+  40 s above which sign-off notes that gate-level simulation and mutants
+  get slow.

@@ -826,10 +826,10 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
    * - R63
      - sawyer_ps, the same make signoff
      - a032fdc
-     - repair stage, running when recorded
-     - +0.206 (flow, global route)
-     - 0 (flow, global route)
-     - -0.154 (flow, global route, before the repair stage)
+     - final stage, stopped in the clock ECO at ODB-0440 (a buffer name already used)
+     - +0.063 (flow, repair stage's last check)
+     - 0 (flow, repair stage)
+     - +0.054 (flow, repair stage's last check)
      - 50
      - 12 (routing stage)
      - 430,485 (flow, global route)

@@ -19,20 +19,25 @@ its top is SIGNOFF OPEN at one setup endpoint (-0.175 ns). Its job sequencer
 has a fault that this commit mends: a slot load that reaches the waiting
 job's preparation in one particular cycle could delay the job by up to
 38,400 cycles or refill its code window short (runs/job-sequencer-fix.rst).
-The hand-off views and the integration notes are release 1.0's.
+The hand-off views, and the figures in the integration notes, are release
+1.0's.
 
 This commit carries that mend, the testbench run `slot_prepare` that fails
 without it, and the clock tree, global routing, SRAM grid and repair stage
 changes made after release 1.0 (runs/routing.rst, sections T85 and T86).
-Run R63 is `make signoff` at a032fdc, whose flow inputs are those of this
-commit:
+Run R63 is `make signoff` at a032fdc:
 
 - The partition `correlator` is signed off: SIGNOFF PASS, 30 checks, lock
   among them, setup +0.052 ns.
-- The top `sawyer_ps` was still in its repair stage when this was
-  written: global routing overflowed on 50 edges at setup +0.206 ns, and
-  detailed routing ended at 12 violations. It has no sign-off at this
-  commit yet.
+- The top `sawyer_ps` ended its repair stage with setup +0.063 ns, hold
+  +0.054 ns and no slew or capacitance miss, after global routing with 50
+  overflowed edges. Its final stage then stopped in the clock ECO on a
+  buffer name that the repair stage had already used (ODB-0440). The ECO
+  script is mended, but the final stage has not run again, so the top has
+  no GDS and no sign-off at this commit.
+
+Commits after a032fdc change only the records, the README and the clock
+ECO's buffer numbering (`flow/skew_sawyer_ps.tcl`, a final stage input).
 
 Each open item stands in `signoff/pending` with its figure and cause. The
 RTL was frozen at e551310 (runs/rtl-freeze.rst), and the job sequencer
