@@ -177,6 +177,16 @@ stage has not been run again with this change, so the top has no GDS and no
 sign-off at a032fdc. Because the change is in the final stage's script
 alone, its stage key leaves every earlier stage of R63 valid.
 
+The top's sign-off step then ran on what there was
+(runs/signoff_sawyer_ps_R63.txt). Every check that needs the layout
+stopped with ``there is no file build/sawyer_ps/final.odb``, and the
+verdict is SIGNOFF FAIL. The checks that need only the RTL and the
+synthesized netlist pass: lock, design, size (19,481 cells after
+synthesis), bench (14 of 14, ``slot_prepare`` among them), coverage (100%
+of lines and branches) and mutants (29 of 30 and 19 of 20, as in R62).
+``make signoff`` ended at 09:02 with the steps that need the top's layout
+failed (runs/make_signoff_R63.txt).
+
 The third pin of that list, a flip-flop output whose name holds brackets,
 is not found by the ECO's name lookup and is left unbuffered. It is within
 3% of its limit, not over it. This weakness of the lookup is listed, not
@@ -185,15 +195,19 @@ changed, since the lookup is shared with the repair stage.
 Not run or not checked
 ----------------------
 
-* The top at a032fdc has no GDS and no sign-off, so flat timing, the clock targets
-  (among them the core skew), the strict antenna deck, scan shift and the
-  top's area steps of R63 had not run when this was written. The partition's
-  area check and the four-state simulation, which need no top layout, were
-  run by hand in the clone as ``make area-correlator`` and
-  ``make four-state`` and pass (hold buffers 0.54%; ``FOUR-STATE PASS rtl
-  netlist``, 792 ``clk`` and 288 ``cpu_clk`` cycles without X or Z). The top's IR
-  drop at the SRAM grid's 60.48 um Metal5 pitch is therefore still
-  unchecked.
+* The top at a032fdc has no GDS and no sign-off. Of R63's steps, the top's
+  area and the strict antenna deck failed at once for want of the final
+  database. The top's sign-off could run only its RTL-level checks, and it
+  and then flat timing and the clock targets (the core skew among them)
+  were still running or to come at the stop (runs/make_signoff_R63.txt).
+  Scan shift passed, but on its fallback, the top's placed netlist
+  (``build/scansim/sawyer_ps_place.v``), not a final one. The partition's
+  area check and the four-state simulation need no top layout and pass,
+  both as steps of R63 and, earlier, by hand in the clone (hold buffers
+  0.54%; ``FOUR-STATE PASS rtl netlist``, 792 ``clk`` and 288 ``cpu_clk``
+  cycles without X or Z).
+* Without the top's routed layout, its IR drop at the SRAM grid's 60.48 um
+  Metal5 pitch is still unchecked.
 * ``make handoff`` was not run on R63, and ``signoff run --release`` was not
   run.
 * The top-level testbench does not compile in Icarus Verilog 13, since

@@ -54,7 +54,7 @@ release 1.0's RTL, until the top's run at this commit ends.
 | Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20 (R62); partition 30 of 30, 20 of 20 with its port-level testbench (19 of 20 by the design's own bench, which binds at a release) (R63) | R62, R63 sign-off |
 | RTL line and branch coverage | 90%, 90% | 100%, 100% at both levels | R62 (top), R63 (partition) sign-off |
 | Partition cells (estimate 18,000) | nearest the estimate, 24 to 32 lanes | 20,622 at 26 lanes (26 lanes set at R02) | R63 sign-off |
-| Top cells of its own (estimate 12,000) | at most 24,000 | 19,284 | R62 sign-off |
+| Top cells of its own (estimate 12,000) | at most 24,000 | 19,481 | R63 sign-off (size check, on the synthesized netlist) |
 | Partition setup and hold slack | 0 or better | +0.052 ns, +0.049 ns | R63 sign-off |
 | Top setup and hold slack | 0 or better | **-0.175 ns** (1 endpoint), +0.044 ns | R62 sign-off and flat timing |
 | Clock 137.5 MHz, every level signed off | SIGNOFF PASS | partition PASS (R63), top **OPEN** (R62) | R62, R63 |
