@@ -45,8 +45,9 @@ mend (5fedc31) is the one RTL change since.
 
 ## Targets and results
 
-Partition figures are from R63. Top and flat figures are from R62, on
-release 1.0's RTL, until the top's run at this commit ends.
+Each row names its run. Partition figures are from R63. Top and flat
+figures from R62 are on release 1.0's RTL, since the top has no layout at
+this commit yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
