@@ -354,18 +354,123 @@ proc skew_near_limits {fraction} {
 set skew_near_before [skew_near_limits 0.03]
 puts "skew: [llength $skew_near_before] pins within 3% of a slew or capacitance limit: $skew_near_before"
 
-# The repair stage names its buffers eco_electrical_N from 0, and
-# dbNet_create gives no net for a name that exists (ODB-0440 in R63), so
-# our numbers go on past the highest one in the database.
+# The repair stage names its buffers eco_electrical_N, and its antenna
+# rounds their diodes eco_diode_N and buffers eco_antenna_buffer_N, each
+# from 0. dbNet_create gives no net for a name that exists (ODB-0440 in
+# R63), and dbInst_create no cell (a trial of the pin buffers below stopped
+# on the NULL it returned for eco_diode_0), so our numbers go on past the
+# highest ones in the database.
 foreach inst [[block] getInsts] {
-  if {[regexp {^eco_electrical_([0-9]+)$} [$inst getName] -> number] && $number >= $::electrical_buffers} {
+  set name [$inst getName]
+  if {[regexp {^eco_electrical_([0-9]+)$} $name -> number] && $number >= $::electrical_buffers} {
     set ::electrical_buffers [expr {$number + 1}]
+  }
+  if {[regexp {^eco_diode_([0-9]+)$} $name -> number] && $number >= $::diode_index} {
+    set ::diode_index [expr {$number + 1}]
+  }
+  if {[regexp {^eco_antenna_buffer_([0-9]+)$} $name -> number] && $number >= $::antenna_buffers} {
+    set ::antenna_buffers [expr {$number + 1}]
   }
 }
 set electrical_buffered [buffer_drivers $skew_near_before]
 puts "skew: $electrical_buffered drivers hand their loads to a buf_8"
 
-if {[llength $capture_cells] + $removed + $electrical_buffered > 0} {
+# Partition input pins near the antenna ratio
+# The partition's abstract gives each input pin the area of the gate behind
+# it, but not the partition's own metal between the pin and that gate, so
+# the top's antenna check counts the top's wire alone. On R64's merged
+# layout the kit's antenna deck found the input buffers behind
+# u_correlator0's scan_in[0] and scan_in[3] at cumulative ratios of 205.0
+# and 215.4 against 200 on Metal4, where the top's check had read 183.86 and
+# 196.20. In R63's partition the partition's own metal reads at most 90.61
+# at the gate behind any input pin (profile_addr[1], Metal4, from
+# check_antennas -verbose on its final database). So a top net whose
+# cumulative ratio at a partition's input pin comes within 100 of the
+# layer's cumulative limit gets a buffer beside the pin: the pin is then
+# driven over a short wire, and the long wire ends at the buffer's gate,
+# which the top's check sees whole (and its antenna rounds below repair).
+set pin_headroom 100.0
+proc partition_pins_near_ratio {report} {
+  global pin_headroom
+  check_antennas -verbose -report_file $report
+  set pins {}
+  set pin ""
+  set ratio ""
+  set source [open $report]
+  foreach line [split [read $source] "\n"] {
+    if {[regexp {^Net: } $line]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)\s+\((\S+)\)} $line -> name master]} {
+      set pin [expr {$master eq "correlator" ? $name : ""}]
+    } elseif {[regexp {^\s+Layer: } $line]} {
+      set ratio ""
+    } elseif {$pin ne "" && $ratio eq "" && [regexp {^\s+Cumulative area ratio:\s+([-0-9.]+)} $line -> value]} {
+      set ratio $value
+    } elseif {$pin ne "" && $ratio ne "" && [regexp {^\s+Required ratio:\s+([-0-9.]+) \(Cumulative area\)} $line -> limit]} {
+      if {$limit > 0 && $ratio > $limit - $pin_headroom} {
+        dict set pins $pin [format "%.2f against %.0f" $ratio $limit]
+      }
+      set ratio ""
+    }
+  }
+  close $source
+  return $pins
+}
+set pins_near_before [partition_pins_near_ratio $build_dir/skew_pin_antennas_before.rpt]
+puts "skew: [dict size $pins_near_before] partition input pins within $pin_headroom of an antenna limit: $pins_near_before"
+set pin_buffers 0
+foreach inst [[block] getInsts] {
+  if {[regexp {^eco_pin_buffer_([0-9]+)$} [$inst getName] -> number] && $number >= $pin_buffers} {
+    set pin_buffers [expr {$number + 1}]
+  }
+}
+set pin_buffered 0
+dict for {name reading} $pins_near_before {
+  set iterm [db_object findITerm $name]
+  if {$iterm eq "NULL"} {
+    fail "the antenna report names $name, which the database lacks"
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [odb::dbStringProperty_find $net htree_segment] ne "NULL"} {
+    puts "skew: $name is on a clock or tree net, left as it is"
+    continue
+  }
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $::eco_antenna_buffer] eco_pin_buffer_$pin_buffers]
+  set pin_net [odb::dbNet_create [block] eco_pin_buffer_${pin_buffers}_net]
+  if {$buffer eq "NULL" || $pin_net eq "NULL"} {
+    fail "no buffer was made at $name"
+  }
+  $iterm disconnect
+  $iterm connect $pin_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $pin_net
+  # The buffer starts just outside the partition's edge at the pin, and the
+  # legalizer takes it from there.
+  set box [$iterm getBBox]
+  set edge [[$iterm getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set step [ord::microns_to_dbu 4]
+  set gaps [list [expr {$y - [$edge yMin]}] [expr {[$edge yMax] - $y}] [expr {$x - [$edge xMin]}] [expr {[$edge xMax] - $x}]]
+  set nearest [lindex [lsort -integer $gaps] 0]
+  if {$nearest == [lindex $gaps 0]} {
+    set y [expr {[$edge yMin] - $step}]
+  } elseif {$nearest == [lindex $gaps 1]} {
+    set y [expr {[$edge yMax] + $step / 4}]
+  } elseif {$nearest == [lindex $gaps 2]} {
+    set x [expr {[$edge xMin] - $step}]
+  } else {
+    set x [expr {[$edge xMax] + $step / 4}]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "skew: $name ($reading) is driven by eco_pin_buffer_$pin_buffers"
+  incr pin_buffers
+  incr pin_buffered
+}
+global_connect
+
+if {[llength $capture_cells] + $removed + $electrical_buffered + $pin_buffered > 0} {
   global_connect
   legalize_changed_cells
   skew_read $build_dir/skew_before
@@ -397,14 +502,18 @@ if {[llength $capture_cells] + $removed + $electrical_buffered > 0} {
     $skew_setup_after $skew_tns_after $skew_hold_after $skew_electrical_after]
   set skew_near_after [skew_near_limits 0.03]
   puts "skew: after, [llength $skew_near_after] pins within 3% of a slew or capacitance limit: $skew_near_after"
+  set pins_near_after [partition_pins_near_ratio $build_dir/skew_pin_antennas_after.rpt]
+  puts "skew: after, [dict size $pins_near_after] partition input pins within $pin_headroom of an antenna limit: $pins_near_after"
   # Setup must improve where cells moved, and may not get worse by more than
   # 5 ps where only drivers were buffered; the pins near a limit must fall
-  # in number where drivers were buffered.
+  # in number where drivers were buffered, and no partition input pin may
+  # stay near an antenna limit where pins were buffered.
   set setup_moved [expr {[llength $capture_cells] + $removed > 0}]
   set skew_kept [expr {($setup_moved ? $skew_setup_after > $skew_setup_before + 0.005 : $skew_setup_after >= $skew_setup_before - 0.005) \
     && $skew_hold_after >= min(0.0, $skew_hold_before) \
     && $skew_electrical_after <= $skew_electrical_before \
-    && ($electrical_buffered == 0 || [llength $skew_near_after] < [llength $skew_near_before])}]
+    && ($electrical_buffered == 0 || [llength $skew_near_after] < [llength $skew_near_before]) \
+    && ($pin_buffered == 0 || [dict size $pins_near_after] == 0)}]
   puts "skew: the change is [expr {$skew_kept ? {kept} : {not kept}}]"
 }
 if {$skew_kept} {

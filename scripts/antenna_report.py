@@ -27,7 +27,11 @@ def main(path):
         x = sum(c[0] for c in corners) / len(corners)
         y = sum(c[1] for c in corners) / len(corners)
         ratios = [float(v.split(":")[1]) for v in values[1:] if v.startswith("float:")]
-        key = (round(x), round(y))
+        # Positions are in the coordinates of the cell that holds the gate:
+        # the top's for its own cells and the nets that reach into a
+        # partition, the partition's for a gate on a net of its own.
+        cell = db.cell_by_id(item.cell_id()).name()
+        key = (cell, round(x), round(y))
         entry = gates.setdefault(key, {"layers": set(), "ratio": 0.0})
         entry["layers"].add(category.split("_", 1)[-1])
         entry["ratio"] = max(entry["ratio"], max(ratios, default=0.0))
@@ -35,8 +39,8 @@ def main(path):
     if categories == 0:
         print(f"FAIL: {path} holds no rule categories")
         return 1
-    for (x, y), entry in sorted(gates.items()):
-        print(f"FAIL gate at ({x}, {y}) um, cumulative ratio up to {entry['ratio']:.1f} "
+    for (cell, x, y), entry in sorted(gates.items()):
+        print(f"FAIL gate at ({x}, {y}) um in {cell}, cumulative ratio up to {entry['ratio']:.1f} "
               f"against 200 on {', '.join(sorted(entry['layers']))}")
     if gates:
         print(f"ANTENNA FAIL {len(gates)} gate areas over the ratio")

@@ -31,16 +31,21 @@ step signoff-correlator $partition_built &
 partition_signoff=$!
 step layout-top $partition_built
 
-step signoff-top $top_built &
-top_signoff=$!
 step antenna-top $top_built &
 step scan-shift $top_built &
 step area-correlator $partition_built &
 step area-top $top_built &
 step four-state &
 
+# The top's lvs and levels checks read the partition's sign-off run, and the
+# top's power counts each partition copy at that run's figure, so the top's
+# sign-off starts once the partition's has ended. In R64 the top's layout
+# took 11 minutes, its sign-off started beside the partition's, and lvs,
+# levels and power found no partition run.
+wait $partition_signoff
+step signoff-top $top_built
+
 # Flat timing reads both sign-off runs' netlists and parasitics.
-wait $partition_signoff $top_signoff
 step flat-timing
 step clock-targets
 wait
