@@ -379,10 +379,11 @@ puts "skew: $electrical_buffered drivers hand their loads to a buf_8"
 # The partition's abstract gives each input pin the area of the gate behind
 # it, but not the partition's own metal between the pin and that gate, so
 # the top's antenna check counts the top's wire alone. On R64's merged
-# layout the kit's antenna deck found the input buffers behind
-# u_correlator0's scan_in[0] and scan_in[3] at cumulative ratios of 205.0
-# and 215.4 against 200 on Metal4, where the top's check had read 183.86 and
-# 196.20. In R63's partition the partition's own metal reads at most 90.61
+# layout our strict antenna check (make antenna-top: the kit's deck,
+# changed to count a diode or driver only where it joins the gate at the
+# metal checked) found the input buffers behind u_correlator0's scan_in[0]
+# and scan_in[3] at cumulative ratios of 205.0 and 215.4 against 200 on
+# Metal4, where the top's check had read 183.86 and 196.20. In R63's partition the partition's own metal reads at most 90.61
 # at the gate behind any input pin (profile_addr[1], Metal4, from
 # check_antennas -verbose on its final database). So a top net whose
 # cumulative ratio at a partition's input pin comes within 100 of the
