@@ -13,16 +13,16 @@ correlator,synth_cells,20622
 correlator,timed_endpoints,42500
 correlator,wire_length_um,2.36899e+06
 sawyer_ps,bench_updates_per_cycle,24.98
-sawyer_ps,cell_area_um2,437281
+sawyer_ps,cell_area_um2,439225
 sawyer_ps,core_area_um2,9.23121e+06
 sawyer_ps,die_area_um2,9.3609e+06
-sawyer_ps,excepted_endpoints,1586
+sawyer_ps,excepted_endpoints,1590
 sawyer_ps,exceptions,16
-sawyer_ps,hold_slack_ns,0.044339
+sawyer_ps,hold_slack_ns,0.055499
 sawyer_ps,max_delays_ns,47.272
 sawyer_ps,period_ns,7.272
-sawyer_ps,power_mw,264.34
-sawyer_ps,setup_slack_ns,-0.175288
-sawyer_ps,synth_cells,19284
-sawyer_ps,timed_endpoints,17233
-sawyer_ps,wire_length_um,2.03642e+06
+sawyer_ps,power_mw,261.278
+sawyer_ps,setup_slack_ns,0.063468
+sawyer_ps,synth_cells,19481
+sawyer_ps,timed_endpoints,17235
+sawyer_ps,wire_length_um,2.04729e+06
