@@ -38,8 +38,8 @@ verification document); run names are records under runs/.
        whole back-to-back run.
      - ``workload`` (FIGURE updates_per_cycle against the goal of 24): 24.98
        in the bench of every CI run and in the full sign-off runs of the
-       partition (R39, R46, R48, R52, R55, R57, R59, R61, R62) and the top
-       (R38, R47, R49, R53, R54, R58, R61, R62)
+       partition (R39, R46, R48, R52, R55, R57, R59, R61, R62, R63, R64)
+       and the top (R38, R47, R49, R53, R54, R58, R61, R62, R64, R65)
    * - 3
      - On even samples delays 0 to 255 span 129 chips, so a 128-chip window
        lost the chip that delay 255 needs and that cell lost 6 dB.
@@ -83,8 +83,8 @@ verification document); run names are records under runs/.
        period of their mean.
      - sign-off timing of the top (sdc, clocks, slack) in both modes. The
        partition's full runs pass sdc and slack (R39, R46, R48, R52, R55,
-       R57, R59, R61, R62). The top's full runs on R47, R49, R53, R54, R58,
-       R61 and R62 pass sdc
+       R57, R59, R61, R62, R63, R64). The top's full runs on R47, R49, R53,
+       R54, R58, R61, R62, R64 and R65 pass sdc
        and every
        item of clocks,
        port-register skew among them (R32: 0.813 ns against 0.5 ns; R44:
@@ -94,8 +94,9 @@ verification document); run names are records under runs/.
        (-0.156 ns), and ``scan_in[2]`` meets setup; R54's, on the top's
        own clock groups, fails at 4 beamformer endpoints (-0.199 ns); R58's,
        after the clock ECO of its final stage, at 1 peak picker endpoint
-       (-0.175 ns, signoff/pending), and R61's and R62's, on the same
-       layout, at the same endpoint
+       (-0.175 ns), and R61's and R62's, on the same layout, at the same
+       endpoint. R65's passes slack at +0.063 ns, on the partitions' new
+       tree and the top's closing round of R63
    * - 8
      - 32 lanes give about 22,000 cells and 1.0 mm2, so the first outline
        started near 58% rather than 54%.
@@ -137,7 +138,14 @@ verification document); run names are records under runs/.
        0.026 to 0.060 ns fast. Hold buffers are 1.07% of the partition's
        cell area and 2.66% of the top's (R59, R58; R53: 5.96%). The release
        run R62 rebuilt the same layouts and its flat timing and clock
-       targets give the same figures (runs/flat_timing_R62.txt)
+       targets give the same figures (runs/flat_timing_R62.txt). On R65
+       with R64's partition, whose tree puts the clock channel on the
+       registers' trunk (runs/flat_timing_R65.txt), hold is met everywhere
+       (+0.055 ns fast), the taps are within 7 ps and core skew is
+       0.416 ns slow, but boundary skew fails at the slow corner in all four
+       placements, 0.186 to 0.247 ns (0.047 to 0.095 ns fast): the top's
+       pin-group registers are balanced to the partitions' mean latency and
+       their port registers lie at its late end (signoff/pending)
    * - 10
      - A job with no cell above threshold wrote no word, so the finger
        manager took the next job's words as this job's, and every later job
@@ -168,4 +176,5 @@ verification document); run names are records under runs/.
        phase it started with.
      - ``slot_load``; ``slot_prepare`` (slot loads swept over the cycles in
        which the waiting job's refill begins or its generator passes the new
-       refill chip), in the bench of run R63
+       refill chip), in the bench of the sign-off runs R64 (partition) and R65
+       (top), both SIGNOFF PASS

@@ -834,6 +834,61 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
      - 12 (routing stage)
      - 430,485 (flow, global route)
      - job-sequencer-fix.rst
+   * - R64
+     - correlator, make signoff in R63's clone at 33e5900; every partition stage found unchanged, so R63's layout, signed off again, 8 threads
+     - 33e5900
+     - full sign-off: SIGNOFF PASS (30 checks, lock among them)
+     - +0.052 (sign-off)
+     - 0
+     - +0.049 (sign-off)
+     - 0
+     - 0
+     - 998,332 (flow)
+     - job-sequencer-fix.rst
+   * - R64
+     - sawyer_ps, the same make signoff: R63's stages through the repair stage, the final stage with the clock ECO's numbering mended
+     - 33e5900
+     - GDS; sign-off SIGNOFF FAIL only on the stale setup row, lvs and levels (the partition's run not yet written) and record; flat timing passes; clock targets fail on boundary skew; the strict antenna check fails on 4 gates
+     - +0.063 (sign-off)
+     - 0
+     - +0.055 (sign-off)
+     - 50
+     - 0
+     - 439,120 (sign-off)
+     - job-sequencer-fix.rst
+   * - T87
+     - sawyer_ps trial: buffers at partition input pins near an antenna limit, on copies of R64's databases
+     - d0c0380
+     - GDS; strict antenna check
+     - +0.063 (flow, clock ECO)
+     - 0
+     - +0.054 (flow, clock ECO)
+     - 50
+     - 0
+     - not read
+     - job-sequencer-fix.rst
+   * - T88
+     - sawyer_ps trial: T87 with cells ahead of early boundary registers, on copies of R64's databases; not applied to the tree
+     - 4f42de5 with runs/t88_boundary_cells.patch
+     - GDS; flat clock targets of our own on the flow's extraction
+     - +0.066 (flow, clock ECO)
+     - 0
+     - +0.029 (flow, clock ECO)
+     - 50
+     - 0
+     - not read
+     - job-sequencer-fix.rst
+   * - R65
+     - sawyer_ps, the top's final and GDS stages, sign-off with --record and own checks, in R63's clone with R64's partition sign-off
+     - 4f42de5
+     - GDS, full sign-off: SIGNOFF PASS (30 checks, lock among them)
+     - +0.063 (sign-off)
+     - 0
+     - +0.055 (sign-off)
+     - 50
+     - 0
+     - 439,225 (sign-off)
+     - job-sequencer-fix.rst
    * - R05
      - sawyer_ps testbench
      - c4704ed
