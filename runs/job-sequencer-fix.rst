@@ -425,6 +425,11 @@ reads N/A; the file is committed with them.
      - 0.5766 of 0.5952 ns at the job queue SRAM's ``A_DIN[38]``, 61.57 of
        64 fF at its ``A_DOUT[45]``
 
+R66 ran the top's sign-off again at 142a88b, which adds the records, on
+R65's layout and R64's partition run, without ``--record``
+(runs/signoff_sawyer_ps_R66.txt, 1,241 s): **SIGNOFF PASS**, 31 checks,
+the record check among them with all 16 figures within their bounds.
+
 Our own checks (runs/flat_timing_R65.txt):
 
 * flat timing passes in both modes at both corners: func slow setup

@@ -889,6 +889,17 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
      - 0
      - 439,225 (sign-off)
      - job-sequencer-fix.rst
+   * - R66
+     - sawyer_ps, sign-off again on R65's layout without --record, in the same clone
+     - 142a88b
+     - full sign-off: SIGNOFF PASS (31 checks, lock and record among them)
+     - +0.063 (sign-off)
+     - 0
+     - +0.055 (sign-off)
+     - 50
+     - 0
+     - 439,225 (sign-off)
+     - job-sequencer-fix.rst
    * - R05
      - sawyer_ps testbench
      - c4704ed

@@ -23,7 +23,9 @@ and two gates inside the partition under our strict antenna check.
 - The top `sawyer_ps`: run R65 at 4f42de5, its final and GDS stages, then
   its sign-off with `--record`, 30 checks (runs/signoff_sawyer_ps_R65.txt),
   and our own checks (runs/flat_timing_R65.txt). Its stages up to the
-  repair stage are R63's, from an empty build folder at a032fdc.
+  repair stage are R63's, from an empty build folder at a032fdc. R66 signed
+  R65's layout off again at 142a88b without `--record`: SIGNOFF PASS, 31
+  checks, the record among them (runs/signoff_sawyer_ps_R66.txt).
 - `make signoff` has not run as one command at 4f42de5; R65 ran the top's
   steps of it one by one (runs/make_steps_R65.txt).
 
