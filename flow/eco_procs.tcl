@@ -137,7 +137,47 @@ proc antenna_violations {report} {
     }
   }
   close $source
+  if {$::antenna_margin > 0} {
+    set near [antenna_near $report.near]
+    puts "eco: [dict size $near] gate pins within [expr {round($::antenna_margin * 100)}]% of a ratio"
+    set violations [dict merge $near $violations]
+  }
   return $violations
+}
+
+# Gate pins within antenna_margin of a required ratio
+# The kit's antenna deck, changed to count a diode or driver only where it
+# joins the gate at the metal checked (make antenna-top), read two gates of
+# R64's partition at 202.6 and 200.7 against 200, which this check read at
+# 198.77 and 199.50: its model leaves out the gate cell's own Metal1. So at
+# the partition, a pin within 5% of a ratio counts as over it.
+set antenna_margin [expr {$::level eq "correlator" ? 0.05 : 0.0}]
+proc antenna_near {report} {
+  check_antennas -verbose -report_file $report
+  set near {}
+  set net ""
+  set pin ""
+  set ratio ""
+  set source [open $report]
+  # The report runs to about 100 MB at the partition: string matches first.
+  while {[gets $source line] >= 0} {
+    if {[string match "*area ratio:*" $line]} {
+      set ratio [string trim [string range $line [expr {[string first : $line] + 1}] end]]
+    } elseif {[string match "*Required ratio:*" $line]} {
+      set required [lindex [split [string trim [string range $line [expr {[string first : $line] + 1}] end]]] 0]
+      if {$pin ne "" && $ratio ne "" && $required > 0 && $ratio >= (1.0 - $::antenna_margin) * $required} {
+        dict set near $pin $net
+      }
+      set ratio ""
+    } elseif {[string match "Net: *" $line]} {
+      set net [lindex [split $line] 1]
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    }
+  }
+  close $source
+  file delete $report
+  return $near
 }
 
 # The report escapes brackets, which the database may or may not hold so.

@@ -52,6 +52,40 @@ foreach corner {slow fast} {
   close $source
 }
 
+# Pin-group registers
+# The boundary skew of the specification (Clocks) bounds the top's
+# pin-group registers and the partitions' port registers together at 0.15 ns.
+# Balanced to the partitions' mean latency, R65's pin-group registers came
+# 0.19 to 0.25 ns apart from the port registers at the slow corner, since
+# these lie at the late end of the partition's tree. So the balance counts a
+# pin-group register as early by the port registers' mean latency less the
+# mean of all: a leaf of them is balanced to the port registers.
+set port_latency_file $::env(BUILD_ROOT)/correlator/views/correlator_port_latency_slow.txt
+if {![file exists $port_latency_file]} {
+  fail "no port register latency in $port_latency_file"
+}
+set source [open $port_latency_file]
+set pin_group_offset [expr {[string trim [read $source]] - [dict get $partition_latency slow]}]
+close $source
+source flow/boundary_registers.tcl
+proc pin_group_sinks {} {
+  set registers [boundary_clocked_registers]
+  set sinks {}
+  foreach index {0 1 2 3} {
+    foreach name [boundary_pin_group_registers [[block] findInst u_correlator$index] $registers] {
+      dict set sinks [get_full_name [dict get $registers $name]] 1
+    }
+  }
+  if {![dict size $sinks]} {
+    fail "no pin-group register one hop from a partition pin"
+  }
+  return $sinks
+}
+set pin_group [pin_group_sinks]
+puts [format "H-tree balance: %d pin-group registers, balanced %.3f ns after the others (port registers %.4f ns, all %.4f ns)" \
+  [dict size $pin_group] $pin_group_offset [expr {[dict get $partition_latency slow] + $pin_group_offset}] \
+  [dict get $partition_latency slow]]
+
 # Clock arrival at a pin, midway between early and late as sign-off counts it
 proc clock_arrival {pin corner} {
   set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin] vertices] 0] rise 1]
@@ -141,7 +175,8 @@ proc clock_input {instance} {
 }
 
 # Leaves: {clock input pin of the driving cell} -> mean arrival of its sinks,
-# at the slow corner as the balance counts it.
+# at the slow corner as the balance counts it, a pin-group register's less
+# pin_group_offset.
 # A leaf drives register or SRAM clock pins only, and the tree builder's
 # dummy loads. Sinks on a cell that drives other clock cells as well come
 # apart: {driving cell} -> {sink pin, arrival} pairs.
@@ -175,6 +210,9 @@ proc tree_leaves {} {
     }
     set input [dict get $seen $instance]
     set time [balance_time $name]
+    if {[dict exists $::pin_group $name]} {
+      set time [expr {$time - $::pin_group_offset}]
+    }
     if {$input eq ""} {
       dict lappend mixed $instance [list $name $time]
     } else {
@@ -455,6 +493,9 @@ proc balance_report {label} {
     [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] [llength $beside] \
     [expr {[llength $beside] ? [format " at %.3f to %.3f ns" [tcl::mathfunc::min {*}$beside] [tcl::mathfunc::max {*}$beside]] : ""}] \
     [balance_partitions]]
+  set pin_group_times [lmap name [dict keys $::pin_group] {balance_time $name}]
+  puts [format "H-tree balance %s: pin-group registers at %.3f to %.3f ns, balanced to %.3f ns after the partitions" $label \
+    [tcl::mathfunc::min {*}$pin_group_times] [tcl::mathfunc::max {*}$pin_group_times] $::pin_group_offset]
   set groups {}
   dict for {input arrival} $leaves {
     dict lappend groups [leaf_group $input] $arrival

@@ -22,7 +22,7 @@ script() {
 inputs() {
   case $1 in
     synth) echo "flow/$level/config.mk constraints/${level}_func.sdc $(find rtl -type f 2>/dev/null | sort)" ;;
-    views) echo "flow/common.tcl flow/settings.tcl flow/routing_common.tcl flow/views.tcl constraints/${level}_func.sdc" ;;
+    views) echo "flow/common.tcl flow/settings.tcl flow/routing_common.tcl flow/views.tcl flow/boundary_registers.tcl constraints/${level}_func.sdc" ;;
     cts|grt|route|eco|final)
       echo "flow/common.tcl flow/settings.tcl flow/routing_common.tcl $(script "$1") constraints/${level}_func.sdc"
       if [ "$1" = eco ] || [ "$1" = final ]; then echo "flow/parasitics.tcl"; fi
@@ -30,7 +30,7 @@ inputs() {
       # The top's final stage runs the clock ECO first (flow/skew_sawyer_ps.tcl).
       if [ "$1" = final ] && [ "$level" = sawyer_ps ]; then echo "flow/skew_sawyer_ps.tcl flow/eco_procs.tcl flow/grt_settings.tcl"; fi
       if [ "$1" = grt ] || [ "$1" = eco ]; then echo "flow/grt_settings.tcl"; fi
-      if [ "$level" = sawyer_ps ]; then echo "flow/htree_build.tcl flow/htree_balance.tcl flow/htree_guides.tcl flow/htree_route.tcl flow/test_controls_sawyer_ps.tcl flow/rebuffer_chains.tcl flow/repair_sawyer_ps.tcl"; fi
+      if [ "$level" = sawyer_ps ]; then echo "flow/htree_build.tcl flow/htree_balance.tcl flow/boundary_registers.tcl flow/htree_guides.tcl flow/htree_route.tcl flow/test_controls_sawyer_ps.tcl flow/rebuffer_chains.tcl flow/repair_sawyer_ps.tcl"; fi
       ;;
     gds) echo "flow/gds.sh" ;;
     global_place) echo "flow/common.tcl flow/settings.tcl $(script global_place) flow/ties.tcl flow/scan_stitch.tcl flow/checks.tcl constraints/${level}_func.sdc" ;;
