@@ -180,11 +180,17 @@ proc antenna_near {report} {
   return $near
 }
 
-# The report escapes brackets, which the database may or may not hold so.
+# The report escapes brackets, which the database may or may not hold so;
+# timing reports give them bare, where the database escapes them (R65's
+# clock ECO missed u_peak_picker.list[2].ins_energy[17]'s Q, within 3% of
+# its limit, so).
 proc db_object {method name} {
   set found [[block] $method $name]
   if {$found eq "NULL"} {
     set found [[block] $method [string map {\\ {}} $name]]
+  }
+  if {$found eq "NULL"} {
+    set found [[block] $method [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]]
   }
   return $found
 }
