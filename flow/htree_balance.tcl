@@ -40,16 +40,58 @@
 # moved cells up to 150 um to fit 870 more delay cells; the repair stage,
 # which reads the extracted wires, makes the last correction instead.
 
-# Partition latency from its clock pin to its registers, for each corner
-set partition_latency {}
-foreach corner {slow fast} {
-  set latency_file $::env(BUILD_ROOT)/correlator/views/correlator_latency_$corner.txt
-  if {![file exists $latency_file]} {
-    fail "no partition latency in $latency_file"
+# Partition latency from its clock pin to its registers
+# The partition's views give the mean latency of all its registers and of
+# its port registers at the slow corner against the transition at its clock
+# pin (flow/views.tcl). The transition counts: on T89's partition 0.1 ns of
+# it put every register 0.053 ns later than an ideal edge, and R65's flat
+# timing found the partitions' port registers 2.71 to 2.82 ns behind their
+# clock pins (late), where the ideal edge gives 2.64 to 2.74 ns. The balance
+# reads the transition at each partition's clock pin and takes the latency
+# there, between the table's rows.
+set latency_table {}
+set table_file $::env(BUILD_ROOT)/correlator/views/correlator_latency_table_slow.txt
+if {![file exists $table_file]} {
+  fail "no partition latency table in $table_file"
+}
+set source [open $table_file]
+while {[gets $source line] >= 0} {
+  if {[string match #* $line] || [string trim $line] eq ""} continue
+  if {[llength $line] != 3 || ![string is double -strict [lindex $line 0]]} {
+    fail "unread line in $table_file: $line"
   }
-  set source [open $latency_file]
-  dict set partition_latency $corner [string trim [read $source]]
-  close $source
+  lappend latency_table $line
+}
+close $source
+if {[llength $latency_table] < 2} {
+  fail "fewer than two rows in $table_file"
+}
+
+# Latency of all registers (column 1) or of the port registers (column 2) at
+# a clock pin transition, straight between the rows and past the last two
+proc latency_at {column transition} {
+  global latency_table
+  set rows [lsort -real -index 0 $latency_table]
+  set index 0
+  while {$index < [llength $rows] - 2 && $transition > [lindex $rows $index+1 0]} {
+    incr index
+  }
+  lassign [lindex $rows $index] x0
+  lassign [lindex $rows $index+1] x1
+  set y0 [lindex $rows $index $column]
+  set y1 [lindex $rows $index+1 $column]
+  return [expr {$y0 + ($y1 - $y0) * ($transition - $x0) / ($x1 - $x0)}]
+}
+
+# Mean over the four partitions of the latency at their clock pins' slow
+# transitions (the sessions' largest, which is the slow corner's)
+proc partition_latency {column} {
+  set latencies {}
+  foreach index {0 1 2 3} {
+    set transition [get_property [get_pins u_correlator$index/clk] slew_max_rise]
+    lappend latencies [latency_at $column $transition]
+  }
+  return [expr {[tcl::mathop::+ {*}$latencies] / 4.0}]
 }
 
 # Pin-group registers
@@ -59,14 +101,8 @@ foreach corner {slow fast} {
 # 0.19 to 0.25 ns apart from the port registers at the slow corner, since
 # these lie at the late end of the partition's tree. So the balance counts a
 # pin-group register as early by the port registers' mean latency less the
-# mean of all: a leaf of them is balanced to the port registers.
-set port_latency_file $::env(BUILD_ROOT)/correlator/views/correlator_port_latency_slow.txt
-if {![file exists $port_latency_file]} {
-  fail "no port register latency in $port_latency_file"
-}
-set source [open $port_latency_file]
-set pin_group_offset [expr {[string trim [read $source]] - [dict get $partition_latency slow]}]
-close $source
+# mean of all (pin_group_offset, taken afresh by each reading of the
+# leaves): a leaf of them is balanced to the port registers.
 source flow/boundary_registers.tcl
 proc pin_group_sinks {} {
   set registers [boundary_clocked_registers]
@@ -82,9 +118,14 @@ proc pin_group_sinks {} {
   return $sinks
 }
 set pin_group [pin_group_sinks]
+set pin_group_offset 0.0
+proc pin_group_offset {} {
+  sta::worst_slack_cmd max
+  set ::pin_group_offset [expr {[partition_latency 2] - [partition_latency 1]}]
+  return $::pin_group_offset
+}
 puts [format "H-tree balance: %d pin-group registers, balanced %.3f ns after the others (port registers %.4f ns, all %.4f ns)" \
-  [dict size $pin_group] $pin_group_offset [expr {[dict get $partition_latency slow] + $pin_group_offset}] \
-  [dict get $partition_latency slow]]
+  [dict size $pin_group] [pin_group_offset] [partition_latency 2] [partition_latency 1]]
 
 # Clock arrival at a pin, midway between early and late as sign-off counts it
 proc clock_arrival {pin corner} {
@@ -93,9 +134,11 @@ proc clock_arrival {pin corner} {
 }
 
 proc partition_arrival {corner} {
-  global partition_latency
+  if {$corner ne "slow"} {
+    fail "the partition latency table is the slow corner's"
+  }
   set taps [lmap index {0 1 2 3} {clock_arrival u_correlator$index/clk $corner}]
-  return [expr {[tcl::mathop::+ {*}$taps] / 4.0 + [dict get $partition_latency $corner]}]
+  return [expr {[tcl::mathop::+ {*}$taps] / 4.0 + [partition_latency 1]}]
 }
 
 # Cells that this stage adds to the clock paths
@@ -141,12 +184,12 @@ proc balance_time {pin} {
 }
 
 proc balance_partitions {} {
-  global balance_parasitics tap_partitions partition_latency
+  global balance_parasitics tap_partitions
   if {$balance_parasitics eq "-placement"} {
     return $tap_partitions
   }
   set taps [lmap index {0 1 2 3} {balance_time u_correlator$index/clk}]
-  return [expr {[tcl::mathop::+ {*}$taps] / 4.0 + [dict get $partition_latency slow]}]
+  return [expr {[tcl::mathop::+ {*}$taps] / 4.0 + [partition_latency 1]}]
 }
 
 # Tree stage estimates: the H-tree and the taps on Metal4, then the top's
@@ -182,6 +225,7 @@ proc clock_input {instance} {
 # apart: {driving cell} -> {sink pin, arrival} pairs.
 proc tree_leaves {} {
   sta::worst_slack_cmd max
+  pin_group_offset
   set ::cells_above {}
   set sinks {}
   foreach pin [all_registers -clock clk -clock_pins] {

@@ -29,43 +29,52 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 read_spef $build_dir/[dict get {slow final_slow.spef fast final_fast.spef typ final.spef} $corner]
 
-# Mean latency from the clock pin to the registers, which the top's own tree
-# is balanced to
+# Mean latency from the clock pin to the registers with an ideal edge there,
+# which the hand-off views carry (scripts/handoff.sh)
 set latency [open $build_dir/views/${level}_latency_$corner.txt w]
 puts $latency [format %.4f [mean_clock_arrival clk]]
 close $latency
 
-# Mean latency of the port registers, to which the top balances its
-# pin-group registers: the boundary skew of the specification (Clocks) bounds
-# the two sides' arrivals together, and the port registers lie at the late
-# end of the partition's tree. R65's flat timing had them 2.71 to 2.82 ns
-# behind the clock pin at the slow corner, late, against a mean of all
-# registers of 2.4888 ns midway, and the top's pin-group registers, balanced
-# to that mean, 0.19 to 0.25 ns apart from them.
-source flow/boundary_registers.tcl
-set registers [boundary_clocked_registers]
-set port_registers [boundary_port_registers $registers]
-if {![llength $port_registers]} {
-  fail "no port register one hop from a signal port"
-}
-sta::worst_slack_cmd max
-set port_times {}
-foreach name $port_registers {
-  set arrivals [::clock_arrival::at_vertex [lindex [[dict get $registers $name] vertices] 0] rise 1]
-  # One corner is loaded, whatever its name in the session.
-  if {![dict exists $arrivals clk] || [dict size [dict get $arrivals clk]] != 1} {
-    fail "no single clock arrival at $name"
-  }
-  lappend port_times [sta::time_sta_ui [lindex [dict values [dict get $arrivals clk]] 0]]
-}
-set port_latency [open $build_dir/views/${level}_port_latency_$corner.txt w]
-puts $port_latency [format %.4f [expr {[tcl::mathop::+ {*}$port_times] / [llength $port_times]}]]
-close $port_latency
-puts [format "views: %d port registers at %.4f to %.4f ns, mean %.4f ns" [llength $port_times] \
-  [tcl::mathfunc::min {*}$port_times] [tcl::mathfunc::max {*}$port_times] \
-  [expr {[tcl::mathop::+ {*}$port_times] / [llength $port_times]}]]
-
 write_timing_model -library_name ${level}_$corner -cell_name $level $build_dir/views/${level}_$corner.lib
+
+# Latency against the transition at the clock pin, at the slow corner: the
+# mean of all registers and of the port registers, to which the top balances
+# its own registers and its pin-group registers (flow/htree_balance.tcl). The
+# boundary skew of the specification (Clocks) bounds the pin-group and port
+# registers together, and the port registers lie at the late end of the
+# partition's tree. The transition counts too: the views above are timed
+# with an ideal edge at the clock pin, while the top's H-tree stub brings
+# one of about 0.1 ns. The rows come after write_timing_model, which they
+# leave as it was.
+if {$corner eq "slow"} {
+  source flow/boundary_registers.tcl
+  set registers [boundary_clocked_registers]
+  set port_registers [boundary_port_registers $registers]
+  if {![llength $port_registers]} {
+    fail "no port register one hop from a signal port"
+  }
+  set table [open $build_dir/views/${level}_latency_table_$corner.txt w]
+  puts $table "# transition at the clock pin, mean latency of all registers, of the port registers (ns, midway between early and late)"
+  foreach transition {0.0 0.05 0.1 0.2 0.4} {
+    set_input_transition $transition [get_ports clk]
+    sta::worst_slack_cmd max
+    set port_times {}
+    foreach name $port_registers {
+      set arrivals [::clock_arrival::at_vertex [lindex [[dict get $registers $name] vertices] 0] rise 1]
+      # One corner is loaded, whatever its name in the session.
+      if {![dict exists $arrivals clk] || [dict size [dict get $arrivals clk]] != 1} {
+        fail "no single clock arrival at $name"
+      }
+      lappend port_times [sta::time_sta_ui [lindex [dict values [dict get $arrivals clk]] 0]]
+    }
+    puts $table [format "%.3f %.4f %.4f" $transition [mean_clock_arrival clk] \
+      [expr {[tcl::mathop::+ {*}$port_times] / [llength $port_times]}]]
+    puts [format "views: transition %.3f ns, %d port registers at %.4f to %.4f ns" $transition [llength $port_times] \
+      [tcl::mathfunc::min {*}$port_times] [tcl::mathfunc::max {*}$port_times]]
+  }
+  close $table
+  set_input_transition 0.0 [get_ports clk]
+}
 
 # The abstract blocks every layer that the partition's signals use. Metal5 and
 # TopMetal1 hold only its grid, so there the abstract keeps the grid's own
