@@ -412,10 +412,15 @@ in groups more than 400 um apart gets a copy for each further group, since the
 stock builder copies such a gate itself and leaves the copy without a clock.
 Next, delay cells go ahead of ``htree_core`` or ahead of the centre buffer
 until the mean arrival at the top's registers is within 60 ps of the tap
-arrival plus the partition's own mean latency, which the partition's views
-give for each corner. Then the early branches get delay cells, each ahead of
-the highest tree cell whose registers all need it, and registers or SRAMs
-that hang beside other tree cells get a buffer of their own first. The
+arrival plus the partition's own mean latency at the slow corner. The
+partition's views give that latency in a table against the transition at its
+clock pin, for all its registers and for its port registers, and the script
+reads the transition that the stub brings. Then the early branches get delay
+cells, each ahead of the highest tree cell whose registers all need it, and
+registers or SRAMs that hang beside other tree cells get a buffer of their
+own first. A pin-group register counts as early by the port registers' mean
+latency less that of all registers, so that its branch is balanced to the
+port registers. The
 repair stage does the same on the extracted wires, with the partitions'
 delay ahead of the bar's two end buffers, so that the stubs stay as routed
 and the four taps stay equal. Each stub carries an antenna diode beside each
