@@ -237,7 +237,7 @@ antenna_rounds 6
 # a pin misses, the cells are sized and hold is repaired, and a driver
 # whose pins still miss hands all its loads to a buf_8 beside it (put in
 # through the database, as the antenna buffers are); what changed is routed
-# again, with antenna rounds of its own. A third check only reports.
+# again, with antenna rounds of its own. The last check only reports.
 # Setup is sized here too: in R50 the partition's closing round buffered 40
 # nets over the fanout limit (the antenna diodes count as loads) on
 # placement estimates, read +0.060 ns, and its routing then left -0.104 ns
@@ -249,8 +249,16 @@ antenna_rounds 6
 # in the centre gap at 1.667 ns of slew. The three checks read -0.081,
 # -0.044 and -0.047 ns on u_rmw0's square_q[16], though the sizing between
 # them had read +0.076 and +0.068 ns on its estimates.
+# At the partition there are up to five checks, and a pin within 3% of its
+# limit after sizing counts as missing there, so that its driver gets the
+# buffer: in T89, whose antenna rounds put diodes on more nets, each check
+# found other pins of the SRAMs' read addresses over the SRAM's 0.5952 ns
+# (B_ADDR[1] of three SRAMs at 0.60 to 0.63 ns, then B_ADDR[3] at 0.6054 ns
+# in the third check, which sign-off failed).
 set eco_driver_slew 0.75
-for {set electrical_round 1} {$electrical_round <= 3} {incr electrical_round} {
+set last_checks [expr {$level eq "correlator" ? 5 : 3}]
+set near_fraction [expr {$level eq "correlator" ? 0.03 : 0.0}]
+for {set electrical_round 1} {$electrical_round <= $last_checks} {incr electrical_round} {
   write_db $build_dir/eco_check.odb
   exec openroad -exit -no_init -threads [ord::thread_count] << "
     source flow/routing_common.tcl
@@ -269,7 +277,7 @@ for {set electrical_round 1} {$electrical_round <= 3} {incr electrical_round} {
   puts [format "eco: last check %d, %d pins over a slew or capacitance limit, setup %.3f ns, hold %.3f ns" \
     $electrical_round [llength $misses] $last_setup $last_hold]
   if {[llength $misses] == 0 && $last_hold >= 0 && $last_setup >= 0} break
-  if {$electrical_round == 3} break
+  if {$electrical_round == $last_checks} break
   set slow [slow_drivers $eco_driver_slew]
   take_snapshot
   if {$level ne "sawyer_ps"} {
@@ -287,7 +295,7 @@ for {set electrical_round 1} {$electrical_round <= 3} {incr electrical_round} {
   if {$last_hold < 0} {
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
   }
-  set left [electrical_violators $build_dir/eco_last_sized_$electrical_round.rpt]
+  set left [electrical_violators $build_dir/eco_last_sized_$electrical_round.rpt $near_fraction]
   puts "eco: [llength $left] pins miss after sizing, [llength $slow] slow drivers on setup misses, [buffer_drivers [concat $left $slow]] drivers buffered"
   legalize_changed_cells
   route_changed_nets

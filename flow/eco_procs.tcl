@@ -318,13 +318,22 @@ proc antenna_rounds {rounds} {
 
 # Pins over a slew or capacitance limit at either corner, and a buf_8 for
 # each driver whose pins still miss (flow/eco.tcl, last electrical rounds)
-proc electrical_violators {report} {
+proc electrical_violators {report {fraction 0.0}} {
   set pins {}
   foreach corner {slow fast} {
-    report_check_types -max_slew -max_capacitance -violators -scenes $corner > $report.$corner
+    if {$fraction > 0} {
+      report_check_types -max_slew -max_capacitance -max_count 1000 -digits 5 -scenes $corner > $report.$corner
+    } else {
+      report_check_types -max_slew -max_capacitance -violators -scenes $corner > $report.$corner
+    }
     set source [open $report.$corner]
     foreach line [split [read $source] "\n"] {
-      if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      if {$fraction > 0} {
+        if {[regexp {^(\S+)\s+([-0-9.]+)\s+[-0-9.]+\s+([-0-9.]+) \((MET|VIOLATED)\)} $line -> name limit slack]
+            && $slack < $fraction * $limit} {
+          lappend pins $name
+        }
+      } elseif {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
         lappend pins $name
       }
     }
