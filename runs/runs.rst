@@ -900,6 +900,39 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
      - 0
      - 439,225 (sign-off)
      - job-sequencer-fix.rst
+   * - R67
+     - both levels, make signoff from a clean clone on an empty build folder, on a new machine; the top stopped by hand in its repair stage
+     - fb33af1
+     - partition: GDS, full sign-off SIGNOFF PASS (30 checks, R64's figures); top: repair stage begun
+     - +0.052 (partition sign-off)
+     - 0
+     - +0.049 (partition sign-off)
+     - not read
+     - 0
+     - 998,330 (partition sign-off)
+     - boundary-and-antennas.rst
+   * - T89
+     - correlator, trial: antenna rounds count a gate within 5% of a ratio, views with the latency against the clock pin's transition; its stages up to routing copied from R67
+     - b7d11ff
+     - GDS, full sign-off: SIGNOFF FAIL on electrical alone (B_ADDR[3] of u_profile_b1_k1 at 0.6054 ns against 0.5952); strict antenna deck on its GDS: no gate over the ratio
+     - +0.039 (sign-off)
+     - 0
+     - +0.050 (sign-off)
+     - not read
+     - 0
+     - 998,880 (sign-off)
+     - boundary-and-antennas.rst
+   * - T89
+     - sawyer_ps, trial: the clock balance at the partition's latency at the stub's transition, pin-group registers to the port registers; on T89's partition
+     - b7d11ff
+     - repair stage (running at this record)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - boundary-and-antennas.rst
    * - R05
      - sawyer_ps testbench
      - c4704ed
