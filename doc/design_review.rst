@@ -145,7 +145,12 @@ verification document); run names are records under runs/.
        0.416 ns slow, but boundary skew fails at the slow corner in all four
        placements, 0.186 to 0.247 ns (0.047 to 0.095 ns fast): the top's
        pin-group registers are balanced to the partitions' mean latency and
-       their port registers lie at its late end (signoff/pending)
+       their port registers lie at its late end (signoff/pending). That
+       latency was taken with an ideal edge at the partition's clock pin,
+       where the H-tree stub brings about 0.12 ns of transition. The balance
+       now takes the latency at the stub's transition and sets the pin-group
+       registers to the port registers (runs/boundary-and-antennas.rst); the
+       top has not yet been rebuilt and measured with it
    * - 10
      - A job with no cell above threshold wrote no word, so the finger
        manager took the next job's words as this job's, and every later job
