@@ -61,3 +61,95 @@ Changes (commits c98324e to 52248b2)
 - tb/sawyer_ps_tb.v: ``first_load_edge`` is declared before its first use,
   so that Icarus 13 compiles the top's bench (Verilator, which sign-off
   uses, took it as it was).
+- flow/eco.tcl (T90, commit 773e4d6): at the partition, the repair stage's
+  last electrical rounds run up to five checks, and a pin within 3% of its
+  slew or capacitance limit after sizing has its driver buffered. T89's
+  partition, whose antenna rounds put diodes on more nets, ended its third
+  and last check with B_ADDR[3] of u_profile_b1_k1 at 0.6054 ns against the
+  SRAM's 0.5952 ns, and sign-off failed on it; each of its checks had found
+  other pins of the SRAMs' read addresses over.
+
+Runs
+----
+
+R67, ``make signoff`` at fb33af1 in a clean clone on an empty build folder,
+on a new machine (runs/make_signoff_R67.txt). The partition's layout took
+3,039 s and its sign-off passed with R64's figures to the last digit
+(setup +0.052422 ns, hold +0.048941 ns, 57.608 mW;
+runs/signoff_correlator_R67.txt). The top's layout was stopped by hand in
+its repair stage to give its cores to T89.
+
+T89, the partition (stages up to routing copied from R67's build folder,
+whose keys they share; repair stage at 8395aee, views at b7d11ff):
+
+- repair stage: the first antenna round found 61 gate pins over or within
+  5% of a ratio (46 nets over, as the check reads them) and put 214 diodes
+  on 54 nets; the partition ended with 261 repair-stage diodes and 8 antenna
+  buffers. The three last checks read 2, 5 and 1 pins over a slew or
+  capacitance limit; the second read setup -0.602 ns at
+  ``group[0].u_broadcast.cell_select[10]`` after the first round's changes,
+  and its repair took that to +0.039 ns.
+- strict antenna deck on its GDS alone: no gate over the ratio (31 rules
+  read, 14 minutes).
+- sign-off: SIGNOFF FAIL on electrical alone, the pin above; setup
+  +0.039 ns, hold +0.050 ns, 57.62 mW (runs/signoff_correlator_T89.txt).
+- views: the port registers' latency with an ideal edge 2.5280 ns against
+  2.4896 ns for all registers (50 port registers at 2.511 to 2.612 ns).
+
+T89, the top on T89's partition (``make signoff`` in the worktree of branch
+t89 at b7d11ff; its synthesis copied from R67, floorplan onwards its own):
+
+- tree stage: the balance read 0.12 ns of transition at the partitions'
+  clock pins on its Metal4 estimate, and so a latency of 2.5619 ns for all
+  registers and 2.6062 ns for the port registers; the partitions' target
+  rose from 3.334 ns (R67's tree stage at fb33af1, on R67's partition) to
+  3.407 ns. 296 pin-group registers, 136 of them on leaves shared with
+  other registers.
+- repair stage (6,636 s): after its second round the balance left the
+  leaves at 3.444 to 3.636 ns and the pin-group registers at 3.496 to
+  3.680 ns midway, against a target of 3.562 ns. Its last check read setup
+  +0.010 ns, hold +0.049 ns and no slew or capacitance miss, but the
+  routing kept 4 violations through the stage.
+- final stage: the clock ECO's change left hold at -0.028 ns and was not
+  kept, so the final stage went on from the repair stage's database, with
+  3 SRAM pins within 3% of a slew limit and 3 partition input pins within
+  100 of an antenna limit unbuffered. area-top fails on the 4 routing
+  violations (hold buffers 2.87% of cell area).
+- clock targets on the flow's own extraction of the top (final_slow.spef
+  and final_fast.spef) and T89's partition sign-off extraction, run by
+  hand (scripts/clock_targets.tcl with TOP_NETLIST and TOP_SPEF set), not
+  on a top sign-off: boundary skew at the slow corner 0.193, 0.182, 0.194
+  and 0.181 ns at u_correlator0 to 3 (R65: 0.186 to 0.247 ns); the fast
+  corner passes (0.059 to 0.071 ns); core skew 0.440 ns slow and 0.223 ns
+  fast; tap spread 49 ps slow, 35 ps fast; insertion delay 3.927 ns.
+  The two sides now meet on average, but at u_correlator0 and 2 the top's
+  pin-group registers alone spread 0.176 and 0.188 ns (3.704 to 3.880 and
+  3.705 to 3.893 ns late), and at u_correlator1 and 3 they sit 0.08 ns
+  before the port registers (3.669 to 3.758 against 3.745 to 3.851 ns),
+  whose partitions' taps come about 0.05 ns before the west ones on this
+  extraction.
+- The top's sign-off of T89 was running at this record.
+
+What is left: a target for each partition's pin-group registers from its
+own tap, not the four taps' mean; and the pin-group registers that the
+routed balance leaves late, which the balance, adding delay only, does not
+move.
+
+T90, the partition with the last electrical checks (branch t90 at
+773e4d6; its stages up to routing copied from T89's build folder):
+
+- repair stage: the last checks read 2, 2 and 0 pins over a slew or
+  capacitance limit; the second again read a setup miss after the first
+  round's changes (-0.636 ns), and the third +0.051 ns and hold +0.049 ns.
+  Each sizing buffered the drivers of pins within 3% of a limit (4 drivers
+  for 6 pins, then 6 with the setup misses' slow drivers).
+- sign-off: SIGNOFF PASS, 30 checks, lock among them; setup +0.051 ns,
+  hold +0.050 ns, IR 0.052% VDD and 0.038% VSS, 57.62 mW, 20,622 cells
+  (runs/signoff_correlator_T90.txt).
+- strict antenna deck on its GDS alone: no gate over the ratio; area check:
+  hold buffers 0.54% of cell area (runs/antenna_area_T90.txt).
+- views: latency 2.4882 ns for all registers and 2.5246 ns for the port
+  registers with an ideal edge, 2.5410 and 2.5817 ns at 0.1 ns of
+  transition.
+
+The top has not been built on T90's partition.

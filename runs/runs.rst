@@ -925,13 +925,24 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
    * - T89
      - sawyer_ps, trial: the clock balance at the partition's latency at the stub's transition, pin-group registers to the port registers; on T89's partition
      - b7d11ff
-     - repair stage (running at this record)
+     - GDS (clock ECO not kept); sign-off running at this record; boundary skew 0.181 to 0.194 ns slow on the flow's extraction
+     - +0.010 (flow, repair stage)
+     - 0
+     - +0.049 (flow, repair stage)
      - not read
+     - 4 (router)
+     - 440,144 (area check)
+     - boundary-and-antennas.rst
+   * - T90
+     - correlator: T89 with up to five last electrical checks, drivers of pins within 3% of a limit buffered; its stages up to routing copied from T89
+     - 773e4d6
+     - GDS, full sign-off: SIGNOFF PASS (30 checks, lock among them); strict antenna deck on its GDS: no gate over the ratio
+     - +0.051 (sign-off)
+     - 0
+     - +0.050 (sign-off)
      - not read
-     - not read
-     - not read
-     - not read
-     - not read
+     - 0
+     - 999,080 (sign-off)
      - boundary-and-antennas.rst
    * - R05
      - sawyer_ps testbench

@@ -12,22 +12,37 @@ It is built on IHP SG13G2 for 137.5 MHz at the slow corner: a top level
 
 ## State
 
-**Both levels are signed off at 4f42de5** (SIGNOFF PASS at each, lock
-among the checks). Two targets that our own scripts measure are still
-missed, and stand in `signoff/pending`: boundary skew at the slow corner,
-and two gates inside the partition under our strict antenna check.
+**The partition `correlator` is signed off at this commit** (run T90,
+SIGNOFF PASS, 30 checks, lock among them:
+runs/signoff_correlator_T90.txt). **The top `sawyer_ps` is not yet built
+on this partition.** Its last layout, R65 at 4f42de5 on R64's partition,
+was signed off (SIGNOFF PASS, runs/signoff_sawyer_ps_R65.txt), and
+`make signoff` at that commit rebuilds it.
 
-- The partition `correlator`: run R64, `make signoff` at 33e5900, 30
-  checks (runs/signoff_correlator_R64.txt). The partition's inputs are the
-  same at 4f42de5.
-- The top `sawyer_ps`: run R65 at 4f42de5, its final and GDS stages, then
-  its sign-off with `--record`, 30 checks (runs/signoff_sawyer_ps_R65.txt),
-  and our own checks (runs/flat_timing_R65.txt). Its stages up to the
-  repair stage are R63's, from an empty build folder at a032fdc. R66 signed
-  R65's layout off again at 142a88b without `--record`: SIGNOFF PASS, 31
-  checks, the record among them (runs/signoff_sawyer_ps_R66.txt).
-- `make signoff` has not run as one command at 4f42de5; R65 ran the top's
-  steps of it one by one (runs/make_steps_R65.txt).
+R65 left two targets that our own scripts measure unmet, and they stand in
+`signoff/pending` until the top is rebuilt: boundary skew at the slow
+corner, and two gates inside the partition under our strict antenna deck.
+This commit changes the flow for both (runs/boundary-and-antennas.rst):
+
+- The partition's repair stage counts a gate pin within 5% of an antenna
+  ratio as over it, and ends with up to five electrical checks, buffering
+  drivers of pins within 3% of a limit. Our strict antenna deck finds no
+  gate over the ratio on T90's partition GDS alone; the merged top has not
+  been checked.
+- The partition's views give its latency against the transition at its
+  clock pin, for all registers and for the port registers; the top's clock
+  balance reads the transition that the H-tree stub brings and balances the
+  pin-group registers to the port registers. R65 had balanced to the
+  latency of an ideal edge. In trial T89, the top on T89's partition (which
+  differs from T90's in the last electrical checks alone), boundary skew at
+  the slow corner came to 0.181 to 0.194 ns on the flow's own extraction
+  (R65: 0.186 to 0.247 ns), still over 0.15 ns, and its routing kept 4
+  violations; its sign-off was running at this commit.
+
+R67, `make signoff` at fb33af1 from an empty build folder on this machine,
+gave R64's partition sign-off figure for figure (runs/make_signoff_R67.txt);
+its top was stopped in the repair stage. `make signoff` has not run as one
+command to its end at any commit since R63.
 
 Since release 1.0 (commit 1980e52, tag `release-1.0`, run R62,
 runs/release-1.0.rst) the job sequencer is mended: a slot load that
@@ -45,30 +60,31 @@ mend (5fedc31) is the one RTL change since.
 
 ## Targets and results
 
-Each row names its run: R64 for the partition, R65 for the top and the
-flat figures.
+Each row names its run: T90 for the partition at this commit; R65 for the
+top and the flat figures, at 4f42de5 with R64's partition (R64 for that
+partition's own figures).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Hypothesis updates per cycle, workload run | at least 24 | 24.98 | R64 and R65 sign-off bench |
-| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20; partition 30 of 30, 20 of 20 with its port-level testbench (19 of 20 by the design's own bench, which binds at a release) | R64, R65 sign-off |
-| RTL line and branch coverage | 90%, 90% | 100%, 100% at both levels | R64, R65 sign-off |
-| Partition cells (estimate 18,000) | nearest the estimate, 24 to 32 lanes | 20,622 at 26 lanes (26 lanes set at R02) | R64 sign-off |
+| Hypothesis updates per cycle, workload run | at least 24 | 24.98 | T90 and R65 sign-off bench |
+| Mutants caught, all modules and control logic | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20; partition 30 of 30, 20 of 20 with its port-level testbench (19 of 20 by the design's own bench, which binds at a release) | T90, R65 sign-off |
+| RTL line and branch coverage | 90%, 90% | 100%, 100% at both levels | T90, R65 sign-off |
+| Partition cells (estimate 18,000) | nearest the estimate, 24 to 32 lanes | 20,622 at 26 lanes (26 lanes set at R02) | T90 sign-off |
 | Top cells of its own (estimate 12,000) | at most 24,000 | 19,481 | R65 sign-off (size check, on the synthesized netlist) |
-| Partition setup and hold slack | 0 or better | +0.052 ns, +0.049 ns | R64 sign-off |
+| Partition setup and hold slack | 0 or better | +0.051 ns, +0.050 ns | T90 sign-off |
 | Top setup and hold slack | 0 or better | +0.063 ns, +0.055 ns | R65 sign-off |
 | Flat setup and hold, both modes and corners | 0 or better | +0.052 ns (func slow, inside the partitions), hold +0.055 ns (fast) | R65 flat timing |
-| Clock 137.5 MHz, every level signed off | SIGNOFF PASS | partition PASS (R64), top PASS (R65) | R64, R65 |
-| Routing, DRC, LVS, antennas | clean | clean at both levels in sign-off; the strict antenna deck on the merged GDS finds **2 partition gates** at 200.7 and 202.6 against 200 | R64, R65 sign-off; R65 antenna-top |
+| Clock 137.5 MHz, every level signed off | SIGNOFF PASS | partition PASS (T90), top PASS (R65, on R64's partition); the top is not yet built on T90's partition | T90, R65 |
+| Routing, DRC, LVS, antennas | clean | clean at both levels in sign-off; the strict antenna deck finds no gate over the ratio on T90's partition GDS alone, and on R65's merged GDS (R64's partition) **2 partition gates** at 200.7 and 202.6 against 200 | T90, R65 sign-off; T90 and R65 strict antenna deck |
 | H-tree tap spread, slow and fast | at most 100 ps | 7 ps, 7 ps | R65 clock targets |
 | Insertion delay | at most 5.1 ns | 3.917 ns slow, 1.640 ns fast | R65 clock targets |
 | Core skew, slow and fast | at most 0.6 ns | 0.416 ns, 0.189 ns | R65 clock targets |
 | Boundary skew, pin-group to port registers, slow and fast | at most 0.15 ns | **0.186 to 0.247 ns** slow, 0.047 to 0.095 ns fast | R65 clock targets |
-| Static IR drop per rail, partition and top | 1.5% each | partition 0.052% VDD, 0.039% VSS (R64); top 0.37% VDD, 0.24% VSS (4.47 and 2.91 mV, R65) | R64, R65 sign-off |
-| Hold buffers | under 10% of cell area | partition 0.54%, top 2.83% | R64, R65 area check |
-| Start utilization | partition 54%, top 50% | 53.7%, 49.2% | R63 floorplan (the stages of R64 and R65) |
+| Static IR drop per rail, partition and top | 1.5% each | partition 0.052% VDD, 0.038% VSS (T90); top 0.37% VDD, 0.24% VSS (4.47 and 2.91 mV, R65) | T90, R65 sign-off |
+| Hold buffers | under 10% of cell area | partition 0.54%, top 2.83% | T90, R65 area check |
+| Start utilization | partition 54%, top 50% | 53.7%, 49.2% | R63 floorplan, the same in R67 (the stages of R64, R65 and T90) |
 | Outline | fixed at RTL freeze | 3,420.48 x 2,736.72 um; partition 1,650.24 x 1,262.52 um | R65 |
-| Power, workload run | estimate | top 261.28 mW, partition 57.61 mW | R64, R65 sign-off |
+| Power, workload run | estimate | top 261.28 mW, partition 57.62 mW | T90, R65 sign-off |
 
 ## Building and testing
 
