@@ -128,7 +128,17 @@ t89 at b7d11ff; its synthesis copied from R67, floorplan onwards its own):
   before the port registers (3.669 to 3.758 against 3.745 to 3.851 ns),
   whose partitions' taps come about 0.05 ns before the west ones on this
   extraction.
-- The top's sign-off of T89 was running at this record.
+- make signoff's top steps on both sign-off runs (runs/signoff_sawyer_ps_T89.txt):
+  the top's sign-off passed 29 checks (routing and DRC among them: the 4
+  router markers are not errors there) and failed levels, since T89's
+  partition failed its sign-off, and record (1,574 excepted endpoints
+  against 1,590); setup +0.010 ns, hold +0.050 ns, 261.63 mW. Flat timing
+  passes in both modes at both corners. The clock targets on the sign-off
+  extraction give the boundary skew figures above to the picosecond. The
+  strict antenna deck on the merged GDS finds no partition gate over the
+  ratio, but 4 top gates at 200.8 and 203.7 against 200: the final stage
+  kept the repair stage's database, whose partition input pins near an
+  antenna limit had no buffer yet.
 
 What is left: a target for each partition's pin-group registers from its
 own tap, not the four taps' mean; and the pin-group registers that the

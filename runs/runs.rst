@@ -925,10 +925,10 @@ overflow or DRC figures yet. The commit is the one whose files the run used.
    * - T89
      - sawyer_ps, trial: the clock balance at the partition's latency at the stub's transition, pin-group registers to the port registers; on T89's partition
      - b7d11ff
-     - GDS (clock ECO not kept); sign-off running at this record; boundary skew 0.181 to 0.194 ns slow on the flow's extraction
-     - +0.010 (flow, repair stage)
+     - GDS (clock ECO not kept), full sign-off: SIGNOFF FAIL on levels (its partition failed) and record alone; boundary skew 0.181 to 0.194 ns slow; strict antenna deck: 4 top gates over
+     - +0.010 (sign-off)
      - 0
-     - +0.049 (flow, repair stage)
+     - +0.050 (sign-off)
      - not read
      - 4 (router)
      - 440,144 (area check)

@@ -36,8 +36,10 @@ This commit changes the flow for both (runs/boundary-and-antennas.rst):
   latency of an ideal edge. In trial T89, the top on T89's partition (which
   differs from T90's in the last electrical checks alone), boundary skew at
   the slow corner came to 0.181 to 0.194 ns on the flow's own extraction
-  (R65: 0.186 to 0.247 ns), still over 0.15 ns, and its routing kept 4
-  violations; its sign-off was running at this commit.
+  (R65: 0.186 to 0.247 ns) and on sign-off's alike, still over 0.15 ns. Its
+  sign-off failed only on levels, since T89's partition failed on one
+  slew, and on record; the strict antenna deck on its merged GDS found 4
+  top gates up to 203.7 against 200 (runs/signoff_sawyer_ps_T89.txt).
 
 R67, `make signoff` at fb33af1 from an empty build folder on this machine,
 gave R64's partition sign-off figure for figure (runs/make_signoff_R67.txt);
